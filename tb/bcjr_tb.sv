@@ -1426,6 +1426,7 @@ module bcjr_tb;
   // levels -32, -24, -12, 0, 12, 24 and 31
   localparam logic [41:0] STICKY_LEVELS = {6'd31, 6'd24, 6'd12, 6'd0, 6'h34, 6'h28, 6'h20};
   localparam int          STICKY_COUNT  = 2 * NUM_TILES;
+  localparam int          STICKY_DRAWS  = 8;
 
   task automatic test_golden();
     config_t  set;
@@ -1452,12 +1453,18 @@ module bcjr_tb;
       set.levels  = STICKY_LEVELS;
       set.shift   = 2'(shift);
       set.enables = 12'hFFF;
-      batch.delete();
-      while (batch.size() < STICKY_COUNT)
-        batch.push_back(sticky_samples(random_segment(set), set.levels));
-      missed = start_error_missed(batch, set.levels, set.shift);
+
+      // About one random batch in twenty leaves a start error of 1 or 2 unseen, because the LLR
+      // scaling and saturation hide it in most symbols. Such a batch is drawn again in whole.
+      missed = 0;
+      for (int draw = 0; draw < STICKY_DRAWS && missed >= 0; draw++) begin
+        batch.delete();
+        while (batch.size() < STICKY_COUNT)
+          batch.push_back(sticky_samples(random_segment(set), set.levels));
+        missed = start_error_missed(batch, set.levels, set.shift);
+      end
       if (missed >= 0)
-        bench_fault($sformatf("sticky segments miss a %s start error in state %0d bit %0d",
+        bench_fault($sformatf("%0d sticky batches all miss a %s start error in state %0d bit %0d", STICKY_DRAWS,
                               missed < 36 ? "forward" : "backward", (missed % 36) / 9, missed % 9));
       wait_idle_queue();
       commit(set);
