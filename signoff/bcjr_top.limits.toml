@@ -79,3 +79,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_segment_latency_cycles"
 max = 97
+
+# Outline at RTL freeze: 68% flat utilization in a 2:1 landscape outline
+# (289.008 x 144.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41860
