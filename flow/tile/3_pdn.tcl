@@ -33,6 +33,32 @@ foreach pair $grid_connects {
 }
 pdngen
 
+# Supply pins at the top's landing sites; the straps stay whole
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach strap $straps {
+    lassign $strap layer x1 y1 x2 y2
+    foreach site $supply_pin_sites {
+      set site_y1 [ord::microns_to_dbu $site]
+      set site_y2 [ord::microns_to_dbu [expr {$site + $supply_pin_length}]]
+      if {$site_y1 < $y1 || $site_y2 > $y2} {
+        error "$net_name pin site at $site um lies off its strap"
+      }
+      odb::dbBox_create $bpin $layer $x1 $site_y1 $x2 $site_y2
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 # ===============================================================
 # Results
 # ===============================================================

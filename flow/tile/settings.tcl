@@ -53,6 +53,8 @@ set routing_layers    {M2-M5    M3-M5}
 
 # The followpins carry the rails. The M5 straps, a VDD and a VSS side by
 # side, are the tile's supply pins, and the top's M6 straps land on them.
+# Six pairs 6.912 um apart are centred on the core, so that no rail runs
+# more than half a pitch past its last strap (run r07).
 #                     layer     width     pitch     offset
 set rail_stripes {
                       {M1       0.018     0.54      0}
@@ -60,10 +62,22 @@ set rail_stripes {
 }
 #                     layer     width     spacing   pitch     offset
 set strap_stripes {
-                      {M5       0.12      0.072     10.8      2.7}
+                      {M5       0.12      0.072     6.912     3.144}
 }
 set grid_connects     {{M1 M2} {M2 M5}}
 set supply_pin_layer  M5
+
+# The supply pins are drawn only at the sites where the top's M6 straps
+# cross the M5 straps, so that the top's analysis draws the tile's current
+# where it enters. A site holds one strap of each net, since VDD and VSS
+# swap between the two tile rows. Sites come every 2.7 um from 5.96 um,
+# with one more over the port registers in the 6 um band that the top
+# keeps for the sample broadcast on M6.
+set supply_pin_length 0.77
+set supply_pin_sites  {3.3 65.05}
+for {set site 0} {$site < 22} {incr site} {
+  lappend supply_pin_sites [expr {5.96 + 2.7 * $site}]
+}
 
 # ===============================================================
 # Scan
@@ -94,17 +108,12 @@ set scan_first_stages {}
 # Placement
 # ===============================================================
 
-# The scan flops fill 84% of the core, so the target sits just above it.
-set place_density     0.90
+# The scan flops fill 84% of the core. The target sits just above it, and
+# low enough to spread cells away from the strap pairs, whose via stacks
+# cut two M4 tracks at every rail.
+set place_density     0.87
 
-# The sample buffer's read multiplexers gather beside the M5 strap pair at
-# x = 13.5 um near the pins, where the strap's via stacks cut the horizontal
-# tracks; global route overflowed there by two tracks. The local density is
-# capped.
-#                     x1        y1        x2        y2        percent
-set density_caps {
-                      {10.5     3.0       16.5      9.5       80}
-}
+set density_caps {}
 
 # ===============================================================
 # Clock tree
