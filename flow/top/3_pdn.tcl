@@ -58,25 +58,36 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Tile grids
 # ===============================================================
 
-# M6 straps cross the tiles' M5 supply pins and stop a band short of
-# each tile's street edge. The north row (R0) has that edge at the
-# bottom and the south row (MX) at the top, so the two patterns mirror.
-# Every pair lies within the pins' length, since vias that would hang
-# over a pin's end are dropped.
+# M6 straps cross the tiles' M5 supply pins at the pins' sites, one pair
+# to a site. A site lies in tile coordinates, so the south row (MX) takes
+# it mirrored, and VDD and VSS swap there.
 lassign $m6_straps layer width pitch pair
 set tile [[ord::get_db] findMaster $tile_master]
 set tile_height [microns [$tile getHeight]]
-set pin_top [microns [[[$tile findMTerm VDD] getBBox] yMax]]
-set pair_extent [expr {$pair + $width}]
-set m6_pairs [expr {int(floor(($pin_top - $street_band - $pair_extent) / $pitch)) + 1}]
-set north_offset [expr {$street_band + $width / 2}]
-set south_offset [expr {$tile_height - $street_band - $pair_extent - ($m6_pairs - 1) * $pitch + $width / 2}]
+set sites {}
+foreach mpin [[$tile findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    dict set sites [microns [$box yMin]] [microns [$box yMax]]
+  }
+}
 
-foreach {grid orient offset} [list tiles_north R0 $north_offset tiles_south MX $south_offset] {
+foreach {grid orient} {tiles_north R0 tiles_south MX} {
   define_pdn_grid -name $grid -macro -cells $tile_master -orient $orient \
     -voltage_domains CORE -starts_with POWER -grid_over_boundary
-  add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset \
-    -spacing [expr {$pair - $width}] -number_of_straps $m6_pairs
+  dict for {site_y1 site_y2} $sites {
+    lassign [list $width $pair] site_width site_pair
+    if {$site_y1 < $street_band} {
+      lassign $m6_band_straps site_width site_pair
+    }
+    set margin [expr {($site_y2 - $site_y1 - $site_pair - $site_width) / 2 + $site_width / 2}]
+    if {$orient eq "R0"} {
+      set offset [expr {$site_y1 + $margin}]
+    } else {
+      set offset [expr {$tile_height - $site_y2 + $margin}]
+    }
+    add_pdn_stripe -grid $grid -layer $layer -width $site_width -pitch $pitch -offset $offset \
+      -spacing [expr {$site_pair - $site_width}] -number_of_straps 1
+  }
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 }
@@ -105,11 +116,29 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 # Every supply shape lies inside the die and out of the keep-out, no M6
-# strap in the street or its bands, and no M7 strap on the core_clk pin.
+# strap in the street, none in its bands but at the tiles' pin sites, no M7
+# strap on the core_clk pin, and a V5 landing on every pin shape of every
+# tile.
 set keepout [list [expr {$die_width - $keepout_width}] [expr {$die_height - $keepout_height}] \
                   $die_width $die_height]
-set band [list 0 [expr {$tile_height - $street_band}] \
-               $die_width [expr {$tile_height + $street_height + $street_band}]]
+set street_top [expr {$tile_height + $street_height}]
+set street [list 0 $tile_height $die_width $street_top]
+set bands [list [list 0 [expr {$tile_height - $street_band}] $die_width $tile_height] \
+                [list 0 $street_top $die_width [expr {$street_top + $street_band}]]]
+set site_spans {}
+dict for {site_y1 site_y2} $sites {
+  lappend site_spans [list [expr {$tile_height - $site_y2}] [expr {$tile_height - $site_y1}]] \
+                     [list [expr {$street_top + $site_y1}] [expr {$street_top + $site_y2}]]
+}
+proc on_site {y1 y2} {
+  foreach span $::site_spans {
+    lassign $span span_y1 span_y2
+    if {$y1 >= $span_y1 && $y2 <= $span_y2} {
+      return 1
+    }
+  }
+  return 0
+}
 set clock_pin_box [list [microns [$clock_box xMin]] [microns [$clock_box yMin]] \
                         [microns [$clock_box xMax]] [microns [$clock_box yMax]]]
 foreach net_name {VDD VSS} {
@@ -125,17 +154,55 @@ foreach net_name {VDD VSS} {
       if {$x1 < 0 || $y1 < 0 || $x2 > $die_width || $y2 > $die_height} {
         error "$net_name shape $x1 $y1 $x2 $y2 outside the die"
       }
-      if {[$wire isVia] || [$wire getWireShapeType] ni {STRIPE FOLLOWPIN}} {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M5"} {
+          lappend landings($net_name) [list $x1 $y1 $x2 $y2]
+        }
+        continue
+      }
+      if {[$wire getWireShapeType] ni {STRIPE FOLLOWPIN}} {
         continue
       }
       set wire_layer [[$wire getTechLayer] getName]
       incr straps($net_name,$wire_layer)
-      if {$wire_layer eq "M6" && [overlaps $band $x1 $y1 $x2 $y2]} {
-        error "$net_name M6 strap at y $y1 in the street band"
+      if {$wire_layer eq "M6" && [overlaps $street $x1 $y1 $x2 $y2]} {
+        error "$net_name M6 strap at y $y1 in the street"
+      }
+      foreach band $bands {
+        if {$wire_layer eq "M6" && [overlaps $band $x1 $y1 $x2 $y2] && ![on_site $y1 $y2]} {
+          error "$net_name M6 strap at y $y1 in a street band off the tiles' pin sites"
+        }
       }
       if {$wire_layer eq "M7" && [overlaps $clock_pin_box $x1 $y1 $x2 $y2]} {
         error "$net_name M7 strap on the core_clk pin"
       }
+    }
+  }
+}
+
+set site_pins 0
+foreach mpin [[$tile findMTerm VDD] getMPins] {
+  incr site_pins [llength [$mpin getGeometry]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set tile_box [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
+  foreach net_name {VDD VSS} {
+    set count 0
+    foreach landing $landings($net_name) {
+      if {[overlaps $tile_box {*}$landing]} {
+        incr count
+      }
+    }
+    if {$count < $site_pins} {
+      error "[$inst getName] has $count $net_name landings on M5 for $site_pins pin shapes"
     }
   }
 }
@@ -158,8 +225,7 @@ foreach wire_layer {M1 M2 M6 M7 M8 M9} {
     $straps(VDD,$wire_layer) $straps(VSS,$wire_layer)]
 }
 report_line $report [format "M7 offset      %8.3f um" $m7_offset]
-report_line $report [format "M6 per tile    %8d pairs from %.3f um (north) and %.3f um (south)" \
-  $m6_pairs $north_offset $south_offset]
+report_line $report [format "M6 per tile    %8d pairs on %d pin shapes a net" [dict size $sites] $site_pins]
 close $report
 
 check_power_grid -net VDD

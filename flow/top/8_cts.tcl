@@ -22,7 +22,8 @@ read_tile_liberty $stage_corners
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_timing
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_timing \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # The port budgets now follow the mean clock arrival at the registers
 set ::clock_tree_built 1

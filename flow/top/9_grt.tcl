@@ -49,13 +49,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # The repaired placement is routed afresh, so that the overflow is that of
-# the final routes alone.
+# the final routes alone. The grid's stacks in the street leave single
+# tracks over capacity here and there, so the router gets more rounds than
+# its default 50 to clear them.
 join_fences
 detailed_placement -max_displacement $max_displacement
 check_placement
 clear_route_markers
 global_route -allow_congestion -congestion_report_file $build/9_grt.congestion.rpt \
-  -guide_file $build/9_grt.guide
+  -guide_file $build/9_grt.guide -congestion_iterations $grt_final_iterations
 
 # ===============================================================
 # Results

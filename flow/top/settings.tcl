@@ -95,6 +95,11 @@ set m9_straps         {M9       2.0       8.0       4.0       1.0}
 set m6_straps         {M6       0.288     5.4       0.384}
 set street_band       6.0
 
+# The tiles' pin sites in the band take narrower pairs, which leave the
+# broadcast more of the band's tracks.
+#                     width     pair
+set m6_band_straps    {0.16      0.288}
+
 # Via arrays
 # The deck wants 45 nm between V6 cuts, where the technology LEF allows
 # 34, and M8 to M9 arrays on the default pitch fail the GDS check.
@@ -159,6 +164,12 @@ set clock_wire_layer  M5
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer   BUFx12_ASAP7_75t_L
 
+# The tree builder's default clusters came out at three or four registers
+# a leaf (run r07). Leaves of up to 24 registers within 30 um cut the
+# insertion at SS from 361 to 309 ps (run r08).
+set cts_cluster_size     24
+set cts_cluster_diameter 30
+
 # ===============================================================
 # Timing repair
 # ===============================================================
@@ -174,8 +185,14 @@ set grt_margins       {10       10}
 # ===============================================================
 
 # Share of each layer's tracks held back for the detailed router's pin
-# access and vias, as in the tile
-set grt_adjustment    0.20
+# access and vias. The tile holds back 0.20. The street's supply stacks
+# already take their tracks from the global router's capacity, and at 0.20
+# every layout of the revised grid left one or two gcell edges one track
+# over (run r08), so the top holds back 0.15.
+set grt_adjustment    0.15
+
+# Rounds of the final global route
+set grt_final_iterations 200
 
 # Layer plan of the street, by the tile pins that each group reaches. The
 # sample broadcast runs on M6 over the street and the bands beside it,
