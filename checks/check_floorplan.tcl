@@ -487,7 +487,7 @@ check "keep-out blocked" {
   }
   set open_layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [string match M* [$layer getName]]} {
+    if {[$layer getType] eq "ROUTING"} {
       set blocked 0
       foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -500,7 +500,7 @@ check "keep-out blocked" {
   }
   list [expr {$placement && $open_layers eq {}}] \
     [format "%s x %s um, placement %s, routing %s" $keepout_width $keepout_height \
-      [expr {$placement ? "blocked" : "open"}] [expr {$open_layers eq {} ? "blocked on M1 to M9" : "open on $open_layers"}]]
+      [expr {$placement ? "blocked" : "open"}] [expr {$open_layers eq {} ? "blocked on every routing layer" : "open on $open_layers"}]]
 }
 
 check "keep-out clear" {

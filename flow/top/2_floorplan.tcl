@@ -126,7 +126,7 @@ set keepout [list [expr {$die_width - $keepout_width}] [expr {$die_height - $kee
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 create_blockage -region $keepout
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 9} {
+  if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer [dbu $keepout_x1] [dbu $keepout_y1] \
       [dbu $keepout_x2] [dbu $keepout_y2]
   }
