@@ -339,7 +339,8 @@ edge. The tiles' pin edges face the street in both rows.
 
 The sample bus crosses the die from the distributor to all twelve tiles in one
 cycle, and one copy serves both rows. It runs on M6 over the street and over a
-band along each row's street edge, where the top's M6 straps stay out. The LLR
+band along each row's street edge, where the top's M6 straps stay out but for
+one narrow pair over each tile's port registers (section 7.3). The LLR
 chain and the per-tile lines (seg_sel, eng_en) run on M4 in the street, and the
 street's cells are fed from M7. The LLR streams return in one cycle, ORed at
 each tile pair, to the output register under the keep-out.
@@ -362,7 +363,44 @@ signals on M1 to M7, and its grid uses M6 to M9 with M8 and M9 for supply only.
 The top's M6 straps cross the tiles' M5 straps. The top is fed from the chip's
 bumps on a 40 um grid over the block, VDD and VSS alternating and none over the
 keep-out. Each bump is modelled as feed points across its 16 um pad on the M9
-straps, and these are the top's power sources in sign-off.
+straps, and these are the top's power sources in sign-off. The keep-out is
+obstructed on every routing layer, Pad included.
+
+7.3 Power grid
+--------------
+
+The grid follows from where the first whole sign-off (run r06) dropped, broken
+down by layer in run r07. The tile's drop lay on its M2 rails, which carry
+nearly all of the rail current at 46 ohm/um, between M5 strap pairs 10.8 um
+apart and beyond the last pair at the east end. The rail drop grows with the
+square of the strap pitch and the stack drop with the pitch, so the tile takes
+six pairs 6.912 um apart, centred on its core, so that no rail runs more than
+half a pitch past a strap.
+
+The top's analysis draws a hard block's current at the middle of each of its
+pin shapes. With whole-length pins, each tile's 15.4 mA ran along its 0.12 um
+M5 pins to that point, and 94% of the top's drop lay there. The tile's supply
+pins are therefore drawn only at the sites where the top's M6 straps land:
+every 2.7 um from 5.96 um, one at 65.05 um and one at 3.3 um over the port
+registers, each holding one strap of either net, since VDD and VSS swap
+between the rows. The top places one M6 pair on each site, narrowed to 0.16 um
+in the broadcast band. The straps themselves stay whole in the tile.
+
+Where the control corner meets the street, the top's clock tree holds about
+330 buffers, most of them BUFx12, which delay the top's registers by the
+tiles' own insertion, and they draw 2.7 mW in 320 um2. That spot sets the
+top's drop (3.2% on VDD, run r08). M7 straps at half the pitch over the corner
+were tried, but their stacks overflowed global route at the street's west
+mouth, where the 96 sample pins enter on M4. With leaves of up to 24
+registers within 30 um the top's insertion fell from 361 to 309 ps at SS, but
+the spot stayed. Moving that delay onto one trunk ahead of the top's
+registers is the next step and was not tried.
+
+The tile's drop (0.65% and 0.70%) is set by the rows 2 to 4.3 um from its
+south edge, where the input registers and their clock leaves draw about
+twice the mean power density. Short strap pairs over those rows overflowed
+global route beside the pins. Neither level reaches its share, and the block
+drops about 3.9% on VDD and 3.6% on VSS against 3% (run r08).
 
 8 Sizes and margins
 ===================
