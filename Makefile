@@ -29,6 +29,7 @@ unexport SIGNOFF_MODE
 include tools/tools.mk
 include checks/sims.mk
 include checks/timing.mk
+include checks/views.mk
 
 # ===============================================================
 # Libraries

@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------
+# views.mk  trials of the hand-off views as a new user reads them
+# ---------------------------------------------------------------
+
+TRIAL_BUILD := $(BUILD)/checks/views
+PYTHON_EXE  ?= python3
+
+# ===============================================================
+# Inputs
+# ===============================================================
+
+# The netlist of a level's whole sign-off run, or else its flow's own
+# $(call trial_signoff_netlist,LEVEL,DESIGN)
+trial_signoff_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(2)/layout/final.v) $(BUILD)/$(1)/final.v)
+
+VIEWS_TILE_SIGNOFF_NETLIST ?= $(call trial_signoff_netlist,tile,bcjr_tile)
+VIEWS_TOP_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,top,bcjr_top)
+
+trial_design.tile  := bcjr_tile
+trial_design.top   := bcjr_top
+trial_signoff.tile  = $(VIEWS_TILE_SIGNOFF_NETLIST)
+trial_signoff.top   = $(VIEWS_TOP_SIGNOFF_NETLIST)
+trial_lefs.tile    :=
+trial_lefs.top     := $(BUILD)/tile/views/bcjr_tile.lef
+trial_bumps.top    := signoff/bcjr_top.bumps.toml
+
+# ===============================================================
+# Runs
+# ===============================================================
+
+# One session for each trial. The log is shown once the session ends,
+# and the session's status is the target's.
+# $(call trial_run,NAME,COMMAND)
+trial_run = mkdir -p $(TRIAL_BUILD) && \
+    { $(2) > $(TRIAL_BUILD)/$(1).log 2>&1; status=$$?; cat $(TRIAL_BUILD)/$(1).log; exit $$status; }
+
+# $(call trial_rules,LEVEL)
+define trial_rules
+.PHONY: views-trial-$(1)-lef views-trial-$(1)-netlist views-trial-$(1)-gds
+
+views-trial-$(1)-lef:
+	@echo "abstract of $(1), $(BUILD)/$(1)/views/$(trial_design.$(1)).lef"
+	@$$(call trial_run,$(1)_lef,LEVEL=$(1) LEF=$(BUILD)/$(1)/views/$(trial_design.$(1)).lef \
+	    BUMPS=$(trial_bumps.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -exit -no_init -no_splash checks/views/lef_trial.tcl)
+
+views-trial-$(1)-netlist:
+	@echo "netlist of $(1), $(BUILD)/$(1)/views/$(trial_design.$(1)).v against $$(trial_signoff.$(1))"
+	@$$(call trial_run,$(1)_netlist,DESIGN=$(trial_design.$(1)) BLOCK_LEFS="$(trial_lefs.$(1))" \
+	    VIEW_NETLIST=$(BUILD)/$(1)/views/$(trial_design.$(1)).v SIGNOFF_NETLIST=$$(trial_signoff.$(1)) \
+	    WORK_DIR=$(TRIAL_BUILD)/$(1)_netlist PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -exit -no_init -no_splash checks/views/netlist_trial.tcl)
+
+views-trial-$(1)-gds:
+	@echo "layout of $(1), $(BUILD)/$(1)/views/$(trial_design.$(1)).gds against $(BUILD)/$(1)/final.gds"
+	@$$(call trial_run,$(1)_gds,$(PYTHON_EXE) checks/views/gds_trial.py --design $(trial_design.$(1)) \
+	    --gds $(BUILD)/$(1)/views/$(trial_design.$(1)).gds --lef $(BUILD)/$(1)/views/$(trial_design.$(1)).lef \
+	    --reference $(BUILD)/$(1)/final.gds)
+endef
+
+# $(call trial_liberty_rule,LEVEL,CORNER)
+define trial_liberty_rule
+.PHONY: views-trial-$(1)-lib-$(2)
+views-trial-$(1)-lib-$(2):
+	@echo "timing view of $(1) at $(2), $(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib"
+	@$$(call trial_run,$(1)_lib_$(2),LEVEL=$(1) CORNER=$(2) LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib \
+	    WORK_DIR=$(TRIAL_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_init -no_splash -exit checks/views/liberty_trial.tcl)
+endef
+
+$(foreach level,tile top,$(eval $(call trial_rules,$(level))) \
+    $(foreach corner,$(CORNERS),$(eval $(call trial_liberty_rule,$(level),$(corner)))))
+
+# Every trial runs, and the target fails when one of them failed.
+TRIALS := $(foreach level,tile top,views-trial-$(level)-lef \
+              $(foreach corner,$(CORNERS),views-trial-$(level)-lib-$(corner)) \
+              views-trial-$(level)-netlist views-trial-$(level)-gds)
+
+.PHONY: views-trial
+views-trial:
+	@$(MAKE) --no-print-directory -k $(TRIALS)

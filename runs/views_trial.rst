@@ -1,0 +1,148 @@
+==============================
+Trial of the hand-off views
+==============================
+
+The views of both levels were read as a user of the block would read them
+(make views-trial, checks/views). They are the views that make views wrote
+for run r06, in the tree of commit c100fda: build/tile/views and
+build/top/views. Their GDS, LEF and Liberty files have the sha256 sums that
+the r06 sign-off reports list as inputs, so the trial read exactly what was
+signed off. Nothing was rebuilt.
+
+1 Results
+=========
+
+Every trial passes except the top's keep-out, which is open on the Pad
+layer. The results are given in the following table.
+
+========  =====  ======  ======================================================================
+View      Level  Result  Figures
+========  =====  ======  ======================================================================
+LEF       tile   pass    41.472 x 66.42 um, 253 pin bits on the south edge (M3, M5), VDD and VSS
+                         on M5, M1 to M5 blocked and M6 up open
+LEF       top    fail    289.008 x 144.84 um, 98 pin bits west, 89 east, 98 south (M4, M5, M7),
+                         VDD and VSS on M9, 270 bump feed points (140 VDD, 130 VSS) on their
+                         straps, no pin in or along the keep-out, keep-out blocked on M1 to M9
+                         and open on Pad
+Liberty   tile   pass    SS, TT and FF, 4 port groups, every budget met
+Liberty   top    pass    SS, TT and FF, 8 port groups, every budget met
+netlist   tile   pass    253 ports, 15,212 cells, 15,732 nets, listing sha256 f340386893b37b5f
+netlist   top    pass    285 ports, 6,233 cells, 7,493 nets, listing sha256 3dfa317391c54e92
+GDS       tile   pass    top cell bcjr_tile, box 41.472 x 66.42 um, 199 cells, 170,506 shapes
+GDS       top    pass    top cell bcjr_top, box 289.008 x 144.84 um, 245 cells, 291,908 shapes
+========  =====  ======  ======================================================================
+
+The abstract's obstruction over the keep-out covers M1 to M9, as the layout's
+blockages do, but not Pad, the technology's tenth routing layer. The
+specification asks for the keep-out on all layers, so a chip router may
+still take Pad over the monitor. The fix is an obstruction on Pad over the
+corner when the abstract is written, or the specification naming M1 to M9
+as the layers of the keep-out. The floorplan check counts only the M
+layers, which is why this was not seen before.
+
+No run of the sign-off command left a layout netlist under
+build/signoff/NAME, so the netlist trial compared each view with the flow's
+own build/LEVEL/final.v, which it equals byte for byte. It was run again
+against the layout netlists that the r06 sign-off runs exported
+(build/so_tile_full/layout/final.v and build/so_top_full/layout/final.v),
+with the same listing hashes. Those netlists leave out the cells without a
+signal pin (606 taps in the tile, 1,183 taps and fill in the top), which
+the views keep. The views' GDS files differ from build/LEVEL/final.gds in
+their dates and the order of their records, while every cell, shape,
+property and instance is equal.
+
+2 Port timing
+=============
+
+Each view was timed alone, with the budgets of the constraints counted from
+the view's clock tree path. The margins of each port group are given in the
+following table in ps, as the largest external delay that meets setup and
+the smallest that meets hold, against the budgets.
+
+=======  ==============  ======  =======  =======  ======  =======  =======
+Level    Group           Max     SS       FF       Min     SS       FF
+                         budget  setup    setup    budget  hold     hold
+=======  ==============  ======  =======  =======  ======  =======  =======
+tile     segment inputs  450     519.7    604.0    0       -71.0    -27.5
+tile     llr outputs     555     605.0    638.7    0       -55.6    -31.1
+tile     scan_in         450     540.5    617.1    0       -83.7    -30.1
+tile     scan_out        555     618.1    644.9    0       -58.9    -33.7
+top      smp_*           280     475.5    586.5    0       -134.0   -58.4
+top      llr_*           320     527.1    614.8    0       -125.7   -60.7
+top      apb_p* inputs   5000    9083.6   9543.0   0       -77.6    -29.9
+top      apb_p* outputs  5000    9680.6   9834.2   0       -135.0   -66.1
+top      scan_in[4:0]    280     439.7    569.0    0       -144.8   -60.3
+top      scan_out[4:0]   320     532.9    592.7    0       -113.6   -57.3
+top      scan_in[5]      5000    9842.3   9917.8   0       -86.7    -30.3
+top      scan_out[5]     5000    9867.2   9923.3   0       -106.0   -50.7
+=======  ==============  ======  =======  =======  ======  =======  =======
+
+Every group meets its budget at every corner, TT included. apb_pwdata[31:30]
+have no arc, because no register reads them, and are left out of the APB
+group with that reason. The clocks, resets and scan_en of the top and the
+tile's scan_en have no budget and were not timed.
+
+The views give more margin than the layouts do. The same ports were timed
+once from each level's final DEF and SPEF, with the same constraints and
+libraries, in an OpenROAD session outside the trial. The worst slacks of
+the two are given in the following table in ps.
+
+=======  ==============  ========  ==========  ========  ==========
+Level    Group           View, SS  Layout, SS  View, FF  Layout, FF
+                         setup     setup       hold      hold
+=======  ==============  ========  ==========  ========  ==========
+tile     segment inputs  69.7      65.4        27.5      8.5
+tile     llr outputs     50.0      32.9        31.1      29.0
+top      smp_*           195.5     187.4       58.4      17.2
+top      llr_*           207.1     153.8       60.7      59.5
+top      apb_p* inputs   4083.6    4091.7      29.9      7.2
+=======  ==============  ========  ==========  ========  ==========
+
+Input setup and output hold agree within 9 ps. Input hold reads 19 to 41 ps
+better in the views and output setup 17 to 53 ps better. The timer takes
+the view's clock tree path off its arcs, the smallest for the setup of an
+input and the largest for the hold of an input and for a clock-to-out,
+while the block's budgets count from the mean arrival at its registers.
+The spread of those paths at SS, 146 to 164 ps in the tile and 280 to 324 ps
+at the top, is of the size of the differences. The session that wrote the
+tile's SS view reports 19.3 ps on llr_data[18], less still than the layout's
+figure. A chip timed on these views sees that much more margin at the
+ports than the layout has, although every layout slack is positive.
+
+3 Failure on a bad input
+========================
+
+Each trial was seen to fail once on a copy of a view with one fault,
+written under build/checks/views/bad. The cases are given in the
+following table.
+
+========  =====================================================  ==============================================
+Trial     Fault                                                  Failing line
+========  =====================================================  ==============================================
+LEF       top smp_valid moved to the north edge                  pin sides, smp_valid not west
+LEF       tile llr_valid moved 10 um off the south edge          pin sides, llr_valid not south
+LEF       top llr_valid on M8 beside the keep-out                signal layers, keep-out clear
+LEF       one VDD feed point moved 4 um east                     bumps, 1 feed point off its net's pins
+Liberty   tile SS seg_sel setup tables raised by 200 ps          segment, 450 ps allowed up to 335.9 (seg_sel)
+netlist   one hold buffer changed from BUFx2 to BUFx4            structure, 1 line only in the view
+netlist   one AND2 input moved to its other input's net          structure, 2 net lines only in the view
+GDS       one M2 box added left of the outline                   outline, same run (68,867 M2 shapes for 68,866)
+GDS       one M5 VDD strap removed                               same run (4,673 M5 shapes for 4,674)
+GDS       top cell renamed                                       top cell
+========  =====================================================  ==============================================
+
+Every such run exited with status 1. The commands for two of them stand in
+checks/views/README.rst.
+
+4 Not tried
+===========
+
+The SPEF and SDC views were not read. The abstract was not placed or
+routed in a chip context, the netlist view was not simulated, and the
+views' GDS was not checked for DRC or LVS here, which sign-off did on the
+same file. Leakage and power in the Liberty views were not looked at.
+
+The integration notes give the views' files as build/views/bcjr_top.gds and
+so on, while make views writes them to build/tile/views and
+build/top/views. A user following the notes will not find the files, and
+the notes need the real paths.
