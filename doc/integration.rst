@@ -2,77 +2,350 @@
 Murdochite-BCJR integration notes
 ===================================
 
-1 Deliverables
-==============
+bcjr_top is hardened as one block of 289.008 x 144.84 um in ASAP7, with the
+twelve engine tiles (bcjr_tile) inside it in two rows of six. The chip places
+it as a macro, connects its pins and feeds its M9 supply straps from bumps
+directly over it.
+The figures below come from run r06, whose views are the ones handed off.
+The block is not signed off, because the static IR drop misses its share at
+both levels (r06 Whole sign-off at both levels).
 
-Murdochite-BCJR is delivered as a hardened block, bcjr_top, with the twelve
-engine tiles inside it. The views that ``make views`` builds from the tagged
-tree are given in the following table. Every file is built, none is committed.
+1 Pins
+======
 
-=====================  ==================================  ============================================
-View                   File                                Use
-=====================  ==================================  ============================================
-layout                 build/views/bcjr_top.gds            merge into the chip GDS
-abstract               build/views/bcjr_top.lef            placement and routing at the chip level
-timing, slow           build/views/bcjr_top_SS.lib         setup at SS, 0.63 V, 100 C
-timing, fast           build/views/bcjr_top_FF.lib         hold at FF
-netlist                build/views/bcjr_top.v              chip netlist, gate-level simulation
-parasitics             build/views/bcjr_top.spef           chip-level timing with the block flat
-constraints            build/views/bcjr_top.sdc            the block's func constraints as signed off
-=====================  ==================================  ============================================
+Every port bit has one pin. The pins are given by side and layer in the
+following table, as placed in the routed top of run r06
+(build/top/final.def) from pin_sides and clock_pin in flow/top/settings.tcl.
+The ports are specified in the Murdochite-BCJR interface, section 1.
 
-The tile's own views are built beside them under build/views/ with the prefix
-bcjr_tile. The loop-slack table (the worst slack of every forward and backward
-recursion loop at SS, from extracted parasitics) is in runs/.
+======  =====  ====  ==============================================  ===========================================
+Side    Layer  Pins  Ports                                           Place
+======  =====  ====  ==============================================  ===========================================
+west    M4     98    smp_data, smp_valid, smp_start                  y = 66.492 to 78.204 um, the street's end
+east    M4     89    llr_data, llr_valid, llr_tag                    y = 78.492 to 86.940 um, below the keep-out
+south   M5     97    apb_* (83 bits with apb_clk and apb_rst_n),     x = 1.020 to 40.092 um, the control corner
+                     core_rst_n, scan_en, scan_in, scan_out
+south   M7     1     core_clk                                        x = 144.528 um, the middle of the edge
+north          0
+supply  M9     2     VDD, VSS                                        the M9 straps over the whole block
+======  =====  ====  ==============================================  ===========================================
 
-2 Placement in the chip
-=======================
+The block has 285 signal pins. The M4 and M5 pins are 0.024 x 0.084 um at a
+pitch of at least 0.096 um, and core_clk is 0.032 um wide and 0.4 um long.
+The abstract blocks M1 to M9 over the whole outline, and chip wires end at
+the pins without crossing the block. Each tile's abstract has 253 signal pins,
+all on its street edge on M3 and M5, with VDD and VSS on M5.
 
-The block's samples come from the feeder, which abuts the west edge, and its
-LLRs go east to the Hamming decoder across a channel. APB, clocks, resets and
-scan pins are on the south edge. A 40 x 40 um keep-out on all layers sits at the
-north-east corner for the module's process and temperature monitor, and the
-block has no pins along it. Plain channels between the block and its
-neighbours are at most 12 um.
-
-3 Power
-=======
-
-The block is fed from the chip's bumps on a 40 um grid over it, VDD and VSS
-alternating and none over the keep-out. Its grid uses M6 to M9, with M8 and M9
-for supply only. The static IR drop limit of 3% per rail is shared out as 2.5%
-for the top's grid from the bumps and 0.5% for each tile's grid from its own
-pins.
-
-4 Clocks and port timing
+2 Clocks and port timing
 ========================
 
-core_clk (1.418 GHz) and apb_clk (100 MHz) are asynchronous. The block's port
-budgets count from the mean arrival of core_clk at the block's registers, as
-the following table gives.
+The two clocks are asynchronous. Their pins and periods are given in the
+following table (Murdochite-BCJR specification, section 6.2).
 
-=========  ================  ======================================
-Ports      Budget            Note
-=========  ================  ======================================
-smp_*      280 ps input      feeder abuts the west edge
-llr_*      320 ps output     Hamming decoder across a channel
-apb_p*     5 ns in and out   APB on the south edge
-=========  ================  ======================================
+=========  =========================  =======  =======  ===================
+Clock      Pin                        func     shift    Uncertainty (setup,
+                                                        hold)
+=========  =========================  =======  =======  ===================
+core_clk   M7, south, x = 144.528 um  705 ps   10 ns    21 ps, 8 ps
+apb_clk    M5, south, x = 30.972 um   10 ns    10 ns    21 ps, 8 ps
+=========  =========================  =======  =======  ===================
 
-5 LLR bit order
-===============
+core_clk enters on M7 at the middle of the south edge, over a south-row tile,
+and reaches the street on M7. A balanced tree along the street feeds the
+top's registers and the twelve tile clock pins. apb_clk enters with the APB
+pins under the control corner. The insertion from each clock pin to the top's
+registers is given in the following table in ps. These are the layout flow's
+own figures for the routed top of run r06 (build/top/12_final.rpt), not
+sign-off's.
 
-Each 10-bit LLR pair holds the LLR of the left Gray bit in bits 9:5 and that of
-the right Gray bit in bits 4:0. The Hamming decoder must read the pair in this
-order, or symbols 1 and 3 are exchanged. This order is the block's definition
-(Murdochite-BCJR interface, section 3) and must be matched by the decoder's
-input mapping at integration.
+=========  ======  =====  =====  =====  =========
+Clock      Corner  Mean   Min    Max    Registers
+=========  ======  =====  =====  =====  =========
+core_clk   SS      320.1  316.3  325.4  813
+core_clk   TT      230.8  226.6  236.1  813
+core_clk   FF      180.7  175.8  185.6  813
+apb_clk    SS      150.9  148.0  153.7  161
+apb_clk    TT      106.6  104.2  108.8  161
+apb_clk    FF       82.6   80.3   84.8  161
+=========  ======  =====  =====  =====  =========
 
-6 Resets and start-up
+Every port budget counts from the clock at the port register nearest the mean
+arrival, and the port registers lie within 0.6 ps (core_clk) and 1.2 ps
+(apb_clk) of the mean at every corner. The chip registers that launch into
+the block or capture from it must therefore see the clock of the pin delayed
+by this mean insertion. The budgets of the functional mode are given in the
+following table, each driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with
+the layout's worst slack in ps from the final DEF and SPEF of run r06 (Trial
+of the hand-off views, section 2). The APB outputs were not in that
+comparison.
+
+==============  ======  =================================  =========  ========
+Ports           Budget  Chip side                          Setup, SS  Hold, FF
+==============  ======  =================================  =========  ========
+smp_*           280 ps  feeder, which abuts the west edge  187.4      17.2
+llr_*           320 ps  Hamming decoder across a channel   153.8      59.5
+apb_p* inputs   5 ns    APB master                         4091.7     7.2
+apb_p* outputs  5 ns    APB master                         n/a        n/a
+==============  ======  =================================  =========  ========
+
+3 Resets
+========
+
+Both resets are asynchronous and active low at the pins and are synchronized
+inside, so each clock must run while its reset is low. Their minimum lengths
+and releases are given in the following table (Murdochite-BCJR interface,
+section 8.1).
+
+==========  =================  ==============================================
+Reset       Minimum low time   Release
+==========  =================  ==============================================
+core_rst_n  4 core_clk cycles  every core flop, top and tiles alike, leaves
+                               reset in the same cycle, 5 core_clk cycles
+                               after the pin rises
+apb_rst_n   4 apb_clk cycles   the register block leaves reset 2 apb_clk
+                               cycles after the pin rises
+==========  =================  ==============================================
+
+The core domain enters reset at the sixth or seventh core_clk rising edge
+after core_rst_n falls, as its synchronizer decides. After a core reset the
+sample port stays closed until the configuration has been sent again, at most
+10 apb_clk cycles after core_rst_n rises when the APB side is out of reset, and
+a segment that starts while the port is closed is ignored whole. After an APB
+reset the block commits the defaults by itself, and segments whose first beat
+is sampled more than 6 apb_clk cycles after apb_rst_n rises use them. Either
+reset may be asserted at any time, alone or with the other. Neither has a port
+budget, because the constraints bound each pin's path to the first stage of
+its synchronizer to 705 ps inside the block.
+
+4 Scan
+======
+
+scan_en high shifts every chain and opens every clock gate, and both clocks
+then run at 10 ns. scan_en must change only between shift and capture, and
+must then be held for at least one shift period. The chains are given in the
+following table. Their lengths were measured by the scan shift check (make scan-shift)
+on the netlists of run r06, build/top/final.v with build/tile/final.v in every
+engine. It traces each chain from scan_out back to scan_in and then shifts a
+random pattern through all of them in simulation. Every flop of the netlist
+is on a chain (37,634 of 37,634). An inverted chain returns the complement of
+what entered it.
+
+=====  ==========  ===========  ========  =============================  =====  ========
+Chain  Input       Output       Clock     Contents                       Flops  Polarity
+=====  ==========  ===========  ========  =============================  =====  ========
+0      scan_in[0]  scan_out[0]  core_clk  tile chain 0, u_tile[0] to 11  9168   direct
+1      scan_in[1]  scan_out[1]  core_clk  tile chain 1, u_tile[0] to 11  9168   direct
+2      scan_in[2]  scan_out[2]  core_clk  tile chain 2, u_tile[0] to 11  9168   direct
+3      scan_in[3]  scan_out[3]  core_clk  tile chain 3, u_tile[0] to 11  9156   direct
+4      scan_in[4]  scan_out[4]  core_clk  the top's core_clk flops       813    inverted
+5      scan_in[5]  scan_out[5]  apb_clk   the top's apb_clk flops        161    inverted
+=====  ==========  ===========  ========  =============================  =====  ========
+
+A tile's own chains hold 764, 764, 764 and 763 flops, with chain 3 inverted
+(scan_chains in flow/tile/settings.tcl), and the top stitches only its own
+flops into chains 4 and 5 (scan_chains in flow/top/settings.tcl). In shift
+mode every scan port has a budget of 5 ns. In the functional mode, where the
+chains carry no data, scan_in[4:0] and scan_out[4:0] take the sample and LLR
+budgets, and scan_in[5] and scan_out[5] take the APB budget.
+
+5 Supply
+========
+
+The block is fed from the chip's bumps directly over it, through its own grid
+on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r06 it
+drew 137.01 mW, with each tile counted at 10.76 mW.
+
+5.1 Bumps
+---------
+
+The grid was designed and analysed for the bump plan in the following table,
+from flow/top/settings.tcl and flow/top/bump_sources.tcl.
+
+===========  ==================================================================
+Item         Plan
+===========  ==================================================================
+pitch        40 um in both directions (bump_pitch)
+pad          16 um (bump_pad)
+grid         7 columns from x = 24.504 um and 4 rows from y = 12.42 um, centred
+             on the die
+nets         VDD and VSS alternating in both directions, VDD at the south-west
+             bump, so each rail's nearest bumps are 56.6 um apart
+keep-out     no pad reaches into it, which leaves out the bump at
+             (264.504, 132.42) um
+count        27 bumps, 14 VDD and 13 VSS
+feed points  every 4 um across each pad (bump_feed_step) on each M9 strap of
+             its rail under the pad, 140 VDD and 130 VSS
+===========  ==================================================================
+
+make bumps writes the feed points into signoff/bcjr_top.bumps.toml from these
+settings and m9_straps, and sign-off takes them as the top's supply sources.
+The file must be rebuilt whenever the bump plan or the M9 straps change.
+
+5.2 Drop budget
+---------------
+
+The specification's static IR drop limit of 3% per rail is divided between the
+levels, because their drops add. The shares are given in the following table.
+
+=====  =====  ===============================================================
+Level  Share  Measured from
+=====  =====  ===============================================================
+tile   0.5%   the tile's own M5 supply pins
+top    2.5%   the bumps, with each tile drawing its current at its own pins
+=====  =====  ===============================================================
+
+The chip's grid must place the bumps at the points above, landing on the
+block's M9 straps, and must hold every bump at 0.7 V (VDD) and 0 V (VSS),
+the supplies at which the drop is analysed. The chip's own drop up to the
+bumps is outside the block's 3%.
+
+5.3 Grid
+--------
+
+The grid is set by the layout settings in the following table, whose widths,
+pitches and offsets stand in the settings files.
+
+===========================  =====  ====================================================
+Setting                      Layer  Use
+===========================  =====  ====================================================
+m9_straps                    M9     VDD and VSS straps over the whole block, which are
+                                    its supply pins and carry the bumps
+m8_straps                    M8     straps between M9 and M7
+m7_straps                    M7     straps across the block, which feed the M6 straps
+                                    and, through stacked vias to the M2 rails, the
+                                    cells of the street and the corners, with the
+                                    core_clk pin left in a gap
+m6_straps                    M6     strap pairs over each tile, fed from M7 and landing
+                                    on the tile's supply pins, clear of a band of
+                                    street_band along each row's street edge
+supply_pin_layer (tile)      M5     the tile's supply pins (flow/tile/settings.tcl)
+===========================  =====  ====================================================
+
+The measured drops are given in the README's table of results.
+
+6 Keep-out and street
 =====================
 
-Both resets are asynchronous and active low and are synchronized inside. The
-minimum lengths are 4 cycles of each domain's clock. After a core reset the
-sample port opens once the configuration has been sent again (Murdochite-BCJR
-interface, section 6.4), so the feeder may stream from the release on and the
-first segments are ignored whole until the port opens.
+6.1 Keep-out
+------------
+
+A 40 x 40 um keep-out at the north-east corner (x = 249.008 to 289.008 um,
+y = 104.84 to 144.84 um) is reserved for the module's process and temperature
+monitor. The layout blocks it for placement and on every routing layer from
+M1 to M9, puts no supply shape or bump over it, and places no pin along its
+edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract blocks M1 to M9
+over the whole outline, keep-out included, but leaves the Pad layer open
+(Trial of the hand-off views, section 1). Until the abstract carries an
+obstruction on Pad, the chip must keep its Pad layer and bumps out of the
+corner itself.
+
+6.2 Street
+----------
+
+The two tile rows face each other across a street of 12 um
+(y = 66.42 to 78.42 um) that runs the full width of the block. It is the only
+channel between tiles, since the tiles abut within a row. The abstract covers
+it, and the chip never routes there. What runs in the street is given in the
+following table (Murdochite-BCJR specification, section 7.2, and
+net_layer_plan in flow/top/settings.tcl).
+
+===============================  ==================================================
+Contents                         Layer
+===============================  ==================================================
+input register and distributor   cells at the west end
+sample broadcast, 151 nets       M6 over the street and a 6 um band along each
+                                 row's street edge, with repeaters
+LLR OR chain, 89 bits            M4, ORed at each tile pair toward the output
+                                 register below the keep-out
+seg_sel and eng_en to each tile  M4
+core_clk tree                    M5 to M7
+supply of the street's cells     M7 straps with stacked vias to the M2 rails
+===============================  ==================================================
+
+Only nets whose pins lie two tiles or more apart are held to these layers,
+and the router places the shorter hops. Outside the block the feeder abuts
+the west edge. The LLR budget leaves 320 ps outside the block for the wire
+across the channel to the Hamming decoder and for its input.
+
+7 LLR pair order
+================
+
+Each 10-bit LLR pair holds the LLR of the left Gray bit in bits 9:5 and that
+of the right Gray bit in bits 4:0, with symbol m of a beat in llr_data bits
+10m+9:10m (Murdochite-BCJR interface, section 3). The Gray code of a symbol d
+is 00, 01, 11, 10 for d = 0 to 3, left bit first, and a positive LLR favours
+0. This order is the block's definition and must be agreed with the owner of
+the Hamming decoder, whose input mapping has to match it. A decoder that reads
+the pair the other way exchanges symbols 1 and 3 and shows no other sign of
+the fault.
+
+8 Hand-off views
+================
+
+make views writes the views of both levels from their final layouts into
+build/tile/views and build/top/views. None of them is committed. The top's
+views are given in the following table, and the tile has the same set with
+the prefix bcjr_tile.
+
+===========  =============================================  ====================================
+View         File                                           Written
+===========  =============================================  ====================================
+abstract     bcjr_top.lef                                   in one session on the final database
+netlist      bcjr_top.v                                     in the same session
+parasitics   bcjr_top.spef                                  in the same session
+timing       bcjr_top_SS.lib, bcjr_top_TT.lib,              each corner in a session of its own,
+             bcjr_top_FF.lib                                from the SDC without input drivers
+constraints  bcjr_top.sdc                                   as a copy of the top's constraints
+layout       bcjr_top.gds                                   by merging the final DEF with the
+                                                            cell and tile GDS
+===========  =============================================  ====================================
+
+Each corner has its own session because with several corners loaded every
+view took the slow corner's clock to output. The drivers are left out
+because a driver on the clock port would be counted into every arc. The SDC
+takes its mode from SIGNOFF_MODE (func or shift) and sources the sign-off
+command's sdc.tcl for at_mean_arrival. A chip session that reads it needs
+that file too.
+
+make views-trial reads the views as a user of the block would (checks/views).
+On the views of run r06 it found the following (Trial of the hand-off views).
+
+* The tile's abstract, both levels' timing views, netlists and GDS pass.
+* The top's abstract fails, because the keep-out is open on Pad (section 6.1).
+* The timing views read 17 to 53 ps more setup margin on the outputs and 19
+  to 41 ps more hold margin on the inputs than the layout's own timing.
+  Input setup and output hold agree within 9 ps. A chip timed on these views
+  should keep that margin in hand, or take the layout's figures of section 2.
+* The SPEF and SDC views were not read, and the abstract was not placed or
+  routed in a chip.
+
+9 Loop-slack table
+==================
+
+The loop-slack table is part of the hand-off, in runs/loop_slack.rst (Loop
+slack of the recursion engines). make loop-slack writes it with
+checks/loop_slack.tcl from flat timing at SS in func mode, with every tile's
+netlist and extracted parasitics linked into the top. Every forward loop has
+18.3 ps and every backward loop 20.3 ps of slack, which makes 18.3 ps the
+worst of the 24 loops. A run of it on the layouts of run r06 gave the same
+table.
+
+10 Estimates
+============
+
+The following figures rest on an estimate or a model.
+
+* The block's power of 137.01 mW (run r06) takes its activity from a
+  simulation without cell delays, so glitch power is left out.
+* Each tile counts in the top's power and drop with the 10.76 mW of the
+  tile's own run r06, drawn at its supply pins.
+* The bumps are modelled as feed points on the M9 straps under each pad, held
+  at ideal supplies, without the resistance of the bump or the chip.
+* The IR drop is static only, at the workload's power. No dynamic drop was
+  analysed.
+* The clock insertion of section 2 is the layout flow's own timing of run
+  r06, not sign-off's.
+* One set of RC rules serves extraction at the slow and the fast corner
+  (sign-off of run r06).
+* The timing views are models of the routed levels and read more port margin
+  than the layouts (section 8).
