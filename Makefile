@@ -277,9 +277,11 @@ equiv: equiv-tile equiv-top
 .PHONY: signoff test clean
 
 # One sign-off run at a time: each takes most of the machine's memory.
+SIGNOFF_ARGS ?= -j 6
+
 signoff: views equiv
-	$(call signoff_run,signoff/bcjr_tile.toml)
-	$(call signoff_run,signoff/bcjr_top.toml)
+	$(call signoff_run,signoff/bcjr_tile.toml) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
 	$(MAKE) test-checks
 	$(MAKE) -k timing-checks
 
