@@ -15,6 +15,7 @@ set flat_load_only  1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 
 set table_file [setting LOOP_TABLE [file join $report_dir loop_slack.rst]]
+set run_name   [expr {[info exists ::env(LOOP_RUN)] ? $::env(LOOP_RUN) : ""}]
 set paths_file [file join $report_dir loop_paths.rpt]
 file delete $paths_file
 
@@ -113,7 +114,7 @@ puts $out "The worst setup slack of each engine's forward and backward recursion
 puts $out "loop comes from flat timing at $corner in $mode mode, with every tile's"
 puts $out "netlist and extracted parasitics linked into the top. A loop is the set"
 puts $out "of paths that start and end on one state register. The inputs are given"
-puts $out "in the following table."
+puts $out "in the following table[expr {$run_name eq "" ? "" : ", from run $run_name"}]."
 puts $out ""
 puts $out [rst_table $inputs]
 puts $out ""

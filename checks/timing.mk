@@ -6,6 +6,7 @@ TIMING_BUILD   := $(BUILD)/checks/timing
 TIMING_THREADS ?= 4
 TIMING_SDC     ?= constraints/bcjr_top.sdc
 LOOP_TABLE     ?= $(TIMING_BUILD)/loop_slack.rst
+LOOP_RUN       ?=
 
 # ===============================================================
 # Inputs
@@ -34,7 +35,7 @@ timing_run = mkdir -p $(TIMING_BUILD) && \
     { MODE=$(2) CORNER=$(3) NUM_THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
       TOP_NETLIST=$(TIMING_TOP_NETLIST) TILE_NETLIST=$(TIMING_TILE_NETLIST) \
       TOP_SPEF=$(call timing_top_spef,$(3)) TILE_SPEF=$(call timing_tile_spef,$(3)) \
-      SDC_FILE=$(TIMING_SDC) REPORT_DIR=$(TIMING_BUILD)/$(4) LOOP_TABLE=$(LOOP_TABLE) \
+      SDC_FILE=$(TIMING_SDC) REPORT_DIR=$(TIMING_BUILD)/$(4) LOOP_TABLE=$(LOOP_TABLE) LOOP_RUN=$(LOOP_RUN) \
       sta -no_init -no_splash -exit $(1) > $(TIMING_BUILD)/$(4).log 2>&1; \
       status=$$?; cat $(TIMING_BUILD)/$(4).log; exit $$status; }
 
