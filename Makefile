@@ -323,11 +323,14 @@ test-checks: scan-shift four-state
 
 test-equiv: equiv
 
-# The README's picture of the top, from the last stage that wrote a DEF
+# The pictures of the top and the tile, from the last stage that wrote a DEF
 picture:
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/top STAGE=$(PICTURE_STAGE) TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/top/save_image.tcl
 	convert $(BUILD)/top/$(PICTURE_STAGE).png -resize 900x doc/images/bcjr_top.png
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/tile STAGE=$(PICTURE_STAGE) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/common/save_image.tcl
+	convert $(BUILD)/tile/$(PICTURE_STAGE).png -resize 600x doc/images/bcjr_tile.png
 
 PICTURE_STAGE ?= final
 
