@@ -389,18 +389,18 @@ in the broadcast band. The straps themselves stay whole in the tile.
 Where the control corner meets the street, the top's clock tree holds about
 330 buffers, most of them BUFx12, which delay the top's registers by the
 tiles' own insertion, and they draw 2.7 mW in 320 um2. That spot sets the
-top's drop (3.2% on VDD, run r08). M7 straps at half the pitch over the corner
+top's drop (3.41% on VDD, run r09). M7 straps at half the pitch over the corner
 were tried, but their stacks overflowed global route at the street's west
 mouth, where the 96 sample pins enter on M4. With leaves of up to 24
 registers within 30 um the top's insertion fell from 361 to 309 ps at SS, but
 the spot stayed. Moving that delay onto one trunk ahead of the top's
 registers is the next step and was not tried.
 
-The tile's drop (0.65% and 0.70%) is set by the rows 2 to 4.3 um from its
+The tile's drop (0.65% and 0.70%, run r09) is set by the rows 2 to 4.3 um from its
 south edge, where the input registers and their clock leaves draw about
 twice the mean power density. Short strap pairs over those rows overflowed
 global route beside the pins. Neither level reaches its share, and the block
-drops about 3.9% on VDD and 3.6% on VSS against 3% (run r08).
+drops 4.06% on VDD and 3.66% on VSS against 3% (run r09).
 
 8 Sizes and margins
 ===================

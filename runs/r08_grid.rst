@@ -168,5 +168,5 @@ The tiles no longer set the top's drop: it lies where the control corner
 meets the street, at the clock buffers (185 BUFx12, 97 BUFx4 and 48 BUFx8
 there, 2.7 mW of the 3.2 mW in 320 um2) that delay the top's registers by
 the tiles' insertion. The block drops about 3.9% on VDD and 3.6% on VSS
-against 3%. Both levels stay in signoff/pending. The figures of the whole
+against 3% in these runs. Both levels stay in signoff/pending. The figures of the whole
 sign-off that followed stand in runs/index.rst.
