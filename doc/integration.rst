@@ -6,15 +6,16 @@ bcjr_top is hardened as one block of 289.008 x 144.84 um in ASAP7, with the
 twelve engine tiles (bcjr_tile) inside it in two rows of six. The chip places
 it as a macro, connects its pins and feeds its M9 supply straps from bumps
 directly over it.
-The figures below come from run r06, whose views are the ones handed off.
-The block is not signed off, because the static IR drop misses its share at
-both levels (r06 Whole sign-off at both levels).
+The figures below come from run r09, a whole sign-off built from commit
+811bbd3, whose views are the ones handed off. The block is not signed off,
+because the static IR drop misses its share at both levels (r09 Whole
+sign-off of the revised grid, release 1.0).
 
 1 Pins
 ======
 
 Every port bit has one pin. The pins are given by side and layer in the
-following table, as placed in the routed top of run r06
+following table, as placed in the routed top of run r09
 (build/top/final.def) from pin_sides and clock_pin in flow/top/settings.tcl.
 The ports are specified in the Murdochite-BCJR interface, section 1.
 
@@ -54,38 +55,42 @@ core_clk enters on M7 at the middle of the south edge, over a south-row tile,
 and reaches the street on M7. A balanced tree along the street feeds the
 top's registers and the twelve tile clock pins. apb_clk enters with the APB
 pins under the control corner. The insertion from each clock pin to the top's
-registers is given in the following table in ps. These are the layout flow's
-own figures for the routed top of run r06 (build/top/12_final.rpt), not
-sign-off's.
+registers is given in the following table in ps, with that of a tile from
+its own clock pin for comparison. These are the layout flow's own figures
+for the routed levels of run r09 (build/top/12_final.rpt and
+build/tile/12_final.rpt), not sign-off's.
 
-=========  ======  =====  =====  =====  =========
-Clock      Corner  Mean   Min    Max    Registers
-=========  ======  =====  =====  =====  =========
-core_clk   SS      320.1  316.3  325.4  813
-core_clk   TT      230.8  226.6  236.1  813
-core_clk   FF      180.7  175.8  185.6  813
-apb_clk    SS      150.9  148.0  153.7  161
-apb_clk    TT      106.6  104.2  108.8  161
-apb_clk    FF       82.6   80.3   84.8  161
-=========  ======  =====  =====  =====  =========
+=========  =========  ======  =====  =====  =====  =========
+Level      Clock      Corner  Mean   Min    Max    Registers
+=========  =========  ======  =====  =====  =====  =========
+bcjr_top   core_clk   SS      308.6  303.0  314.5  813
+bcjr_top   core_clk   TT      223.0  216.4  228.5  813
+bcjr_top   core_clk   FF      174.9  167.6  180.2  813
+bcjr_top   apb_clk    SS      155.8  151.7  161.1  161
+bcjr_top   apb_clk    TT      109.3  105.8  113.9  161
+bcjr_top   apb_clk    FF       84.0   80.9   88.7  161
+bcjr_tile  core_clk   SS      160.3  157.2  163.6  3055
+bcjr_tile  core_clk   TT      117.9  115.1  120.6  3055
+bcjr_tile  core_clk   FF       94.5   91.8   97.0  3055
+=========  =========  ======  =====  =====  =====  =========
 
-Every port budget counts from the clock at the port register nearest the mean
-arrival, and the port registers lie within 0.6 ps (core_clk) and 1.2 ps
-(apb_clk) of the mean at every corner. The chip registers that launch into
-the block or capture from it must therefore see the clock of the pin delayed
-by this mean insertion. The budgets of the functional mode are given in the
+Inside the block the tiles' registers see core_clk 9.7 ps after the top's at
+SS (318.2 ps mean, 315.5 to 321.9 ps, run r09). Every port budget counts
+from the clock at the port register nearest the mean arrival, and the port
+registers lie within 1.1 ps (core_clk) and 1.8 ps (apb_clk) of the mean at
+every corner. The chip registers that launch into the block or capture from
+it must therefore see the clock of the pin delayed by this mean insertion. The budgets of the functional mode are given in the
 following table, each driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with
-the layout's worst slack in ps from the final DEF and SPEF of run r06 (Trial
-of the hand-off views, section 2). The APB outputs were not in that
-comparison.
+the layout's worst slack in ps from the sign-off layout and extracted SPEF of
+run r09 (Trial of the hand-off views, section 5).
 
 ==============  ======  =================================  =========  ========
 Ports           Budget  Chip side                          Setup, SS  Hold, FF
 ==============  ======  =================================  =========  ========
-smp_*           280 ps  feeder, which abuts the west edge  187.4      17.2
-llr_*           320 ps  Hamming decoder across a channel   153.8      59.5
-apb_p* inputs   5 ns    APB master                         4091.7     7.2
-apb_p* outputs  5 ns    APB master                         n/a        n/a
+smp_*           280 ps  feeder, which abuts the west edge  209.4      10.1
+llr_*           320 ps  Hamming decoder across a channel   150.3      52.2
+apb_p* inputs   5 ns    APB master                         4086.7     10.5
+apb_p* outputs  5 ns    APB master                         4668.3     67.7
 ==============  ======  =================================  =========  ========
 
 3 Resets
@@ -123,10 +128,11 @@ its synchronizer to 705 ps inside the block.
 scan_en high shifts every chain and opens every clock gate, and both clocks
 then run at 10 ns. scan_en must change only between shift and capture, and
 must then be held for at least one shift period. The chains are given in the
-following table. Their lengths were measured by the scan shift check (make scan-shift)
-on the netlists of run r06, build/top/final.v with build/tile/final.v in every
-engine. It traces each chain from scan_out back to scan_in and then shifts a
-random pattern through all of them in simulation. Every flop of the netlist
+following table. Their lengths were measured by the scan shift check (make
+scan-shift) in the make signoff of run r09, on build/top/final.v with
+build/tile/final.v in every engine. It traces each chain from scan_out back
+to scan_in and then shifts a random pattern through all of them in
+simulation. Every flop of the netlist
 is on a chain (37,634 of 37,634). An inverted chain returns the complement of
 what entered it.
 
@@ -152,8 +158,9 @@ budgets, and scan_in[5] and scan_out[5] take the APB budget.
 ========
 
 The block is fed from the chip's bumps directly over it, through its own grid
-on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r06 it
-drew 137.01 mW, with each tile counted at 10.76 mW.
+on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r09 it
+drew 136.54 mW, with each tile counted at the 10.734 mW of the tile's own
+sign-off.
 
 5.1 Bumps
 ---------
@@ -194,10 +201,27 @@ tile   0.5%   the tile's own M5 supply pins
 top    2.5%   the bumps, with each tile drawing its current at its own pins
 =====  =====  ===============================================================
 
-The chip's grid must place the bumps at the points above, landing on the
-block's M9 straps, and must hold every bump at 0.7 V (VDD) and 0 V (VSS),
-the supplies at which the drop is analysed. The chip's own drop up to the
-bumps is outside the block's 3%.
+The chip's grid must place the bumps where signoff/bcjr_top.bumps.toml
+puts them (section 5.1), landing on the block's M9 straps, and must hold
+every bump at 0.7 V (VDD) and 0 V (VSS), the supplies at which the drop is
+analysed. The chip's own drop up to the bumps is outside the block's 3%.
+
+The drops measured in the sign-off of run r09 are given in the following
+table. Neither level meets its share, and the block misses the 3% on both
+rails.
+
+=====  =====  ======  ======
+Level  Limit  VDD     VSS
+=====  =====  ======  ======
+tile   0.5%   0.65%   0.70%
+top    2.5%   3.41%   2.96%
+block  3%     4.06%   3.66%
+=====  =====  ======  ======
+
+The tile's worst point lies in the rows along its street edge, where the
+input registers and their clock leaves draw most. The top's lies where the
+control corner meets the street, at the clock buffers that delay the top's
+registers by the tiles' insertion.
 
 5.3 Grid
 --------
@@ -215,13 +239,25 @@ m7_straps                    M7     straps across the block, which feed the M6 s
                                     and, through stacked vias to the M2 rails, the
                                     cells of the street and the corners, with the
                                     core_clk pin left in a gap
-m6_straps                    M6     strap pairs over each tile, fed from M7 and landing
-                                    on the tile's supply pins, clear of a band of
-                                    street_band along each row's street edge
+m6_straps                    M6     strap pairs over each tile, 0.288 um wide, fed from
+                                    M7 and landing on the tile's supply pin sites
+street_band                  M6     the 6 um band along each row's street edge that is
+                                    kept for the sample broadcast
+m6_band_straps               M6     the one pair at the band's pin site, 0.16 um wide
 supply_pin_layer (tile)      M5     the tile's supply pins (flow/tile/settings.tcl)
+supply_pin_sites (tile)      M5     where the tile's supply pins are drawn on its M5
+                                    straps (flow/tile/settings.tcl)
 ===========================  =====  ====================================================
 
-The measured drops are given in the README's table of results.
+The tile has six M5 strap pairs 6.912 um apart, centred on its core. Its
+supply pins are drawn only at the sites where the top's M6 pairs land: every
+2.7 um from 5.96 um, with one more site at 65.05 um and one at 3.3 um over
+the port registers in the band. Each site holds one strap of either net,
+because VDD and VSS swap between the two tile rows, and the straps stay whole
+inside the tile. The top places one M6 pair on each site, narrowed to 0.16 um
+in the band. With whole-length pins the top's analysis drew each tile's
+current at the middle of its pins, where most of the top's drop of run r06
+lay (Murdochite-BCJR specification, section 7.3).
 
 6 Keep-out and street
 =====================
@@ -233,11 +269,9 @@ A 40 x 40 um keep-out at the north-east corner (x = 249.008 to 289.008 um,
 y = 104.84 to 144.84 um) is reserved for the module's process and temperature
 monitor. The layout blocks it for placement and on every routing layer from
 M1 to M9, puts no supply shape or bump over it, and places no pin along its
-edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract blocks M1 to M9
-over the whole outline, keep-out included, but leaves the Pad layer open
-(Trial of the hand-off views, section 1). Until the abstract carries an
-obstruction on Pad, the chip must keep its Pad layer and bumps out of the
-corner itself.
+edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract obstructs the
+keep-out on every routing layer, Pad included, and the trial of the r09
+views found it so (Trial of the hand-off views, section 5).
 
 6.2 Street
 ----------
@@ -308,14 +342,16 @@ command's sdc.tcl for at_mean_arrival. A chip session that reads it needs
 that file too.
 
 make views-trial reads the views as a user of the block would (checks/views).
-On the views of run r06 it found the following (Trial of the hand-off views).
+On the views of run r09 it found the following (Trial of the hand-off views,
+section 5).
 
-* The tile's abstract, both levels' timing views, netlists and GDS pass.
-* The top's abstract fails, because the keep-out is open on Pad (section 6.1).
-* The timing views read 17 to 53 ps more setup margin on the outputs and 19
-  to 41 ps more hold margin on the inputs than the layout's own timing.
-  Input setup and output hold agree within 9 ps. A chip timed on these views
-  should keep that margin in hand, or take the layout's figures of section 2.
+* Every trial passes: both levels' abstracts, timing views, netlists and GDS.
+* The timing views read 14 to 43 ps more setup margin on the outputs and 15
+  to 33 ps more hold margin on the inputs than the layout's own timing.
+  Output hold agrees within 4 ps. Input setup reads 16 to 17 ps more on the
+  sample and segment inputs and 10 ps less on the APB inputs. A chip timed
+  on these views should keep that margin in hand, or take the layout's
+  figures of section 2.
 * The SPEF and SDC views were not read, and the abstract was not placed or
   routed in a chip.
 
@@ -325,27 +361,27 @@ On the views of run r06 it found the following (Trial of the hand-off views).
 The loop-slack table is part of the hand-off, in runs/loop_slack.rst (Loop
 slack of the recursion engines). make loop-slack writes it with
 checks/loop_slack.tcl from flat timing at SS in func mode, with every tile's
-netlist and extracted parasitics linked into the top. Every forward loop has
-18.3 ps and every backward loop 20.3 ps of slack, which makes 18.3 ps the
-worst of the 24 loops. A run of it on the layouts of run r06 gave the same
-table.
+netlist and extracted parasitics linked into the top. The table now comes
+from the sign-off netlists and parasitics of run r09. Every forward loop has
++35.7 ps and every backward loop +34.1 ps of slack, which makes +34.1 ps the
+worst of the 24 loops.
 
 10 Estimates
 ============
 
 The following figures rest on an estimate or a model.
 
-* The block's power of 137.01 mW (run r06) takes its activity from a
+* The block's power of 136.54 mW (run r09) takes its activity from a
   simulation without cell delays, so glitch power is left out.
-* Each tile counts in the top's power and drop with the 10.76 mW of the
-  tile's own run r06, drawn at its supply pins.
+* Each tile counts in the top's power and drop with the 10.734 mW of the
+  tile's own sign-off in run r09, drawn at its supply pin sites.
 * The bumps are modelled as feed points on the M9 straps under each pad, held
   at ideal supplies, without the resistance of the bump or the chip.
 * The IR drop is static only, at the workload's power. No dynamic drop was
   analysed.
 * The clock insertion of section 2 is the layout flow's own timing of run
-  r06, not sign-off's.
-* One set of RC rules serves extraction at the slow and the fast corner
-  (sign-off of run r06).
+  r09, not sign-off's.
+* One set of RC rules serves extraction at the slow and the fast corner, so
+  the SS, TT and FF parasitics are one file (sign-off of run r09).
 * The timing views are models of the routed levels and read more port margin
   than the layouts (section 8).

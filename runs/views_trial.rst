@@ -7,7 +7,8 @@ The views of both levels were read as a user of the block would read them
 for run r06, in the tree of commit c100fda: build/tile/views and
 build/top/views. Their GDS, LEF and Liberty files have the sha256 sums that
 the r06 sign-off reports list as inputs, so the trial read exactly what was
-signed off. Nothing was rebuilt.
+signed off. Nothing was rebuilt. The trial was run again on the views of
+run r09 (section 5).
 
 1 Results
 =========
@@ -146,3 +147,91 @@ The integration notes give the views' files as build/views/bcjr_top.gds and
 so on, while make views writes them to build/tile/views and
 build/top/views. A user following the notes will not find the files, and
 the notes need the real paths.
+
+5 Trial on the views of run r09
+===============================
+
+make views-trial was run again in the clean clone of commit 811bbd3 in which
+run r09 was built, on the views that its make signoff wrote into
+build/tile/views and build/top/views. Their GDS files and the tile's LEF
+and SS Liberty file have the sha256 sums that the r09 sign-off reports list
+as inputs. The sign-off runs now leave their layout netlists under
+build/signoff/NAME/layout, so the netlist trials compared the views with
+those. Nothing was rebuilt.
+
+Every trial passes, the top's abstract included, whose keep-out is now
+obstructed on every routing layer, Pad included. The results are given in
+the following table.
+
+========  =====  ======  ======  ======================================================================
+View      Level  r06     r09     Figures of r09
+========  =====  ======  ======  ======================================================================
+LEF       tile   pass    pass    7 of 7 checks, 41.472 x 66.42 um, 253 pin bits south (M3, M5), VDD
+                                 and VSS on M5, M1 to M5 blocked and M6 up open
+LEF       top    fail    pass    9 of 9 checks, 289.008 x 144.84 um, 98 pin bits west, 89 east, 98
+                                 south (M4, M5, M7), VDD and VSS on M9, 270 bump feed points (140
+                                 VDD, 130 VSS) on their straps, keep-out blocked on M1 to M9 and Pad
+                                 with no pin in or along it
+Liberty   tile   pass    pass    SS, TT and FF, 4 port groups, every budget met
+Liberty   top    pass    pass    SS, TT and FF, 8 port groups, every budget met
+netlist   tile   pass    pass    253 ports, 15,125 cells, 15,651 nets, listing sha256 e15a553f085f32c3,
+                                 606 cells without a signal pin in the view only
+netlist   top    pass    pass    285 ports, 6,083 cells, 7,343 nets, listing sha256 e98e619f5fdfd6f5,
+                                 1,183 cells without a signal pin in the view only
+GDS       tile   pass    pass    top cell bcjr_tile, 207 cells, 169,987 shapes, equal to final.gds
+GDS       top    pass    pass    top cell bcjr_top, 243 cells, 293,848 shapes, equal to final.gds
+========  =====  ======  ======  ======================================================================
+
+The margins of each port group in the r09 views are given in the following
+table in ps, in the form of section 2.
+
+=======  ==============  ======  =======  =======  ======  =======  =======
+Level    Group           Max     SS       FF       Min     SS       FF
+                         budget  setup    setup    budget  hold     hold
+=======  ==============  ======  =======  =======  ======  =======  =======
+tile     segment inputs  450     512.1    600.1    0       -71.3    -25.8
+tile     llr outputs     555     603.5    637.1    0       -57.8    -32.3
+tile     scan_in         450     545.7    618.7    0       -78.4    -28.0
+tile     scan_out        555     612.1    641.7    0       -65.4    -35.4
+top      smp_*           280     506.5    605.7    0       -108.6   -42.8
+top      llr_*           320     513.7    601.2    0       -113.4   -55.8
+top      apb_p* inputs   5000    9077.0   9538.5   0       -79.0    -30.5
+top      apb_p* outputs  5000    9701.5   9843.8   0       -136.4   -68.1
+top      scan_in[4:0]    280     431.6    564.7    0       -142.3   -55.7
+top      scan_out[4:0]   320     484.1    580.5    0       -131.9   -64.4
+top      scan_in[5]      5000    9839.8   9916.8   0       -94.6    -33.3
+top      scan_out[5]     5000    9867.3   9923.2   0       -109.5   -54.0
+=======  ==============  ======  =======  =======  ======  =======  =======
+
+Against r06 the sample inputs gain 31 ps of setup at SS and lose 25 ps (SS)
+and 16 ps (FF) of hold margin, and the LLR and core scan outputs lose 13 and 49 ps of setup at
+SS. The tile's groups move by less than 8 ps. Every group still meets its
+budget at every corner.
+
+The same ports were timed once from the layout of each r09 sign-off run
+(build/signoff/NAME/layout/final.odb with that run's extracted SPEF), with
+the same constraints and libraries, in an OpenROAD session outside the
+trial. The worst slacks are given in the following table in ps.
+
+=======  ==============  ========  ==========  ========  ==========
+Level    Group           View, SS  Layout, SS  View, FF  Layout, FF
+                         setup     setup       hold      hold
+=======  ==============  ========  ==========  ========  ==========
+tile     segment inputs  62.1      46.1        25.8      10.5
+tile     llr outputs     48.5      34.8        32.3      30.2
+top      smp_*           226.5     209.4       42.8      10.1
+top      llr_*           193.7     150.3       55.8      52.2
+top      apb_p* inputs   4077.0    4086.7      30.5      10.5
+top      apb_p* outputs  4701.5    4668.3      68.1      67.7
+=======  ==============  ========  ==========  ========  ==========
+
+Output hold agrees within 4 ps. Output setup reads 14 to 43 ps better in
+the views and input hold 15 to 33 ps better, as in r06. Input setup no
+longer agrees within 9 ps: the views read 16 and 17 ps more on the segment
+and sample inputs, and 10 ps less on the APB inputs. The layout figures of
+r06 came from the flow's final SPEF, from which the views are written, and
+those of r09 from the sign-off's own extraction, so part of that difference
+may lie in the parasitics. The two were not separated.
+
+The SPEF and SDC views were again not read, and the abstract was not placed
+or routed in a chip.
