@@ -78,7 +78,27 @@ was revised.
      - 137.0 mW
      - 136.5 mW
 
-4 Not closed
+4 Release runs
+==============
+
+signoff run --release then ran at both levels on the same build, each with an
+out folder of its own. The release bars leave nothing open, so the misses
+that signoff/pending lists fail there, and the record check compares each
+level's figures with runs/signoff.csv. The verdict lines:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL bcjr_tile (not signed off): 26 passed; failed: ir
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL bcjr_top (not signed off): 28 passed; failed: ir, levels
+
+A first release run of the top failed its record check as well (cell area
+and wire length compared with r06's figures), because the clone's
+runs/signoff.csv was replaced by an older copy while that run was going. It
+was run again with the file as recorded, and the lines above are that run's.
+
+5 Not closed
 ============
 
 The block is not signed off: the tile's and the top's IR drops stay in
