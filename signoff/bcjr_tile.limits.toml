@@ -20,8 +20,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
 
+# Static drop: the tile's share of the 3% per rail, measured from its own
+# supply pins (the top holds 2.0% to those pins)
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"

@@ -65,8 +65,10 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Static drop: the top's share of the 3% per rail, from the bumps to its own
+# cells and to the tiles' supply pins (each tile holds 1.0% beyond them)
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
