@@ -204,14 +204,38 @@ views-$(1): views-$(1)-abstract $(foreach corner,$(CORNERS),views-$(1)-lib-$(cor
 	cp $(sdc.$(1)) $(BUILD)/$(1)/views/$(design.$(1)).sdc
 endef
 
+# The model's arcs are moved until no port has more slack in the view than
+# in the layout itself, and the result is timed again to show it. The
+# flow's extraction leaves the vias' resistance out, which gave up to 1.3 ps
+# more port slack than sign-off's parasitics, so 1.5 ps are held back.
+VIEW_GUARD_PS := 1.5
+# $(call view_bound,LEVEL,CORNER)
+view_bound = { cd $(BUILD)/$(1)/views && \
+    $(call bound_env,$(1),$(2)) NETLIST=$(design.$(1)).v SPEF=$(design.$(1)).spef PORTS=$(design.$(1))_$(2).layout.ports \
+      sta -no_init -no_splash -exit $(CURDIR)/flow/common/layout_ports.tcl > bound_$(2).log 2>&1 && \
+    $(call bound_env,$(1),$(2)) VIEW_LIB=$(design.$(1))_$(2).model.lib PORTS=$(design.$(1))_$(2).model.ports \
+      sta -no_init -no_splash -exit $(CURDIR)/flow/common/view_ports.tcl >> bound_$(2).log 2>&1 && \
+    python3 $(CURDIR)/flow/common/bound_liberty.py --layout $(design.$(1))_$(2).layout.ports \
+      --view $(design.$(1))_$(2).model.ports --model $(design.$(1))_$(2).model.lib --out $(design.$(1))_$(2).lib --guard $(VIEW_GUARD_PS) \
+      >> bound_$(2).log 2>&1 && \
+    $(call bound_env,$(1),$(2)) VIEW_LIB=$(design.$(1))_$(2).lib PORTS=$(design.$(1))_$(2).ports \
+      sta -no_init -no_splash -exit $(CURDIR)/flow/common/view_ports.tcl >> bound_$(2).log 2>&1 && \
+    python3 $(CURDIR)/flow/common/bound_liberty.py --check --guard 0 --layout $(design.$(1))_$(2).layout.ports \
+      --view $(design.$(1))_$(2).ports >> bound_$(2).log 2>&1; } || { tail -5 $(BUILD)/$(1)/views/bound_$(2).log; false; }
+
+# $(call bound_env,LEVEL,CORNER)
+bound_env = DESIGN=$(design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(sdc.$(1)) \
+            WORK_DIR=$(BUILD)/$(1)/views/bound $(tile_env.$(1))
+
 # $(call liberty_step,LEVEL,CORNER)
 define liberty_step
 views-$(1)-lib-$(2).out = $(BUILD)/$(1)/views/$(design.$(1))_$(2).lib
-views-$(1)-lib-$(2).in  = $(call flow_helpers,$(1)) $(sdc.$(1)) /opt/signoff/sdc.tcl $(BUILD)/$(1)/$(view_stage.$(1)).odb \
+views-$(1)-lib-$(2).in  = $(call flow_helpers,$(1)) flow/common/bound_liberty.py $(sdc.$(1)) /opt/signoff/sdc.tcl $(BUILD)/$(1)/$(view_stage.$(1)).odb \
                           $(BUILD)/$(1)/views/$(design.$(1)).spef $(tile_views.$(1))
-views-$(1)-lib-$(2).set = $(TOOL_VERSIONS) $(call corner_libs,$(2))
+views-$(1)-lib-$(2).set = $(TOOL_VERSIONS) $(call corner_libs,$(2)) $(VIEW_GUARD_PS)
 views-$(1)-lib-$(2).cmd = $(call layout_step,flow/common/write_liberty.tcl,$(BUILD)/$(1)/views/write_liberty_$(2).log, \
-                              $(call view_env,$(1)) CORNER=$(2) SDC_NO_DRIVERS=1)
+                              $(call view_env,$(1)) CORNER=$(2) SDC_NO_DRIVERS=1) && \
+                          $(call view_bound,$(1),$(2))
 $(call step_rule,views-$(1)-lib-$(2),views-$(1)-abstract)
 endef
 

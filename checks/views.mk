@@ -68,12 +68,41 @@ views-trial-$(1)-lib-$(2):
 	    sta -no_init -no_splash -exit checks/views/liberty_trial.tcl)
 endef
 
+# The view against the signed-off layout: its netlist and parasitics from
+# the level's whole sign-off run, timed with the level's constraints and
+# derates, and the view in its wrapper without them. A port with more slack
+# in the view than in the layout by more than VIEWS_BOUND_PS fails.
+VIEWS_BOUND_PS ?= 2
+trial_tile_env.tile :=
+trial_tile_env.top   = TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib
+
+# $(call trial_bound_rule,LEVEL,CORNER)
+define trial_bound_rule
+.PHONY: views-trial-$(1)-bound-$(2)
+views-trial-$(1)-bound-$(2):
+	@echo "timing view of $(1) at $(2) against $(BUILD)/signoff/$(trial_design.$(1))"
+	@$$(call trial_run,$(1)_bound_$(2),{ rm -f $(TRIAL_BUILD)/$(1)_bound_$(2).*.ports && \
+	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
+	      NETLIST=$(BUILD)/signoff/$(trial_design.$(1))/layout/final.v \
+	      SPEF=$(BUILD)/signoff/$(trial_design.$(1))/parasitics/$(2).spef \
+	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports $$(trial_tile_env.$(1)) \
+	      sta -no_init -no_splash -exit flow/common/layout_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log 2>&1 && \
+	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
+	      VIEW_LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
+	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).view.ports \
+	      sta -no_init -no_splash -exit flow/common/view_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).view.log 2>&1 && \
+	    python3 flow/common/bound_liberty.py --check --guard $(VIEWS_BOUND_PS) \
+	      --layout $(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports --view $(TRIAL_BUILD)/$(1)_bound_$(2).view.ports; })
+endef
+
 $(foreach level,tile top,$(eval $(call trial_rules,$(level))) \
-    $(foreach corner,$(CORNERS),$(eval $(call trial_liberty_rule,$(level),$(corner)))))
+    $(foreach corner,$(CORNERS),$(eval $(call trial_liberty_rule,$(level),$(corner)))) \
+    $(foreach corner,SS FF,$(eval $(call trial_bound_rule,$(level),$(corner)))))
 
 # Every trial runs, and the target fails when one of them failed.
 TRIALS := $(foreach level,tile top,views-trial-$(level)-lef \
               $(foreach corner,$(CORNERS),views-trial-$(level)-lib-$(corner)) \
+              $(foreach corner,SS FF,views-trial-$(level)-bound-$(corner)) \
               views-trial-$(level)-netlist views-trial-$(level)-gds)
 
 .PHONY: views-trial

@@ -30,7 +30,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+# The model is bounded by the layout's port slacks afterwards
+# (bound_liberty.py), since it is written without on-chip variation.
+write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.model.lib
 
 set report [open $view_dir/${design}_$corner.rpt w]
 report_timing_summary $report $view_dir/${design}_$corner.paths.rpt
