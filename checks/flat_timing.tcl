@@ -137,9 +137,21 @@ if {!$design_ok} {
 
 # Each tile's SPEF is read into its instance. A driver without parasitics
 # passes only where its net has no load (an unused adder carry or tie).
-proc loaded {pin} {
-  set nets [get_nets -quiet -of_objects $pin]
-  if {$nets eq ""} {
+# The annotation report names top-level ports as well as pins, and a
+# name that is neither cannot be judged. A pin on no net has no load, and
+# the timer gives its net as NULL.
+proc loaded {name} {
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL"} {
+    set nets [get_nets -quiet -of_objects $pin]
+  } else {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "the annotation report names $name, which is neither a pin nor a port"
+    }
+    set nets [get_nets -quiet -of_objects $port]
+  }
+  if {$nets eq "" || $nets eq "NULL"} {
     return 0
   }
   return [expr {[llength [get_pins -quiet -of_objects $nets]] + [llength [get_ports -quiet -of_objects $nets]] > 1}]
@@ -179,7 +191,7 @@ check parasitics {
     } elseif {[regexp {^ (\S.*)$} $line -> name]} {
       if {$section eq "partial"} {
         lappend partial [string map {\\ {}} $name]
-      } elseif {[loaded [sta::find_pin $name]]} {
+      } elseif {[loaded $name]} {
         lappend missing [string map {\\ {}} $name]
       } else {
         incr unloaded
