@@ -1580,6 +1580,7 @@ module bcjr_tb;
   task automatic test_engines();
     real     rate;
     config_t set;
+    int      engine;
     power_up();
 
     // every engine disabled: all dropped, nothing delivered, no collision
@@ -1622,6 +1623,32 @@ module bcjr_tb;
     measure(3 * SEGMENT_LATENCY, 480, rate);
     check_rate("symbols_per_cycle_reenabled", rate, 8.0);
     drain();
+    check_counters();
+
+    // One engine disabled while it holds the last of one to four segments sent to it 48 cycles
+    // apart. The core reset first restarts the round robin and the slots of every tile, so that
+    // the last segments of the four cases fall into both slots of their tiles.
+    wait_commit_idle();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_port_open();
+    wait_commit_idle();
+    for (int held = 1; held <= 4; held++) begin
+      engine = (last_assigned + 1) % NUM_TILES;
+      set.enables = 12'hFFF & ~(12'h1 << engine);
+      stage(set);
+      repeat (NUM_TILES * (held - 1) + 1)
+        push_segment(random_segment(set), BEATS, -1, -1);
+      wait_idle_queue();
+
+      // The disable reaches the engine about 60 cycles after its last beat 0, once its earlier
+      // segments have left and well before the last one leaves.
+      wait_core(20);
+      commit(set);
+      drain();
+      set.enables = 12'hFFF;
+      commit(set);
+      wait_commit_idle();
+    end
     check_counters();
   endtask
 
