@@ -130,7 +130,8 @@ failed with these lines, among 13.
 
 The unchanged design passes the engines run at +seed=1 to 10, from all ones
 and from three random starts of Verilator, and once in the four-state
-simulator.
+simulator. In that simulator a copy of the RTL with mutant 28 written in by
+hand fails the engines run with the same first line as above.
 
 3.2 Equivalent
 --------------
