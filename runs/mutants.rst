@@ -4,12 +4,13 @@ Mutant survivors and their tests
 
 The mutants check of sign-off changes one bit of the RTL at a time and runs
 every testbench run on the changed design, and a mutant is caught when one
-of the runs fails or hangs. The tile has no testbench of its own, so at the tile level the
-changed bcjr_tile stands in all twelve engines of the top's testbench. The
-first runs of both levels, on commit 58acab8, left six survivors in the tile
-and four at the top. One of them now fails the engines run. Six are
-equivalent to the design, three of them only within bcjr_top, and three
-cannot be caught by a testbench that keeps to the interface document.
+of the runs fails or hangs. The tile has no testbench of its own, so at the
+tile level the changed bcjr_tile stands in all twelve engines of the top's
+testbench. The first runs of both levels, on commit 58acab8, left six
+survivors in the tile and four at the top. One of them now fails the engines
+run. Six are equivalent to the design, three of them only within bcjr_top,
+and three cannot be caught by a testbench that keeps to the interface
+document.
 
 1 Runs
 ======
@@ -216,15 +217,16 @@ Mutants 27 and 104 of the top count SEG_OUT one and two cycles early. Mutant
 27 counts a segment with its third beat on llr_data, and mutant 104 starts
 the beat count at 2 after every core reset, so that each segment is counted
 with its second beat. Segments always leave as four beats and a core reset
-clears the count and the counters in the same cycle, so every other value of
-every counter is the design's. A counter read returns a snapshot taken in one
-core_clk cycle that the interface document leaves free within the read
-(section 7). The testbench therefore accepts any count that it held from 16
-cycles before the read's setup edge to its completion, and a snapshot one or
-two cycles early lies in that span. Neither mutant is equivalent, since a
-snapshot in exactly that cycle reads one segment more. A test would need the
-snapshot cycle fixed against the LLR port, which the two-flop synchronizers
-of the handshake do not allow to the cycle.
+clears the beat count and the counters in the same cycle, so SEG_OUT differs
+from the design's only in those one or two cycles of each segment. A counter
+read returns a snapshot taken in one core_clk cycle that the interface
+document leaves free within the read (Murdochite-BCJR interface, section 7).
+The testbench therefore accepts any count that it held from 16 cycles before
+the read's setup edge to its completion, and an early count is the design's
+count one or two cycles later, which lies in that span. Neither mutant is
+equivalent, since a snapshot in exactly that cycle reads one segment more. A
+test would need the snapshot cycle fixed against the LLR port, which the
+two-flop synchronizers of the handshake do not allow to the cycle.
 
 4 Not run
 =========
