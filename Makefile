@@ -209,6 +209,12 @@ endef
 # flow's extraction leaves the vias' resistance out, which gave up to 1.3 ps
 # more port slack than sign-off's parasitics, so 1.5 ps are held back.
 VIEW_GUARD_PS := 1.5
+
+# The top's reset inputs are timed by a max-delay exception to their
+# synchronizers' first stage, which the model leaves out, so the view has no
+# arc for them and the constraints alone time them.
+unmodelled.tile :=
+unmodelled.top  := core_rst_n apb_rst_n
 # $(call view_bound,LEVEL,CORNER)
 view_bound = { cd $(BUILD)/$(1)/views && \
     $(call bound_env,$(1),$(2)) NETLIST=$(design.$(1)).v SPEF=$(design.$(1)).spef PORTS=$(design.$(1))_$(2).layout.ports \
@@ -217,11 +223,12 @@ view_bound = { cd $(BUILD)/$(1)/views && \
       sta -no_init -no_splash -exit $(CURDIR)/flow/common/view_ports.tcl >> bound_$(2).log 2>&1 && \
     python3 $(CURDIR)/flow/common/bound_liberty.py --layout $(design.$(1))_$(2).layout.ports \
       --view $(design.$(1))_$(2).model.ports --model $(design.$(1))_$(2).model.lib --out $(design.$(1))_$(2).lib --guard $(VIEW_GUARD_PS) \
+      $(foreach port,$(unmodelled.$(1)),--unmodelled $(port)) \
       >> bound_$(2).log 2>&1 && \
     $(call bound_env,$(1),$(2)) VIEW_LIB=$(design.$(1))_$(2).lib PORTS=$(design.$(1))_$(2).ports \
       sta -no_init -no_splash -exit $(CURDIR)/flow/common/view_ports.tcl >> bound_$(2).log 2>&1 && \
     python3 $(CURDIR)/flow/common/bound_liberty.py --check --guard 0 --layout $(design.$(1))_$(2).layout.ports \
-      --view $(design.$(1))_$(2).ports >> bound_$(2).log 2>&1; } || { tail -5 $(BUILD)/$(1)/views/bound_$(2).log; false; }
+      --view $(design.$(1))_$(2).ports $(foreach port,$(unmodelled.$(1)),--unmodelled $(port)) >> bound_$(2).log 2>&1; } || { tail -5 $(BUILD)/$(1)/views/bound_$(2).log; false; }
 
 # $(call bound_env,LEVEL,CORNER)
 bound_env = DESIGN=$(design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(sdc.$(1)) \

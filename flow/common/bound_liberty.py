@@ -40,13 +40,17 @@ def read_slacks(path):
     return slacks
 
 
-def margins(view, layout):
+def margins(view, layout, unmodelled):
     """Per port, how much more setup and hold slack the view gives, in ps."""
     result = {}
     for port, (direction, layout_setup, layout_hold) in layout.items():
         if port not in view:
             fail(f"port {port} of the layout is missing from the view")
         _, view_setup, view_hold = view[port]
+        if port in unmodelled:
+            if (view_setup, view_hold) != ("INF", "INF"):
+                fail(f"{port} is given as without an arc, but the view times it")
+            continue
         setup = hold = None
         if "INF" not in (layout_setup, view_setup):
             setup = float(view_setup) - float(layout_setup)
@@ -223,9 +227,13 @@ def main():
     parser.add_argument("--out", help="bounded view")
     parser.add_argument("--guard", type=float, default=0.5, help="ps of slack taken beyond the layout's")
     parser.add_argument("--check", action="store_true", help="only compare the two slack files")
+    parser.add_argument("--unmodelled", action="append", default=[],
+                        help="port that the model leaves without an arc, timed by the constraints alone")
     arguments = parser.parse_args()
 
-    compared = margins(read_slacks(arguments.view), read_slacks(arguments.layout))
+    compared = margins(read_slacks(arguments.view), read_slacks(arguments.layout), set(arguments.unmodelled))
+    if arguments.unmodelled:
+        print(f"bound_liberty: no arc in the view, as expected, for {', '.join(sorted(arguments.unmodelled))}")
     if arguments.check:
         over = [(max(setup or -1e9, hold or -1e9), port, setup, hold)
                 for port, (_, setup, hold) in compared.items()

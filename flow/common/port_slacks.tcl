@@ -17,8 +17,16 @@ proc write_port_slacks {file_name} {
       continue
     }
     set object [get_ports $port]
-    puts $handle [format "%s %s %s %s" $port [get_property $object direction] \
-      [get_property $object slack_max] [get_property $object slack_min]]
+    set setup [get_property $object slack_max]
+    set hold [get_property $object slack_min]
+
+    # An input that nothing reads is reported against its own delay
+    set nets [get_nets -quiet $port]
+    if {$nets eq "" || [get_pins -quiet -of_objects $nets] eq ""} {
+      set setup INF
+      set hold INF
+    }
+    puts $handle [format "%s %s %s %s" $port [get_property $object direction] $setup $hold]
   }
   close $handle
 }
