@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source $flow_dir/common/open_stage.tcl
 source $flow_dir/top/regions.tcl
 source $flow_dir/top/tile_views.tcl
+source $flow_dir/top/clock_trunks.tcl
 read_tile_liberty $stage_corners
 
 set block [ord::get_db_block]
@@ -31,6 +32,16 @@ read_extracted_parasitics $build/11_eco.before.spef $stage_corners
 read_constraints
 
 # ===============================================================
+# Trunk trim
+# ===============================================================
+
+set report [open $build/11_eco.rpt w]
+set skews_before [level_skews]
+lassign [trim_clock_trunks $clock_trunks $trunk_slow_buffer] trimmed_ranks skews_after
+report_line $report [format "level skew     SS %+.1f ps, FF %+.1f ps before; %d trunk ranks slowed; SS %+.1f ps, FF %+.1f ps after" \
+  [dict get $skews_before SS] [dict get $skews_before FF] $trimmed_ranks [dict get $skews_after SS] [dict get $skews_after FF]]
+
+# ===============================================================
 # Misses on extracted wires
 # ===============================================================
 
@@ -40,7 +51,6 @@ set hold_slack [sta::worst_slack -min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set needed [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_misses > 0}]
 
-set report [open $build/11_eco.rpt w]
 report_line $report [format "before: setup %.1f ps, hold %.1f ps, limit misses %d" $setup_slack $hold_slack $limit_misses]
 
 if {$needed} {

@@ -213,3 +213,32 @@ proc report_top_cells {report} {
   }
   return $in_keepout
 }
+
+# The tree builder keeps new cells out of every fence, whatever its type,
+# so the fences are taken down while the trees are built and set up again
+# with the same members.
+proc lift_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend fences [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    foreach inst $members {
+      $region addInst $inst
+    }
+  }
+}

@@ -163,12 +163,28 @@ set max_displacement  {20 5}
 set clock_wire_layer  M5
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer   BUFx12_ASAP7_75t_L
+set cts_dont_use      {*_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # The tree builder's default clusters came out at three or four registers
 # a leaf (run r07). Leaves of up to 24 registers within 30 um cut the
-# insertion at SS from 361 to 309 ps (run r08).
-set cts_cluster_size     24
+# insertion at SS from 361 to 309 ps (run r08). With the trunks, leaves of
+# 32 leave the street's west end one track less crowded, where 24 left one
+# or two global-route edges over (run r12).
+set cts_cluster_size     32
 set cts_cluster_diameter 30
+
+# Trunks of the top's registers, one for each region, from the clock net
+# at the street's middle to the region's tap (specification, section 7.4).
+# Regions are boxes in um, tried in order; paths are points in um along
+# the street, where the stages are spaced evenly.
+set trunk_buffer      BUFx4_ASAP7_75t_L
+set trunk_slow_buffer BUFx4_ASAP7_75t_R
+#                     region     box                          path                                stages
+set clock_trunks {
+                      {street    {0 66.42 70 78.42}           {140 72.4 72 72.4}                  2}
+                      {corner    {0 0 70 66.42}               {140 72.4 44 72.4 38 64}            3}
+                      {collector {70 0 289.008 144.84}        {150 72.4 200 72.4}                 1}
+}
 
 # ===============================================================
 # Timing repair

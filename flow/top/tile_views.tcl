@@ -85,6 +85,23 @@ proc rise_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Mean arrival at the tiles' registers less that at the top's registers,
+# by corner, in ps
+proc level_skews {} {
+  set skews [dict create]
+  dict for {corner latencies} [::clock_arrival::sinks core_clk] {
+    set values [dict values $latencies]
+    set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set tile_means {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bcjr_tile" *] -filter "name == core_clk"] {
+      set slew [get_property $pin slew_max]
+      lappend tile_means [expr {[rise_arrival $pin $corner] + [tile_insertion_delay $corner $slew]}]
+    }
+    dict set skews $corner [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means] - $top_mean}]
+  }
+  return $skews
+}
+
 # Mean arrival at each tile's registers, its clock pin's arrival and the
 # tile's own latency, against the mean arrival at the top's registers.
 # Returns the largest offset of a tile from the top's mean, in ps.
