@@ -73,6 +73,10 @@ endef
 # derates, and the view in its wrapper without them. A port with more slack
 # in the view than in the layout by more than VIEWS_BOUND_PS fails.
 VIEWS_BOUND_PS ?= 2
+VIEWS_TILE_LIB_DIR ?= $(BUILD)/tile/views
+VIEWS_TOP_LIB_DIR  ?= $(BUILD)/top/views
+trial_lib_dir.tile  = $(VIEWS_TILE_LIB_DIR)
+trial_lib_dir.top   = $(VIEWS_TOP_LIB_DIR)
 trial_tile_env.tile :=
 trial_tile_env.top   = TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib
 
@@ -80,7 +84,7 @@ trial_tile_env.top   = TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib
 define trial_bound_rule
 .PHONY: views-trial-$(1)-bound-$(2)
 views-trial-$(1)-bound-$(2):
-	@echo "timing view of $(1) at $(2) against $(BUILD)/signoff/$(trial_design.$(1))"
+	@echo "timing view of $(1) at $(2), $$(trial_lib_dir.$(1)), against $(BUILD)/signoff/$(trial_design.$(1))"
 	@$$(call trial_run,$(1)_bound_$(2),{ rm -f $(TRIAL_BUILD)/$(1)_bound_$(2).*.ports && \
 	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
 	      NETLIST=$(BUILD)/signoff/$(trial_design.$(1))/layout/final.v \
@@ -88,7 +92,7 @@ views-trial-$(1)-bound-$(2):
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports $$(trial_tile_env.$(1)) \
 	      sta -no_init -no_splash -exit flow/common/layout_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log 2>&1 && \
 	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
-	      VIEW_LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
+	      VIEW_LIB=$$(trial_lib_dir.$(1))/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).view.ports \
 	      sta -no_init -no_splash -exit flow/common/view_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).view.log 2>&1 && \
 	    python3 flow/common/bound_liberty.py --check --guard $(VIEWS_BOUND_PS) $(foreach port,$(unmodelled.$(1)),--unmodelled $(port)) \
