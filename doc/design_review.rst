@@ -5,7 +5,8 @@ Murdochite-BCJR design review
 The plan was worked through concrete cases for ordinary operation, for limits,
 errors and mode changes, and for its budgets. Every fault that could be shown
 with a failing case was fixed in the specification before the RTL was written.
-A second pass over the plan added cases S1 to S3. The testbench runs named
+A second pass over the plan added cases S1 to S3, and a review of the drop
+shares and of the top's clock tree added R14 to R18. The testbench runs named
 below are entries of the bench's plusargs list, and the layout runs are
 recorded under runs/.
 
@@ -77,7 +78,7 @@ The findings are given in the following table.
      - With a 40 um bump grid the top drops 1.8 to 2.7% against a 2.0% share.
      - medium
      - Limit split 0.5% tile and 2.5% top, bumps modelled as feed points across their pads, strap widths from the trial power.
-     - ir check at both levels (run r06): tile 0.86% against 0.5% and top 3.91% against 2.5%, both open
+     - ir check at both levels: open in run r06 (tile 0.86% against 0.5%, top 3.91% against 2.5%), shares revised by R15, and the release run r13 at 1.0% and 2.0%
    * - R12
      - Tile density after the tree, scan and repair reaches 81 to 93% on M1 to M5.
      - medium
@@ -88,6 +89,31 @@ The findings are given in the following table.
      - low
      - CI may build the top on the tile's views after its clock tree, alongside the tile.
      - CI time in runs/ (4 minutes 42 seconds for make test in a clean clone, both levels serial)
+   * - R14
+     - The top's analysis spreads a tile's current evenly over its 144 pin sites a rail, while in the tile's own run the site at y = 3.3 um feeds the street-edge band at 1.6 to 2.6 times the mean power density (about 10.8% of its strap's current) and holds the tile's worst cells, so the two level checks do not show the block's drop there.
+     - high
+     - A project check of the block's drop at every tile cell: the top's grid solved with each site's current from the tile's own run, and the tile's grid with each site held at the top's voltage, against 3% per rail, with the top's drop at the band sites reported on their own (checks/ir/block_drop.py).
+     - block drop check on the release run r13, and its failure on a bad input (checks README)
+   * - R15
+     - The shares rested on older grids: the tile's 0.65% and 0.70% are of the revised grid, the top's upper grid measured 1.6 to 2.0 mV where 1.8 to 2.7% was estimated, and the top's drop at the tile pins came from the r06 trial.
+     - high
+     - The shares (tile 1.0%, top 2.0%) are derived from the measured parts in the specification's power grid section, with the top's drop at the tile pins measured on the current grid.
+     - specification section 7.3, block drop check (run r13)
+   * - R16
+     - The balancing delay of about 150 ps between the tile pins and the top's registers cannot shrink, only move, and the present tree builds it as about 264 leaves in 320 um2.
+     - medium
+     - One trunk of small buffers a region of the top's registers, placed along the street, a tree on each trunk's tap, the corner's fence lifted while the trees are built, leaves sized to their load.
+     - run r12 (clock cells 414 to 70, clock power 3.35 to 1.06 mW, the top's drop 3.41% to 0.90% on VDD), run r13
+   * - R17
+     - Hold margins (+8.8 ps top at FF, +10.1 ps on smp_*, +10.5 ps on the tile's segment inputs) are smaller than what a rebalanced tree can move at FF, and the top's hold repair reads the tile's Liberty, which gave 15 ps more segment-input hold than the layout.
+     - medium
+     - Timing views bounded by their layouts first (run r11); the trunks trimmed after routing so that the skew between levels stays within about 5 ps at SS and FF.
+     - flat hold at FF in func and shift on sign-off parasitics and level skew at SS and FF (run r13)
+   * - R18
+     - A shorter tile tree changes the released interface (the mean insertion of 308.6, 223.0 and 174.9 ps) and the tile's own drop, since its worst point is a clock leaf.
+     - medium
+     - The tile's tree is kept; the top's drop was closed at the top's own tree.
+     - tile layout unchanged from release 1.0 (run r10), insertion table of the integration notes (run r13)
    * - S1
      - A core reset shorter than an apb_clk period, or one at power-up while the APB request flop is still random, lets the core take an unstable holding register or reload the snapshot while the APB side samples it.
      - high

@@ -355,8 +355,9 @@ chain in the order of the tiles' pins along the street (run r05).
 
 core_clk enters at the middle of the south edge and reaches the street on M7
 over a south-row tile. A balanced tree along the street feeds the twelve tile
-clock pins early by the tile's own insertion delay, so that tile and top
-registers share one mean arrival.
+clock pins early by the tile's own insertion delay, and the top's registers
+late through delay trunks (section 7.4), so that tile and top registers share
+one mean arrival.
 
 Tiles route on M1 to M5 with their supply pins on M5 straps. The top routes
 signals on M1 to M7, and its grid uses M6 to M9 with M8 and M9 for supply only.
@@ -401,6 +402,53 @@ south edge, where the input registers and their clock leaves draw about
 twice the mean power density. Short strap pairs over those rows overflowed
 global route beside the pins. Neither level reaches its share, and the block
 drops 4.06% on VDD and 3.66% on VSS against 3% (run r09).
+
+7.4 Clock distribution
+----------------------
+
+The tile's registers see the clock about 155 ps after the tile's clock pin
+at SS, so the top's 813 core_clk registers must see it about that much later
+than the tile pins. That delay cannot shrink, only move. Release 1.0 left it
+to the tree builder, which built it as 264 leaf buffers of one to seven
+registers, 140 of them BUFx12, and stood them along the control corner's
+north edge in the street. The corner's fence keeps out every cell that is
+not its member, new clock buffers included, so the leaves for the corner's
+registers could only stand at its edge. That spot drew 2.75 of the tree's
+3.26 mW in 40 x 20 um and set the top's drop (run r10).
+
+The top's registers are now fed from three trunks, one for each region, as
+the following table gives. Each trunk is a chain of LVT BUFx4 from the clock
+net at the street's middle, laid along the street, and ends in a tap net
+that carries its region's clock pins. The tree builder first builds a tree
+on each tap, then the tree that feeds the tile pins and the trunks' heads,
+balanced by the latency behind each head. The fences are lifted while the
+trees are built and set up again with the new cells inside them, and leaves
+hold up to 32 registers.
+
+==========  ==================================  ==============  ======
+Trunk       Registers                           Region          Stages
+==========  ==================================  ==============  ======
+street      input stage, distributor            street west of  2
+                                                70 um
+corner      status counters, crossings, resets  control corner  3
+collector   collector and its output register   east of 70 um   1
+==========  ==================================  ==============  ======
+
+The builder balances on estimated wires, and the routed trees came out about
+11 ps faster at SS and 9 ps at FF on the top's side (run r12). After
+routing, the trunks' stages are swapped rank by rank, the first stage of
+every trunk first, to the RVT buffer of the same footprint, and the rank that
+leaves the smaller worse skew of SS and FF is kept. A swap moves no wire. A
+buffer chain scales by about 1.8 from SS to FF and the tile's tree by 1.7, so
+the skew between levels is held to about 5 ps at both corners rather than
+nulled at one. The port budgets still count from the mean arrival at the
+top's registers, and the port registers hang on the street and collector
+trunks.
+
+The tile's own tree is kept. Its leaves in the street-edge band set the
+tile's drop, which lies within the tile's share (section 7.3), and a
+shallower tile tree would change the insertion that the chip reproduces
+(Murdochite-BCJR integration notes, section 2).
 
 8 Sizes and margins
 ===================
