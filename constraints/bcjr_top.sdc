@@ -45,14 +45,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The tile's timing views are bounded by the tile's own derated layout, so
-# their arcs are not derated again. Flat timing reads the tile's netlist,
-# which has no such cell.
-foreach tile_view [get_lib_cells -quiet */bcjr_tile] {
-    set_timing_derate -early 1.0 -cell_delay $tile_view
-    set_timing_derate -late  1.0 -cell_delay $tile_view
-}
-
 # ===============================================================
 # Scan enable
 # ===============================================================

@@ -41,9 +41,10 @@ model in its wrapper with the same constraints and no derates
 gives beyond the layout plus 1.5 ps, which covers the parasitics. Setup and
 hold constraints grow and the late clock-to-output arc grows, while the
 early one shrinks. The bounded view is timed again, and the step fails if
-any port still reads more slack than the layout. Because the bounded views
-now carry the tile's own variation, the top's constraints set the derate of
-the tile's view cells to 1.0, so that the tile's arcs are not derated twice.
+any port still reads more slack than the layout. The bounded views carry the
+tile's own variation, and the top's constraints derate them again like
+every other cell, since sign-off holds every derate to 5% (run r12), so the
+paths between tiles and top carry the variation twice there.
 
 The top's reset inputs (core_rst_n, apb_rst_n) have no arc in the view. The
 constraints time them with a max-delay exception to their synchronizers'
