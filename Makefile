@@ -185,9 +185,14 @@ view_env = LEVEL=$(1) DESIGN=$(design.$(1)) VIEW_DB=$(BUILD)/$(1)/$(view_stage.$
 # $(call view_steps,LEVEL)
 define view_steps
 views-$(1)-abstract.out = $(BUILD)/$(1)/views/$(design.$(1)).lef
-views-$(1)-abstract.in  = $(call flow_helpers,$(1)) $(sdc.$(1)) $(BUILD)/$(1)/$(view_stage.$(1)).odb $(tile_views.$(1))
+views-$(1)-abstract.in  = $(call flow_helpers,$(1)) $(sdc.$(1)) $(BUILD)/$(1)/$(view_stage.$(1)).odb \
+                          $(BUILD)/$(1)/$(view_stage.$(1)).def $(tile_views.$(1))
 views-$(1)-abstract.set = $(TOOL_VERSIONS)
-views-$(1)-abstract.cmd = $(call layout_step,flow/common/write_views.tcl,$(BUILD)/$(1)/views/write_views.log,$(call view_env,$(1)))
+views-$(1)-abstract.cmd = $(call layout_step,flow/common/write_views.tcl,$(BUILD)/$(1)/views/write_views.log,$(call view_env,$(1))) && \
+                          { DESIGN=$(design.$(1)) VIEW_DIR=$(BUILD)/$(1)/views VIEW_DEF=$(BUILD)/$(1)/$(view_stage.$(1)).def \
+                            BLOCK_LEFS="$(tile_lefs.$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+                            openroad -exit -no_init -no_splash -threads $(NUM_THREADS) flow/common/extract_views.tcl \
+                            > $(BUILD)/$(1)/views/extract_views.log 2>&1 || { tail -5 $(BUILD)/$(1)/views/extract_views.log; false; }; }
 $(call step_rule,views-$(1)-abstract,$(1)-$(view_stage.$(1)))
 
 $(foreach corner,$(CORNERS),$(call liberty_step,$(1),$(corner))$(newline))
@@ -205,10 +210,9 @@ views-$(1): views-$(1)-abstract $(foreach corner,$(CORNERS),views-$(1)-lib-$(cor
 endef
 
 # The model's arcs are moved until no port has more slack in the view than
-# in the layout itself, and the result is timed again to show it. The
-# flow's extraction leaves the vias' resistance out, which gave up to 1.3 ps
-# more port slack than sign-off's parasitics, so 1.5 ps are held back.
-VIEW_GUARD_PS := 1.5
+# in the layout itself, and the result is timed again to show it. 0.5 ps
+# are held back for rounding.
+VIEW_GUARD_PS := 0.5
 
 # The top's reset inputs are timed by a max-delay exception to their
 # synchronizers' first stage, which the model leaves out, so the view has no

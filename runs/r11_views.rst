@@ -25,7 +25,8 @@ and the tile's constraints, port by port, against the view in a wrapper.
   and 8.8 ps at FF.
 * Parasitics. The flow's extraction leaves the vias' resistance out, where
   sign-off's sets the platform's cut resistances. The same layout gave up
-  to 1.3 ps more port slack on the flow's parasitics than on sign-off's.
+  to 1.3 ps more slack on a port group, and up to 3.6 ps on one port, on the
+  flow's parasitics than on sign-off's.
 
 The clock port's driving cell plays no part, since the views are written
 from constraints without input drivers.
@@ -34,31 +35,46 @@ from constraints without input drivers.
 =====
 
 Each view is now bounded by its own layout (flow/common/bound_liberty.py,
-the Makefile's view steps). The flow's routed netlist and parasitics are
-timed with the level's constraints and derates (layout_ports.tcl), the raw
-model in its wrapper with the same constraints and no derates
-(view_ports.tcl), and each port's arcs move by the slack that the view
-gives beyond the layout plus 1.5 ps, which covers the parasitics. Setup and
-hold constraints grow and the late clock-to-output arc grows, while the
-early one shrinks. The bounded view is timed again, and the step fails if
-any port still reads more slack than the layout. The bounded views carry the
-tile's own variation, and the top's constraints derate them again like
-every other cell, since sign-off holds every derate to 5% (run r12), so the
-paths between tiles and top carry the variation twice there.
+the Makefile's view steps). The flow's routed netlist and the views'
+parasitics are timed with the level's constraints and derates
+(layout_ports.tcl), the raw model in its wrapper with the same constraints
+(view_ports.tcl), and each port's arcs move by the slack that the view gives
+beyond the layout plus 0.5 ps. Setup and hold constraints grow and the late
+clock-to-output arc grows, while the early one shrinks. The bounded view is
+timed again, and the step fails if any port still reads more slack than the
+layout.
+
+The constraints' derates apply to the view's delay arcs as to any other
+cell, since sign-off holds every cell's derate to at least 5%. A first
+bound, taken with the view underated, carried the tile's variation in its
+arcs, so the top derated it a second time. Setting the tile's view cells to
+a derate of 1.0 at the top failed sign-off's sdc check, and with the double
+derate the top's hold repair added 31 more buffers to the street, which left
+two global-route edges one track over (run r13's first attempt). The bound
+is therefore taken with the derates on the view, so that the view times
+like its layout under the block's own constraints. A chip must time the
+views with at least those derates.
+
+The views' parasitics are now extracted in OpenROAD from the stage's DEF
+with the platform's cut resistances, as sign-off's are
+(flow/common/extract_views.tcl). The layout tool's own extraction leaves the
+vias' resistance out whatever the cut layers hold, and gave up to 3.6 ps
+more slack on one port than sign-off's parasitics. The new SPEF of the tile
+equals sign-off's in size and in every port slack.
 
 The top's reset inputs (core_rst_n, apb_rst_n) have no arc in the view. The
 constraints time them with a max-delay exception to their synchronizers'
 first stage, which the model leaves out, and the bounding step checks that
 the view has no arc for them.
 
-On the tile of run r10 the bound moved the arcs of 252 ports by up to 16.4
-ps at SS and 9.3 ps at FF (llr_data[60]). Timed again against sign-off's
-parasitics, every port of the bounded view read 0.5 ps less slack than the
-layout at both corners, with the guard then at 0.5 ps. On the top's release
-1.0 view, the outputs read 20 to 25 ps more slack than the top's layout and
-scan_en 113.5 ps more setup slack (its budget counts from the clock edge,
-and the layout times it through the scan multiplexers), all of which the
-bound takes out.
+On the tile of run r10, timed without derates, the bound moved the arcs of
+252 ports by up to 16.4 ps at SS (llr_data[60]). Timed with the derates, the
+raw model reads at most 2.4 ps more setup slack (segment inputs) and 3.9 ps
+more hold slack (LLR outputs) than the layout, and the bound takes that out.
+On the top's release 1.0 view, the outputs read 20 to 25 ps more slack than
+the top's layout without derates, and scan_en 113.5 ps more setup slack (its
+budget counts from the clock edge, and the layout times it through the scan
+multiplexers).
 
 3 Trial
 =======

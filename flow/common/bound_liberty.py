@@ -6,10 +6,11 @@
 # The timing model is written without the on-chip variation of the
 # constraints, so its arcs can promise more margin than the layout has.
 # Each port's arcs are moved here by the difference between the view's
-# slack and the layout's, both taken with the clock propagated to the
-# level's clock port: setup and hold constraints grow, the late
-# clock-to-output arc grows and the early one shrinks. With --check, the
-# view's slacks must not exceed the layout's by more than the guard.
+# slack and the layout's, both taken with the level's constraints and the
+# clock propagated to the level's clock port: setup and hold constraints
+# grow, the late clock-to-output arc grows and the early one shrinks. With
+# --check, the view's slacks must not exceed the layout's by more than the
+# guard.
 
 import argparse
 import re

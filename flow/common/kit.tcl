@@ -27,6 +27,11 @@ proc kit_liberty {corner} {
   return $files
 }
 
+# The technology LEF gives the cuts no resistance. These are the
+# platform's via resistances in ohms, which the views' extraction sets as
+# sign-off's does.
+set kit_cut_ohms    {V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8  V6 8.2  V7 8.2  V8 6.3  V9 6.3}
+
 # Cells
 set kit_site        asap7sc7p5t
 set kit_tap_cell    TAPCELL_ASAP7_75t_R

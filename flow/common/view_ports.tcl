@@ -59,11 +59,7 @@ read_sdc $::env(SDC_FILE)
 set sta_continue_on_error 0
 set_propagated_clock [all_clocks]
 
-# No on-chip variation on the view, so that a user's own derates on its
-# delay arcs can only take margin away
-foreach kind {-cell_delay -net_delay} {
-  set_timing_derate -early 1.0 $kind
-  set_timing_derate -late  1.0 $kind
-}
+# The constraints' derates stay on the view's delay arcs, as in any timing
+# of the view, since every cell must be derated by at least 5%.
 
 write_port_slacks $::env(PORTS)

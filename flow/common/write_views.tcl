@@ -16,5 +16,3 @@ read_db $::env(VIEW_DB)
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 write_verilog -remove_cells $kit_fill_cells $view_dir/$design.v
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $view_dir/$design.spef
