@@ -48,11 +48,12 @@ The constraints' derates apply to the view's delay arcs as to any other
 cell, since sign-off holds every cell's derate to at least 5%. A first
 bound, taken with the view underated, carried the tile's variation in its
 arcs, so the top derated it a second time. Setting the tile's view cells to
-a derate of 1.0 at the top failed sign-off's sdc check, and with the double
-derate the top's hold repair added 31 more buffers to the street, which left
-two global-route edges one track over (run r13's first attempt). The bound
-is therefore taken with the derates on the view, so that the view times
-like its layout under the block's own constraints. A chip must time the
+a derate of 1.0 at the top failed sign-off's sdc check (run r12), and the
+first build with the double derate left two global-route edges in the
+street one track over (run r13), with about as many hold buffers as before
+(324). The bound is therefore taken with the derates on the view, so that
+the view times like its layout under the block's own constraints and the top
+derates it once. A chip must time the
 views with at least those derates.
 
 The views' parasitics are now extracted in OpenROAD from the stage's DEF
