@@ -3,7 +3,27 @@
 # ---------------------------------------------------------------
 
 # Writes one line a shape: net, kind (wire, via or pin), layer (the cut
-# layer for a via), cut count, and the box in database units.
+# layer for a via), cut count, and the box in database units. A via line
+# ends with the cuts that its cut classes count. Each hard block then
+# gets a line of its own: name, master, orientation, origin and size.
+
+# A bar cut counts as the cuts that its cut class gives, as the static
+# drop analysis counts it.
+proc cut_weight {layer width length} {
+  foreach rule [$layer getTechLayerCutClassRules] {
+    if {![$rule isCutsValid]} {
+      continue
+    }
+    set rule_width [$rule getWidth]
+    set rule_length [$rule getLength]
+    foreach {across along} [list $width $length $length $width] {
+      if {$across == $rule_width && (![$rule isLengthValid] || $along == $rule_length)} {
+        return [$rule getNumCuts]
+      }
+    }
+  }
+  return 1
+}
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -24,6 +44,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set cuts 0
+      set weighted 0
       set cut_layer ""
       set via [$wire getBlockVia]
       if {$via eq "NULL"} {
@@ -34,12 +55,13 @@ foreach net_name {VDD VSS} {
         set layer [$box getTechLayer]
         if {[$layer getType] eq "CUT"} {
           incr cuts
+          incr weighted [cut_weight $layer [$box getDX] [$box getDY]]
           set cut_layer [$layer getName]
         } else {
           puts $out "$net_name wire [$layer getName] 0 [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]"
         }
       }
-      puts $out "$net_name via $cut_layer $cuts [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+      puts $out "$net_name via $cut_layer $cuts [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $weighted"
     }
   }
 
@@ -66,5 +88,15 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+}
+
+# Hard block placements
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $out "block [$inst getName] [$master getName] [$inst getOrient] $x $y [$master getWidth] [$master getHeight]"
 }
 close $out
