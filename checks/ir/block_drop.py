@@ -380,6 +380,14 @@ def validate(run, level, drop, skip, tolerance, extra=()):
     ranked = sorted(pairs, reverse=True)[:200]
     relative = sorted(abs(rebuilt - measured) / measured for measured, rebuilt, _ in ranked if measured > 0)
     verdict = "PASS" if error <= tolerance else "FAIL"
+
+    # A tile's own node must also hold to the tolerance of its own drop,
+    # which is small beside the top's worst.
+    if extra:
+        worst_extra = max(extra, key=lambda item: abs(item[1] - item[0]) / item[0])
+        extra_error = abs(worst_extra[1] - worst_extra[0]) / worst_extra[0]
+        if extra_error > tolerance:
+            verdict = "FAIL"
     print(f"{verdict}  validate {level} {run.net}  {len(pairs)} pins, largest error "
           f"{abs(largest[1] - largest[0]) * 1e3:.3f} mV at {largest[2]}, {100 * error:.1f}% of the run's worst "
           f"(at most {100 * tolerance:.0f}%)")
@@ -387,9 +395,9 @@ def validate(run, level, drop, skip, tolerance, extra=()):
           f"rebuilt worst {rebuilt_worst[1] * 1e3:.3f} mV; median error at the 200 worst pins "
           f"{100 * relative[len(relative) // 2]:.1f}%")
     if extra:
-        worst_extra = max(extra, key=lambda item: abs(item[1] - item[0]))
         print(f"      at the {len(extra)} tiles' own nodes: largest error {abs(worst_extra[1] - worst_extra[0]) * 1e3:.3f} mV "
-              f"at {worst_extra[2]} ({worst_extra[0] * 1e3:.3f} mV in the run)")
+              f"at {worst_extra[2]}, {100 * extra_error:.1f}% of its {worst_extra[0] * 1e3:.3f} mV in the run "
+              f"(at most {100 * tolerance:.0f}%)")
     if run.split or run.moved:
         print(f"      via arrays split: {', '.join(f'{layer} {count}' for layer, count in sorted(run.split.items()))}; "
               f"resistors given the nearest array: {sum(run.moved.values())}")
@@ -423,6 +431,17 @@ def site_currents(tile):
     leaving = is_source[tile.head] != is_source[tile.tail]
     held = numpy.where(is_source[tile.head], tile.head, tile.tail)[leaving]
     return numpy.bincount(tile.site_of[held], tile.run_amps[leaving], len(tile.source_boxes))
+
+
+def site_flow(tile, drop):
+    """Current that leaves each pin site in a solution of the rebuilt tile."""
+    is_source = numpy.zeros(len(tile.nodes), dtype=bool)
+    is_source[tile.sources] = True
+    leaving = is_source[tile.head] != is_source[tile.tail]
+    held = numpy.where(is_source[tile.head], tile.head, tile.tail)[leaving]
+    other = numpy.where(is_source[tile.head], tile.tail, tile.head)[leaving]
+    amps = (drop[other] - drop[held]) / tile.ohms[leaving]
+    return numpy.bincount(tile.site_of[held], amps, len(tile.source_boxes))
 
 
 def top_site_nodes(tile, top, blocks):
@@ -547,13 +566,19 @@ def check_net(net, arguments, via_scale):
     # Block drop at every tile cell
     limit = arguments.limit_pct / 100 * top.volts
     print(f"block {net}: worst tile cell of each tile in mV, with the top's and the tile's parts")
-    print(f"  {'tile':<11} {'cell':<34} {'x um':>7} {'y um':>7} {'block':>7} {'%':>6} {'top':>7} {'tile':>7}")
+    print(f"  {'tile':<11} {'cell':<34} {'x um':>7} {'y um':>7} {'block':>7} {'%':>6} {'top':>7} {'tile':>7} "
+          f"{'shift uA':>8}")
     held = tile.site_of[tile.sources]
+    own_flow = site_flow(tile, tile_own)
     worst_block = (0.0, "")
     cell_rows = []
     for name in sorted(blocks, key=natural):
         sites = top_drop[site_nodes[name]]
         drop = solve(tile, tile_amps, tile.sources, sites[held], start=tile_own + sites.mean())
+
+        # The sites' currents follow the top's drops a little, which the
+        # top's solution does not see. The largest shift is printed.
+        shift = numpy.abs(site_flow(tile, drop) - own_flow).max()
         ranked = []
         for cell, node, _, attach in tile.cells:
             if attach is not None:
@@ -564,7 +589,7 @@ def check_net(net, arguments, via_scale):
                                   own * 1e3))
         block, cell, node, own = max(ranked)
         print(f"  {name:<11} {cell[:34]:<34} {node[1] / 1000:7.3f} {node[2] / 1000:7.3f} {block * 1e3:7.3f} "
-              f"{100 * block / top.volts:6.3f} {(block - own) * 1e3:7.3f} {own * 1e3:7.3f}")
+              f"{100 * block / top.volts:6.3f} {(block - own) * 1e3:7.3f} {own * 1e3:7.3f} {shift * 1e6:8.1f}")
         worst_block = max(worst_block, (block, name))
     verdict = worst_block[0] <= limit
     print(f"{'PASS' if verdict else 'FAIL'}  block {net}  worst tile cell {worst_block[0] * 1e3:.3f} mV "
