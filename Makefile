@@ -30,6 +30,7 @@ include tools/tools.mk
 include checks/sims.mk
 include checks/timing.mk
 include checks/views.mk
+include checks/ir.mk
 
 # ===============================================================
 # Libraries
@@ -283,7 +284,7 @@ signoff: views equiv
 	$(call signoff_run,signoff/bcjr_tile.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
 	$(MAKE) test-checks
-	$(MAKE) -k timing-checks
+	$(MAKE) -k timing-checks block-drop
 
 # The test command of CI: model, function, the flow at full size as far as it
 # goes, early sign-off on each placed layout, the own checks, equivalence.

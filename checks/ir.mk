@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------
+# ir.mk  static drop of the block, top and tile summed
+# ---------------------------------------------------------------
+
+DROP_BUILD    := $(BUILD)/checks/block_drop
+DROP_TILE_RUN ?= $(BUILD)/signoff/bcjr_tile
+DROP_TOP_RUN  ?= $(BUILD)/signoff/bcjr_top
+DROP_THREADS  ?= 4
+DROP_ARGS     ?=
+
+# ===============================================================
+# Supply shapes
+# ===============================================================
+
+# $(call drop_shapes,RUN_DIR,NAME)
+drop_shapes = ODB=$(1)/layout/final.odb SHAPES=$(DROP_BUILD)/$(2).shapes \
+    openroad -exit -no_init -no_splash -threads $(DROP_THREADS) checks/ir/grid_shapes.tcl \
+        > $(DROP_BUILD)/$(2).shapes.log 2>&1 || { cat $(DROP_BUILD)/$(2).shapes.log; exit 1; }
+
+# ===============================================================
+# Block drop
+# ===============================================================
+
+# The log is shown once the check ends, and the check's status is the
+# target's. Every site's and tile cell's drop stands in the build folder.
+.PHONY: block-drop
+block-drop:
+	@echo "block drop, tile run $(DROP_TILE_RUN) under top run $(DROP_TOP_RUN)"
+	@rm -rf $(DROP_BUILD) && mkdir -p $(DROP_BUILD)
+	@$(call drop_shapes,$(DROP_TILE_RUN),tile)
+	@$(call drop_shapes,$(DROP_TOP_RUN),top)
+	@{ OPENBLAS_NUM_THREADS=$(DROP_THREADS) OMP_NUM_THREADS=$(DROP_THREADS) python3 checks/ir/block_drop.py \
+	      --tile-run $(DROP_TILE_RUN) --top-run $(DROP_TOP_RUN) \
+	      --tile-shapes $(DROP_BUILD)/tile.shapes --top-shapes $(DROP_BUILD)/top.shapes \
+	      --out $(DROP_BUILD) $(DROP_ARGS) > $(DROP_BUILD)/block_drop.log 2>&1; \
+	  status=$$?; cat $(DROP_BUILD)/block_drop.log; exit $$status; }
