@@ -15,6 +15,8 @@ from collections import defaultdict
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 os.environ.setdefault("OMP_NUM_THREADS", "4")
 import numpy  # noqa: E402
+from scipy.sparse import coo_matrix  # noqa: E402
+from scipy.sparse.linalg import splu  # noqa: E402
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -293,69 +295,53 @@ def read_watts(path):
 # Nodal analysis
 # ===============================================================
 
-def solve(run, amps, fixed, fixed_drop, start=None, tolerance=1e-7, limit=100000):
+def solve(run, amps, fixed, fixed_drop):
     """Drop at every node from the cell currents, with the fixed nodes held.
 
-    Conjugate gradient on the conductance matrix of the free nodes, with its
-    diagonal as the preconditioner.
+    The conductance matrix of the free nodes is factored once for each set
+    of fixed nodes and kept with the network.
     """
-    count = len(run.nodes)
-    conductance = 1.0 / run.ohms
-    is_fixed = numpy.zeros(count, dtype=bool)
-    is_fixed[fixed] = True
-    drop = numpy.zeros(count) if start is None else start.copy()
-    drop[fixed] = fixed_drop
-
-    free = numpy.flatnonzero(~is_fixed)
-    order = numpy.full(count, -1)
-    order[free] = numpy.arange(len(free))
-    head, tail = run.head, run.tail
-    diagonal = numpy.bincount(head, conductance, count) + numpy.bincount(tail, conductance, count)
-    if numpy.any(diagonal[free] == 0):
-        raise CheckFailed(f"{run.folder} {run.net}: a node has no resistor")
-
-    # Held nodes move to the right-hand side
-    rhs = amps.copy()
-    rhs += numpy.bincount(head, conductance * drop[tail] * is_fixed[tail], count)
-    rhs += numpy.bincount(tail, conductance * drop[head] * is_fixed[head], count)
-    rhs = rhs[free]
-    both = ~is_fixed[head] & ~is_fixed[tail]
-    row, column, value = order[head[both]], order[tail[both]], conductance[both]
-    diagonal = diagonal[free]
-    size = len(free)
-
-    def product(vector):
-        result = diagonal * vector
-        result -= numpy.bincount(row, value * vector[column], size)
-        result -= numpy.bincount(column, value * vector[row], size)
-        return result
-
-    # Iteration
     started = time.time()
-    solution = drop[free]
-    residual = rhs - product(solution)
-    scale = numpy.linalg.norm(rhs) or 1.0
-    step = residual / diagonal
-    direction = step.copy()
-    product_rz = residual @ step
-    iteration = 0
-    while numpy.linalg.norm(residual) >= tolerance * scale:
-        iteration += 1
-        if iteration > limit:
-            raise CheckFailed(f"{run.folder} {run.net}: the solver did not converge in {limit} iterations")
-        image = product(direction)
-        alpha = product_rz / (direction @ image)
-        solution += alpha * direction
-        residual -= alpha * image
-        step = residual / diagonal
-        next_rz = residual @ step
-        direction = step + (next_rz / product_rz) * direction
-        product_rz = next_rz
+    count = len(run.nodes)
+    fixed = numpy.asarray(fixed)
+    factors = run.__dict__.setdefault("factors", {})
+    key = fixed.tobytes()
+    if key not in factors:
+        conductance = 1.0 / run.ohms
+        rows = numpy.concatenate([run.head, run.tail, run.head, run.tail])
+        columns = numpy.concatenate([run.head, run.tail, run.tail, run.head])
+        values = numpy.concatenate([conductance, conductance, -conductance, -conductance])
+        matrix = coo_matrix((values, (rows, columns)), shape=(count, count)).tocsr()
+        free = numpy.ones(count, dtype=bool)
+        free[fixed] = False
+        if numpy.any(matrix.diagonal()[free] <= 0):
+            raise CheckFailed(f"{run.folder} {run.net}: a node has no resistor")
+        inner = matrix[free][:, free].tocsc()
+        border = matrix[free][:, ~free].tocsr()
+        try:
+            factor = splu(inner, permc_spec="MMD_AT_PLUS_A")
+        except RuntimeError as error:
+            raise CheckFailed(f"{run.folder} {run.net}: the network cannot be solved ({error})")
+        factors[key] = (free, inner, border, factor)
+    free, inner, border, factor = factors[key]
+
+    drop = numpy.zeros(count)
+    drop[fixed] = fixed_drop
+    rhs = amps[free] - border @ drop[~free]
+    solution = factor.solve(rhs)
+
+    # A floating part of the network leaves the factor singular or the
+    # solution wrong, which the residual shows.
+    residual = numpy.linalg.norm(inner @ solution - rhs) / (numpy.linalg.norm(rhs) or 1.0)
+    if not residual <= SOLVE_RESIDUAL:
+        raise CheckFailed(f"{run.folder} {run.net}: the solution misses its equations by {residual:.1e} "
+                          f"(at most {SOLVE_RESIDUAL:.0e})")
     drop[free] = solution
-    solve.log.append((len(free), iteration, time.time() - started))
+    solve.log.append((int(free.sum()), time.time() - started))
     return drop
 
 
+SOLVE_RESIDUAL = 1e-9
 solve.log = []
 
 
@@ -486,10 +472,31 @@ def joined_blocks(top, site_nodes):
     joined.tail = numpy.concatenate([top.tail] + [site_nodes[name] for name in names])
     joined.ohms = numpy.concatenate([top.ohms] + [numpy.full(len(site_nodes[name]), STAR_OHMS) for name in names])
     joined.nodes = top.nodes + [("block", name) for name in names]
+    joined.factors = {}
     return joined, stars
 
 
 STAR_OHMS = 1e-3
+
+
+class Network:
+    def __init__(self, name, net, count, head, tail, ohms):
+        self.folder, self.net = name, net
+        self.nodes = range(count)
+        self.head, self.tail, self.ohms = head, tail, ohms
+
+
+def joined_tiles(top, tile, site_nodes, names):
+    """The top's network with a copy of the tile's under each instance, each tile pin node joined to its site."""
+    heads, tails, ohms = [top.head], [top.tail], [top.ohms]
+    pins = numpy.array(tile.sources)
+    for position, name in enumerate(names):
+        offset = len(top.nodes) + position * len(tile.nodes)
+        heads += [tile.head + offset, pins + offset]
+        tails += [tile.tail + offset, site_nodes[name][tile.site_of[pins]]]
+        ohms += [tile.ohms, numpy.full(len(pins), STAR_OHMS)]
+    return Network("top with its tiles", top.net, len(top.nodes) + len(names) * len(tile.nodes),
+                   numpy.concatenate(heads), numpy.concatenate(tails), numpy.concatenate(ohms))
 
 
 # ===============================================================
@@ -552,7 +559,7 @@ def check_net(net, arguments, via_scale):
     amps = top_amps.copy()
     for name, nodes in site_nodes.items():
         numpy.add.at(amps, nodes, site_amps * top.watts[name] / top.volts / site_amps.sum())
-    top_drop = solve(top, amps, top.sources, 0.0, start=run_drop[:len(top.nodes)])
+    top_drop = solve(top, amps, top.sources, 0.0)
     print(f"top {net}: drop at the tile pin sites in mV, with each site's current from the tile's run, "
           f"and the run's own at the tile")
     print(f"  {'tile':<11} {'all sites':>16} {'band sites':>16} {'run':>7}")
@@ -574,7 +581,7 @@ def check_net(net, arguments, via_scale):
     cell_rows = []
     for name in sorted(blocks, key=natural):
         sites = top_drop[site_nodes[name]]
-        drop = solve(tile, tile_amps, tile.sources, sites[held], start=tile_own + sites.mean())
+        drop = solve(tile, tile_amps, tile.sources, sites[held])
 
         # The sites' currents follow the top's drops a little, which the
         # top's solution does not see. The largest shift is printed.
@@ -608,18 +615,48 @@ def check_net(net, arguments, via_scale):
     print(f"FIGURE top_cell_drop_pct_{net} {100 * worst[0] / top.volts:.4f}")
     results.append(verdict)
 
+    # Coupled levels
+    # The tile's straps join its sites, so sites held at different drops
+    # trade current through the tile, which the steps above leave out. The
+    # top and all twelve tiles are therefore also solved as one network.
+    names = sorted(blocks, key=natural)
+    joined = joined_tiles(top, tile, site_nodes, names)
+    amps = numpy.concatenate([top_amps] + [tile_amps * top.watts[name] / top.volts / tile_amps.sum()
+                                            for name in names])
+    coupled = solve(joined, amps, top.sources, 0.0)
+    print(f"coupled {net}: top and tiles as one network, drop in mV")
+    print(f"  {'tile':<11} {'band sites':>10} {'all sites':>10} {'cell':<34} {'block':>7} {'%':>6}")
+    worst_coupled = (0.0, "")
+    for position, name in enumerate(names):
+        offset = len(top.nodes) + position * len(tile.nodes)
+        sites = coupled[site_nodes[name]]
+        drop = coupled[offset:offset + len(tile.nodes)]
+        block, cell = max((cell_drop(attach, drop), cell) for cell, _, _, attach in tile.cells if attach is not None)
+        print(f"  {name:<11} {sites[band].max() * 1e3:10.3f} {sites.max() * 1e3:10.3f} {cell[:34]:<34} "
+              f"{block * 1e3:7.3f} {100 * block / top.volts:6.3f}")
+        worst_coupled = max(worst_coupled, (block, name))
+    verdict = worst_coupled[0] <= limit
+    print(f"{'PASS' if verdict else 'FAIL'}  coupled block {net}  worst tile cell {worst_coupled[0] * 1e3:.3f} mV "
+          f"({100 * worst_coupled[0] / top.volts:.3f}%) in {worst_coupled[1]}, at most {arguments.limit_pct}%")
+    print(f"FIGURE coupled_block_drop_pct_{net} {100 * worst_coupled[0] / top.volts:.4f}")
+    results.append(verdict)
+    worst = max((cell_drop(attach, coupled), name) for name, _, _, attach in top.cells
+                if name not in blocks and attach is not None)
+    print(f"      top cells: worst {worst[1]} {worst[0] * 1e3:.3f} mV ({100 * worst[0] / top.volts:.3f}%)")
+
     # Every site and cell
     if arguments.out:
         os.makedirs(arguments.out, exist_ok=True)
         with open(f"{arguments.out}/sites_{net}.csv", "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["tile", "site", "layer", "tile x um", "tile y um", "band", "site uA",
-                             "top drop mV", "run's top drop mV"])
+                             "top drop mV", "run's top drop mV", "coupled top drop mV"])
             for name in sorted(blocks, key=natural):
                 for site, (layer, x1, y1, x2, y2) in enumerate(tile.source_boxes):
                     writer.writerow([name, site, layer, (x1 + x2) / 2000, (y1 + y2) / 2000, int(band[site]),
                                      f"{site_amps[site] * 1e6:.3f}", f"{top_drop[site_nodes[name][site]] * 1e3:.4f}",
-                                     f"{run_drop[site_nodes[name][site]] * 1e3:.4f}"])
+                                     f"{run_drop[site_nodes[name][site]] * 1e3:.4f}",
+                                     f"{coupled[site_nodes[name][site]] * 1e3:.4f}"])
         with open(f"{arguments.out}/cells_{net}.csv", "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["tile", "cell", "tile x um", "tile y um", "block mV", "top mV", "tile mV"])
@@ -657,9 +694,8 @@ def main():
     for net in arguments.net or ["VDD", "VSS"]:
         results += check_net(net, arguments, via_scale)
     passed = sum(results)
-    print(f"solver: {len(solve.log)} solves in {sum(item[2] for item in solve.log):.0f} s, the largest "
-          f"{max(item[0] for item in solve.log)} nodes in {max(item[1] for item in solve.log)} iterations; "
-          f"{time.time() - started:.0f} s in all")
+    print(f"solver: {len(solve.log)} solves in {sum(item[1] for item in solve.log):.1f} s with their factoring, "
+          f"the largest of {max(item[0] for item in solve.log)} nodes; {time.time() - started:.0f} s in all")
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if passed == len(results) else 1
 
