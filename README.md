@@ -69,14 +69,15 @@ with a gate on the last stage, sign-off's early checks on each placed layout,
 the project's own checks and simulations, and the equivalence of the last
 netlists with the RTL (12 minutes 23 seconds in a clean clone of commit
 `811bbd3`). `make signoff` rebuilds every level to GDS and runs the whole
-sign-off at both levels, the own checks and flat timing. `make views` builds
+sign-off at both levels, the own checks, flat timing and the block's static
+drop at every tile cell (checks/README.rst). `make views` builds
 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/, and
 `make views-trial` reads them as a user would.
 
 The build needs these tools on the path: the `signoff` command (the project's
 sign-off), the synthesis, place-and-route, simulation and equivalence tools
 listed in tools/, OpenROAD with sta, KLayout, Verilator, ImageMagick, Python 3
-and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+(with numpy and scipy for the block drop check) and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Contents
 
