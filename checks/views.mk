@@ -95,7 +95,7 @@ views-trial-$(1)-bound-$(2):
 	      VIEW_LIB=$$(trial_lib_dir.$(1))/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).view.ports \
 	      sta -no_init -no_splash -exit flow/common/view_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).view.log 2>&1 && \
-	    python3 flow/common/bound_liberty.py --check --guard $(VIEWS_BOUND_PS) $(foreach port,$(unmodelled.$(1)),--unmodelled $(port)) \
+	    python3 flow/common/bound_liberty.py --check --guard $(VIEWS_BOUND_PS) $$(foreach port,$$(unmodelled.$(1)),--unmodelled $$(port)) \
 	      --layout $(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports --view $(TRIAL_BUILD)/$(1)_bound_$(2).view.ports; })
 endef
 
