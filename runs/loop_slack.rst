@@ -6,7 +6,7 @@ The worst setup slack of each engine's forward and backward recursion
 loop comes from flat timing at SS in func mode, with every tile's
 netlist and extracted parasitics linked into the top. A loop is the set
 of paths that start and end on one state register. The inputs are given
-in the following table, from run r09.
+in the following table, from run r13.
 
 =====  ======================================  ==========================================
 Level  Netlist                                 Parasitics

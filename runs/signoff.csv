@@ -23,16 +23,16 @@ bcjr_top,bench_symbols_per_cycle_11_engines,7.333
 bcjr_top,bench_symbols_per_cycle_12_engines,8
 bcjr_top,bench_symbols_per_cycle_8_engines,5.333
 bcjr_top,bench_symbols_per_cycle_reenabled,8
-bcjr_top,cell_area_um2,834.938
+bcjr_top,cell_area_um2,851.866
 bcjr_top,core_area_um2,30120.4
 bcjr_top,die_area_um2,41859.9
 bcjr_top,excepted_endpoints,388
 bcjr_top,exceptions,9
-bcjr_top,hold_slack_ns,0.008789
+bcjr_top,hold_slack_ns,0.009301
 bcjr_top,max_delays_ns,0.705
 bcjr_top,period_ns,0.705
-bcjr_top,power_mw,136.54
-bcjr_top,setup_slack_ns,0.065678
+bcjr_top,power_mw,134.666
+bcjr_top,setup_slack_ns,0.08592
 bcjr_top,synth_cells,3575
 bcjr_top,timed_endpoints,7946
-bcjr_top,wire_length_um,137195
+bcjr_top,wire_length_um,117167
