@@ -6,16 +6,15 @@ bcjr_top is hardened as one block of 289.008 x 144.84 um in ASAP7, with the
 twelve engine tiles (bcjr_tile) inside it in two rows of six. The chip places
 it as a macro, connects its pins and feeds its M9 supply straps from bumps
 directly over it.
-The figures below come from run r09, a whole sign-off built from commit
-811bbd3, whose views are the ones handed off. The block is not signed off,
-because the static IR drop misses its share at both levels (r09 Whole
-sign-off of the revised grid, release 1.0).
+The figures below come from run r13, a whole sign-off built from commit
+9b83a65 (release 1.1), whose views are the ones handed off. Both levels are
+signed off (r13 Whole sign-off of release 1.1).
 
 1 Pins
 ======
 
 Every port bit has one pin. The pins are given by side and layer in the
-following table, as placed in the routed top of run r09
+following table, as placed in the routed top of run r13
 (build/top/final.def) from pin_sides and clock_pin in flow/top/settings.tcl.
 The ports are specified in the Murdochite-BCJR interface, section 1.
 
@@ -53,44 +52,47 @@ apb_clk    M5, south, x = 30.972 um   10 ns    10 ns    21 ps, 8 ps
 
 core_clk enters on M7 at the middle of the south edge, over a south-row tile,
 and reaches the street on M7. A balanced tree along the street feeds the
-top's registers and the twelve tile clock pins. apb_clk enters with the APB
-pins under the control corner. The insertion from each clock pin to the top's
-registers is given in the following table in ps, with that of a tile from
-its own clock pin for comparison. These are the layout flow's own figures
-for the routed levels of run r09 (build/top/12_final.rpt and
-build/tile/12_final.rpt), not sign-off's.
+twelve tile clock pins and the heads of three delay trunks, one for each
+region of the top's registers (Murdochite-BCJR specification, section 7.4).
+apb_clk enters with the APB pins under the control corner. The insertion
+from each clock pin to the top's registers is given in the following table
+in ps, with that of a tile from its own clock pin for comparison. These are
+the layout flow's own figures for the routed levels of run r13
+(build/top/12_final.rpt and build/tile/12_final.rpt), not sign-off's.
 
 =========  =========  ======  =====  =====  =====  =========
 Level      Clock      Corner  Mean   Min    Max    Registers
 =========  =========  ======  =====  =====  =====  =========
-bcjr_top   core_clk   SS      308.6  303.0  314.5  813
-bcjr_top   core_clk   TT      223.0  216.4  228.5  813
-bcjr_top   core_clk   FF      174.9  167.6  180.2  813
-bcjr_top   apb_clk    SS      155.8  151.7  161.1  161
-bcjr_top   apb_clk    TT      109.3  105.8  113.9  161
-bcjr_top   apb_clk    FF       84.0   80.9   88.7  161
+bcjr_top   core_clk   SS      316.8  307.3  324.7  813
+bcjr_top   core_clk   TT      226.5  219.6  233.7  813
+bcjr_top   core_clk   FF      176.3  169.6  183.2  813
+bcjr_top   apb_clk    SS       91.4   90.4   91.9  161
+bcjr_top   apb_clk    TT       65.1   64.0   65.7  161
+bcjr_top   apb_clk    FF       50.4   49.2   51.1  161
 bcjr_tile  core_clk   SS      160.3  157.2  163.6  3055
 bcjr_tile  core_clk   TT      117.9  115.1  120.6  3055
 bcjr_tile  core_clk   FF       94.5   91.8   97.0  3055
 =========  =========  ======  =====  =====  =====  =========
 
-Inside the block the tiles' registers see core_clk 9.7 ps after the top's at
-SS (318.2 ps mean, 315.5 to 321.9 ps, run r09). Every port budget counts
-from the clock at the port register nearest the mean arrival, and the port
-registers lie within 1.1 ps (core_clk) and 1.8 ps (apb_clk) of the mean at
-every corner. The chip registers that launch into the block or capture from
+These figures changed from release 1.0 (308.6, 223.0 and 174.9 ps on
+core_clk, 155.8, 109.3 and 84.0 ps on apb_clk) with the top's clock tree.
+On sign-off parasitics the top's registers see core_clk 317.7 ps (SS) and
+177.3 ps (FF) after the pin, and the tiles' registers 2.4 ps earlier at SS
+and 3.1 ps later at FF on average, each tile within 6.8 ps of the top (run
+r13, level skew). Every port budget counts from the clock at the port
+register nearest the mean arrival. The chip registers that launch into the block or capture from
 it must therefore see the clock of the pin delayed by this mean insertion. The budgets of the functional mode are given in the
 following table, each driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with
 the layout's worst slack in ps from the sign-off layout and extracted SPEF of
-run r09 (Trial of the hand-off views, section 5).
+run r13, timed with the top's constraints.
 
 ==============  ======  =================================  =========  ========
 Ports           Budget  Chip side                          Setup, SS  Hold, FF
 ==============  ======  =================================  =========  ========
-smp_*           280 ps  feeder, which abuts the west edge  209.4      10.1
-llr_*           320 ps  Hamming decoder across a channel   150.3      52.2
-apb_p* inputs   5 ns    APB master                         4086.7     10.5
-apb_p* outputs  5 ns    APB master                         4668.3     67.7
+smp_*           280 ps  feeder, which abuts the west edge  156.0      21.5
+llr_*           320 ps  Hamming decoder across a channel   155.0      60.0
+apb_p* inputs   5 ns    APB master                         4116.3     12.3
+apb_p* outputs  5 ns    APB master                         4716.8     63.5
 ==============  ======  =================================  =========  ========
 
 3 Resets
@@ -129,7 +131,7 @@ scan_en high shifts every chain and opens every clock gate, and both clocks
 then run at 10 ns. scan_en must change only between shift and capture, and
 must then be held for at least one shift period. The chains are given in the
 following table. Their lengths were measured by the scan shift check (make
-scan-shift) in the make signoff of run r09, on build/top/final.v with
+scan-shift) in the make signoff of run r13, on build/top/final.v with
 build/tile/final.v in every engine. It traces each chain from scan_out back
 to scan_in and then shifts a random pattern through all of them in
 simulation. Every flop of the netlist
@@ -158,8 +160,8 @@ budgets, and scan_in[5] and scan_out[5] take the APB budget.
 ========
 
 The block is fed from the chip's bumps directly over it, through its own grid
-on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r09 it
-drew 136.54 mW, with each tile counted at the 10.734 mW of the tile's own
+on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r13 it
+drew 134.67 mW, with each tile counted at the 10.734 mW of the tile's own
 sign-off.
 
 5.1 Bumps
@@ -192,13 +194,15 @@ The file must be rebuilt whenever the bump plan or the M9 straps change.
 ---------------
 
 The specification's static IR drop limit of 3% per rail is divided between the
-levels, because their drops add. The shares are given in the following table.
+levels, because their drops add. The shares follow the measured parts of the
+drop (Murdochite-BCJR specification, section 7.3) and are given in the
+following table.
 
 =====  =====  ===============================================================
 Level  Share  Measured from
 =====  =====  ===============================================================
-tile   0.5%   the tile's own M5 supply pins
-top    2.5%   the bumps, with each tile drawing its current at its own pins
+tile   1.0%   the tile's own M5 supply pins
+top    2.0%   the bumps, to the top's cells and to the tiles' supply pins
 =====  =====  ===============================================================
 
 The chip's grid must place the bumps where signoff/bcjr_top.bumps.toml
@@ -206,22 +210,27 @@ puts them (section 5.1), landing on the block's M9 straps, and must hold
 every bump at 0.7 V (VDD) and 0 V (VSS), the supplies at which the drop is
 analysed. The chip's own drop up to the bumps is outside the block's 3%.
 
-The drops measured in the sign-off of run r09 are given in the following
-table. Neither level meets its share, and the block misses the 3% on both
-rails.
+The drops measured on the layout of run r13 are given in the following
+table. The level rows are sign-off's. The block row is the block drop check
+(checks/ir/block_drop.py), which solves the top's grid with each tile site
+drawing its current from the tile's own run and then each tile behind its
+sites, at every tile cell. Solved as one network, the top and the twelve
+tiles give 1.53% and 1.56% at the worst tile cell.
 
-=====  =====  ======  ======
-Level  Limit  VDD     VSS
-=====  =====  ======  ======
-tile   0.5%   0.65%   0.70%
-top    2.5%   3.41%   2.96%
-block  3%     4.06%   3.66%
-=====  =====  ======  ======
+=====================  =====  ======  ======
+Part                   Limit  VDD     VSS
+=====================  =====  ======  ======
+tile                   1.0%   0.65%   0.70%
+top                    2.0%   1.00%   1.35%
+top at the band sites  2.0%   1.67%   1.66%
+block, at tile cells   3%     2.05%   2.06%
+=====================  =====  ======  ======
 
 The tile's worst point lies in the rows along its street edge, where the
-input registers and their clock leaves draw most. The top's lies where the
-control corner meets the street, at the clock buffers that delay the top's
-registers by the tiles' insertion.
+input registers and their clock leaves draw most, and the top's at a
+repeater of the street (VDD) and an input buffer of the sample ports at the
+west edge (VSS). The top's drop at the tiles' street-edge band sites, which
+feed the tile's worst rows, sets the block's worst point.
 
 5.3 Grid
 --------
@@ -270,8 +279,8 @@ y = 104.84 to 144.84 um) is reserved for the module's process and temperature
 monitor. The layout blocks it for placement and on every routing layer from
 M1 to M9, puts no supply shape or bump over it, and places no pin along its
 edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract obstructs the
-keep-out on every routing layer, Pad included, and the trial of the r09
-views found it so (Trial of the hand-off views, section 5).
+keep-out on every routing layer, Pad included, and the trial of the r13
+views found it so (r13 Whole sign-off of release 1.1, section 5).
 
 6.2 Street
 ----------
@@ -341,19 +350,25 @@ takes its mode from SIGNOFF_MODE (func or shift) and sources the sign-off
 command's sdc.tcl for at_mean_arrival. A chip session that reads it needs
 that file too.
 
-make views-trial reads the views as a user of the block would (checks/views).
-On the views of run r09 it found the following (Trial of the hand-off views,
-section 5).
+The timing model is written without the constraints' on-chip variation, so
+each view is then bounded by its own layout (run r11). The routed netlist
+and the SPEF view are timed with the level's constraints and derates, the
+model with the same constraints in a wrapper, and each port's arcs move until
+the view gives no port more slack than the layout, less 0.5 ps. The
+comparison counts from the clock at the level's clock pin with the clock
+propagated, as a chip times the view. The views must therefore be timed with
+at least the block's 5% derates, which apply to their delay arcs as to every
+cell, and the tile's views inside the top are derated so. The SPEF view is
+extracted as sign-off extracts, with the platform's via resistances. The
+top's reset inputs have no arc in the view: the SDC times them with a
+max-delay exception of 705 ps to their synchronizers (section 3).
 
-* Every trial passes: both levels' abstracts, timing views, netlists and GDS.
-* The timing views read 14 to 43 ps more setup margin on the outputs and 15
-  to 33 ps more hold margin on the inputs than the layout's own timing.
-  Output hold agrees within 4 ps. Input setup reads 16 to 17 ps more on the
-  sample and segment inputs and 10 ps less on the APB inputs. A chip timed
-  on these views should keep that margin in hand, or take the layout's
-  figures of section 2.
-* The SPEF and SDC views were not read, and the abstract was not placed or
-  routed in a chip.
+make views-trial reads the views as a user of the block would (checks/views).
+On the views of run r13 every trial passes: both levels' abstracts, timing
+views against the port budgets and against the signed-off layout, netlists
+and GDS. Every port of both levels reads at least 0.44 ps less slack in its
+view than in the layout at SS and FF. The SPEF and SDC views were not read
+as a chip would, and the abstract was not placed or routed in a chip.
 
 9 Loop-slack table
 ==================
@@ -362,7 +377,7 @@ The loop-slack table is part of the hand-off, in runs/loop_slack.rst (Loop
 slack of the recursion engines). make loop-slack writes it with
 checks/loop_slack.tcl from flat timing at SS in func mode, with every tile's
 netlist and extracted parasitics linked into the top. The table now comes
-from the sign-off netlists and parasitics of run r09. Every forward loop has
+from the sign-off netlists and parasitics of run r13. Every forward loop has
 +35.7 ps and every backward loop +34.1 ps of slack, which makes +34.1 ps the
 worst of the 24 loops.
 
@@ -371,17 +386,18 @@ worst of the 24 loops.
 
 The following figures rest on an estimate or a model.
 
-* The block's power of 136.54 mW (run r09) takes its activity from a
+* The block's power of 134.67 mW (run r13) takes its activity from a
   simulation without cell delays, so glitch power is left out.
 * Each tile counts in the top's power and drop with the 10.734 mW of the
-  tile's own sign-off in run r09, drawn at its supply pin sites.
+  tile's own sign-off in run r13, drawn evenly at its supply pin sites. The
+  block drop check draws it at each site as the tile's own run does.
 * The bumps are modelled as feed points on the M9 straps under each pad, held
   at ideal supplies, without the resistance of the bump or the chip.
 * The IR drop is static only, at the workload's power. No dynamic drop was
   analysed.
 * The clock insertion of section 2 is the layout flow's own timing of run
-  r09, not sign-off's.
+  r13, with sign-off's named where given.
 * One set of RC rules serves extraction at the slow and the fast corner, so
-  the SS, TT and FF parasitics are one file (sign-off of run r09).
-* The timing views are models of the routed levels and read more port margin
-  than the layouts (section 8).
+  the SS, TT and FF parasitics are one file (sign-off of run r13).
+* The timing views were compared with the layout in the functional mode at
+  SS and FF only (section 8).

@@ -387,21 +387,50 @@ registers, each holding one strap of either net, since VDD and VSS swap
 between the rows. The top places one M6 pair on each site, narrowed to 0.16 um
 in the broadcast band. The straps themselves stay whole in the tile.
 
-Where the control corner meets the street, the top's clock tree holds about
-330 buffers, most of them BUFx12, which delay the top's registers by the
-tiles' own insertion, and they draw 2.7 mW in 320 um2. That spot sets the
-top's drop (3.41% on VDD, run r09). M7 straps at half the pitch over the corner
-were tried, but their stacks overflowed global route at the street's west
-mouth, where the 96 sample pins enter on M4. With leaves of up to 24
-registers within 30 um the top's insertion fell from 361 to 309 ps at SS, but
-the spot stayed. Moving that delay onto one trunk ahead of the top's
-registers is the next step and was not tried.
+The 3% per rail is shared between the levels by what was measured, not by
+the first estimates (review findings R11 and R15), as the following table
+gives. A tile cell sees the top's drop at its pin sites plus the tile's own,
+so the shares add.
 
-The tile's drop (0.65% and 0.70%, run r09) is set by the rows 2 to 4.3 um from its
-south edge, where the input registers and their clock leaves draw about
-twice the mean power density. Short strap pairs over those rows overflowed
-global route beside the pins. Neither level reaches its share, and the block
-drops 4.06% on VDD and 3.66% on VSS against 3% (run r09).
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured
+     - Run
+   * - tile, from its pin sites to its cells
+     - 0.65% VDD and 0.70% VSS, three quarters in the M2 rails, at the
+       clock leaves of the street-edge band
+     - r09, r10, r13
+   * - top, upper grid (M6 to M9 with the V6 arrays)
+     - 1.6 to 2.0 mV (0.23 to 0.29%), where 1.8 to 2.7% was estimated
+     - r07
+   * - top, bumps to the tile pin sites, each site drawing its current from
+       the tile's own run
+     - 0.6 to 11.7 mV over the sites, the highest (1.67%) at the
+       street-edge band sites, where the top's own run reads 2.1 to 3.1 mV
+     - r13 (block drop check)
+   * - top, bumps to its own cells
+     - 1.00% VDD and 1.35% VSS
+     - r13
+
+The tile takes 1.0%, its measured 0.70% with room for a tile cell's
+current to move between sites. The top takes 2.0%, which holds both its own
+cells and the band sites, the highest drop at any tile pin. Sign-off judges
+each level alone and draws a tile's current evenly over its 144 sites a rail,
+while in the tile's own run the six band sites at y = 3.3 um carry 10.5% of
+it, so the block's drop is also checked at every tile cell with each site's
+own current (checks/ir/block_drop.py, review finding R14). In run r13 the
+worst tile cell drops 2.05% on VDD and 2.06% on VSS by that check, and 1.53%
+and 1.56% with the top and the twelve tiles solved as one network.
+
+The top's drop was set by its clock tree until release 1.0: about 330
+buffers, most of them BUFx12, which delayed the top's registers by the
+tiles' insertion and drew 2.75 mW where the control corner meets the street
+(3.41% on VDD, run r10). The tree now delays the top's registers on trunks
+(section 7.4), and the top drops 1.00% on VDD and 1.35% on VSS (run r13),
+worst at a repeater of the street and at an input buffer of the sample
+ports.
 
 7.4 Clock distribution
 ----------------------
@@ -473,7 +502,7 @@ tile inputs        at the pin by 450 ps after the clock at the tile's registers,
                    200 ps for the pin register's path inside
 tile outputs       at the pin by 150 ps, leaving about 480 ps for the street and the OR chain
                    once 21 ps of uncertainty, setup and 5% OCV are taken
-static IR drop     tile 0.5% from its own pins, top 2.5% from the bumps, 3% in all
+static IR drop     tile 1.0% from its own pins, top 2.0% from the bumps, 3% in all (section 7.3)
 Vt                 SLVT at most 28% of the cells at each level
 =================  =============================================================================
 

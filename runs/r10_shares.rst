@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r10 Whole sign-off of release 1.0 under the new shares
-=====================================================
+======================================================
 
 1 Run
 =====

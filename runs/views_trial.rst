@@ -235,3 +235,27 @@ may lie in the parasitics. The two were not separated.
 
 The SPEF and SDC views were again not read, and the abstract was not placed
 or routed in a chip.
+
+6 Trial on the views of run r13
+===============================
+
+make views-trial was run in the clean clone of commit 9b83a65 in which run
+r13 was built, on the views of its make signoff, with the views trial of
+the commit that records this section, since the top's layout comparison
+needed its ports without an arc to be named when the rule runs. Every trial
+passes at both levels. The views are now bounded by their layouts (run
+r11), and the layout comparison, new in this trial, gives the following
+worst figures in ps, as the view's slack less the layout's over all ports.
+
+=====  ======  =====  =====
+Level  Corner  Setup  Hold
+=====  ======  =====  =====
+tile   SS      -0.50  -0.45
+tile   FF      -0.50  -0.46
+top    SS      -0.50  -0.45
+top    FF      -0.50  -0.44
+=====  ======  =====  =====
+
+The margins against the port budgets moved by less than 2 ps from r09 on
+the tile. On the top the sample inputs allow 454.5 ps at SS against 506.5
+ps in r09 and the LLR outputs 516.1 against 513.7, within the budgets.
