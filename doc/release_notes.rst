@@ -2,19 +2,110 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is the block as built by make signoff from a clean checkout of
+commit 9b83a65 (run r13). Both levels are signed off: bcjr_tile and
+bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
+--release, signoff/pending is empty, and the project's own checks pass,
+the block drop check among them. The repository holds no release tag, and
+the release is named by these notes and the README.
+
+1.1 Changes since release 1.0
+-----------------------------
+
+The changes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - drop shares
+     - The 3% per rail is shared as tile 1.0% and top 2.0%, from the measured
+       parts of the drop (specification, section 7.3). The locked limits
+       follow. The tile's unchanged layout meets its share (run r10).
+   * - block drop
+     - A project check of the block's drop at every tile cell, with each
+       tile supply site drawing its current from the tile's own run
+       (checks/ir/block_drop.py, review finding R14): 2.05% on VDD and 2.06%
+       on VSS at the worst tile cell.
+   * - top clock tree
+     - The top's registers hang on three delay trunks, one for each region,
+       and the control corner's fence is lifted while the trees are built
+       (specification, section 7.4). Clock cells fell from 414 to 74 and the
+       power of the clock cells from 3.35 to 1.08 mW, and the top's drop from 3.41% and
+       2.96% to 1.00% and 1.35% (runs r12 and r13).
+   * - clock insertion
+     - The mean insertion from core_clk to the top's registers is 316.8,
+       226.5 and 176.3 ps at SS, TT and FF in the flow's timing, against
+       308.6, 223.0 and 174.9 ps in release 1.0, and the apb_clk insertion
+       fell from 155.8 to 91.4 ps at SS (integration notes, section 2). The
+       tile's own tree and insertion are unchanged.
+   * - timing views
+     - Each Liberty view is bounded by its own layout under the block's
+       constraints and derates, and its SPEF is extracted with the
+       platform's via resistances. The views trial compares every view with
+       the signed-off layout and fails beyond 2 ps (run r11).
+   * - tests
+     - The engines run disables an engine while it holds its last segment,
+       which catches tile mutant 28. The other survivors are argued or
+       listed (Mutant survivors and their tests).
+   * - flat timing
+     - The annotation check resolves ports as well as pins, which removes
+       the twelve "NULL not found" warnings.
+
+1.2 Sign-off verdicts
+---------------------
+
+The verdicts of the whole runs of r13 and of the release runs on the same
+build are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - make signoff (r13)
+     - signoff run --release
+   * - bcjr_tile
+     - SIGNOFF PASS, 26 passed
+     - SIGNOFF PASS, 27 passed
+   * - bcjr_top
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+
+The release runs add the record check, which compared each level's figures
+with runs/signoff.csv as the whole run recorded them, and passed.
+
+1.3 Open items
+--------------
+
+- Mutant survivors: tile 101 shows only from a random power-up state, which
+  the mutants check never starts from, and top 27 and 104 move a counter
+  snapshot within the span that the interface leaves free. The other six
+  are argued equivalent in the record.
+- The drop is static only. The timing views were compared with the layout
+  in func mode at SS and FF, not in shift mode or at TT.
+- The block drop check draws every tile's current from the one tile run, and
+  its summed method is conservative by about 3.6 mV at the band sites
+  against the coupled solve, which it also reports.
+- The views must be timed with at least the block's 5% derates (integration
+  notes, section 8).
+
+2 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
-commit 811bbd3 (run r09), tagged v1.0 on the commit that records it. The
-block is not signed off: both levels pass every sign-off check but the static
-IR drop, which signoff/pending lists.
+commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
+signed off: both levels passed every sign-off check but the static IR drop.
 
-2 Contents
-==========
+2.1 Contents
+------------
 
 The release holds the sources from which make rebuilds every view. None of
-the views is committed. They are listed in the following table.
+the views is committed. They are listed in the following table, and release
+1.1 holds the same set.
 
 =====================  ===============================================================
 Item                   Contents
@@ -29,8 +120,8 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-3 Sign-off verdicts
-===================
+2.2 Sign-off verdicts
+---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
 build are given in the following table.
@@ -52,8 +143,8 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-4 Open items
-============
+2.3 Open items
+--------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%
   share, set by the input registers and clock leaves along its south edge.
@@ -61,7 +152,7 @@ figures of each level with runs/signoff.csv.
   share, set by the clock buffers where the control corner meets the street.
   The block drops 4.06% on VDD and 3.66% on VSS against the requirements' 3%.
 - The top's levels check, which follows the tile's open run.
-- Mutant survivors noted by sign-off (six in the tile, four at the top) have
+- Mutant survivors noted by sign-off (six in the tile, four at the top) had
   no better test yet.
 - The timing views read 14 to 43 ps more output setup margin and 15 to 33 ps
   more input hold margin than the sign-off layouts of run r09 (Trial of the

@@ -149,7 +149,25 @@ signed-off layout, with the level's constraints, every port of both levels
 reads at least 0.44 ps less slack in its view than in the layout at SS and
 at FF, and the top's reset inputs have no arc in the view, as expected.
 
-6 Not checked
+6 Release runs
+==============
+
+signoff run --release then ran at both levels on the same build, each with
+an out folder of its own, the tile first. The record check compared each
+level's figures with runs/signoff.csv as the whole run recorded them. The
+verdict lines:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bcjr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bcjr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI's run of make test in a clean clone of commit 04c7402, with an empty
+HOME, took 11 minutes 56 seconds and exited 0.
+
+7 Not checked
 =============
 
 The drop is static only. The views were compared in func mode only. The
