@@ -4,6 +4,7 @@
 
 module bcjr_alpha_buffer (
   input  logic            clk,
+  input  logic            test_enable,
   input  logic            write_valid,
   input  logic [4:0]      write_address,
   input  logic [3:0][8:0] write_metric,
@@ -23,12 +24,26 @@ module bcjr_alpha_buffer (
   // ---------------------------------------------------------------
   // Entry writes
   // ---------------------------------------------------------------
+  // One clock gate an entry, so an entry is clocked once a segment.
   for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write_valid && (write_address == entry[4:0])) begin
-        metric_q[entry] <= write_metric;
-      end
+    logic        entry_write;
+    logic        entry_clk;
+    logic [35:0] entry_q;
+
+    assign entry_write = write_valid && (write_address == entry[4:0]);
+
+    bcjr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= write_metric;
     end
+
+    assign metric_q[entry] = entry_q;
   end
 
   // ---------------------------------------------------------------

@@ -5,6 +5,7 @@
 module bcjr_llr_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // one LLR pair a cycle, symbol 31 first
   input  logic        write_valid,
@@ -26,11 +27,24 @@ module bcjr_llr_buffer (
   // Pair writes
   // ---------------------------------------------------------------
   for (genvar symbol = 0; symbol < 32; symbol++) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (write_valid && (write_symbol == symbol[4:0])) begin
-        pair_q[symbol / 8][10 * (symbol % 8) +: 10] <= write_pair;
-      end
+    logic       pair_write;
+    logic       pair_clk;
+    logic [9:0] pair_value_q;
+
+    assign pair_write = write_valid && (write_symbol == symbol[4:0]);
+
+    bcjr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (pair_write),
+      .test_enable (test_enable),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_value_q <= write_pair;
     end
+
+    assign pair_q[symbol / 8][10 * (symbol % 8) +: 10] = pair_value_q;
   end
 
   // ---------------------------------------------------------------
@@ -42,8 +56,20 @@ module bcjr_llr_buffer (
   logic        valid_n_q;
   logic [79:0] data_n_q;
   logic [7:0]  tag_n_q;
+  logic        output_write;
+  logic        output_clk;
 
-  always_ff @(posedge clk) begin
+  // clocked to load a beat, to clear the one before and in reset
+  assign output_write = output_load || !valid_n_q || !rst_n;
+
+  bcjr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_write),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       valid_n_q <= 1'b1;
       data_n_q  <= '1;

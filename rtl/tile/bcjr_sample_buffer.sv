@@ -4,8 +4,9 @@
 
 module bcjr_sample_buffer (
   input  logic             clk,
+  input  logic             test_enable,
 
-  // write port from the input register
+  // write port, straight from the tile pins
   input  logic             write_valid,
   input  logic             write_bank,
   input  logic [1:0]       write_beat,
@@ -42,26 +43,54 @@ module bcjr_sample_buffer (
   // ---------------------------------------------------------------
   // Bank writes
   // ---------------------------------------------------------------
+  // Each beat of a bank and each bank's header has a clock gate of its own,
+  // which opens only in the cycle that writes it.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
-      logic beat_write;
+      logic             beat_write;
+      logic             beat_clk;
+      logic [15:0][5:0] beat_q;
 
       assign beat_write = write_valid && (write_bank == bank[0]) && (write_beat == beat[1:0]);
 
-      always_ff @(posedge clk) begin
-        if (beat_write) begin
-          sample_q[bank][16 * beat +: 16] <= write_data;
-        end
+      bcjr_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (beat_write),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_q <= write_data;
       end
+
+      assign sample_q[bank][16 * beat +: 16] = beat_q;
     end
 
-    always_ff @(posedge clk) begin
-      if (write_header && (write_bank == bank[0])) begin
-        tag_q[bank]   <= write_tag;
-        level_q[bank] <= write_level;
-        shift_q[bank] <= write_shift;
-      end
+    logic        header_write;
+    logic        header_clk;
+    logic [7:0]  header_tag_q;
+    logic [41:0] header_level_q;
+    logic [1:0]  header_shift_q;
+
+    assign header_write = write_header && (write_bank == bank[0]);
+
+    bcjr_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_write),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_tag_q   <= write_tag;
+      header_level_q <= write_level;
+      header_shift_q <= write_shift;
     end
+
+    assign tag_q[bank]   = header_tag_q;
+    assign level_q[bank] = header_level_q;
+    assign shift_q[bank] = header_shift_q;
   end
 
   // ---------------------------------------------------------------

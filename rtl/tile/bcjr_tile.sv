@@ -31,7 +31,9 @@ module bcjr_tile (
   // Ungated pin registers and engine clock gate
   // ---------------------------------------------------------------
   // The gate opens while the tile is in reset, so that a disabled tile still
-  // clears its state.
+  // clears its state. The buffers' own gates hang on core_clk beside it, and
+  // their enables come from registers behind it, which rest at no write
+  // whenever it is closed.
   logic reset_n_q;
   logic enable_q;
   logic busy;
@@ -56,15 +58,13 @@ module bcjr_tile (
   assign scan_out = 4'b0000;
 
   // ---------------------------------------------------------------
-  // Input register
+  // Beat control register
   // ---------------------------------------------------------------
+  // Select, index and abort arrive a cycle ahead of the beat's data, which
+  // goes from the pins straight into the sample banks under their gates.
   logic        beat_select;
   logic [1:0]  beat_index;
   logic        beat_abort;
-  logic [95:0] beat_data;
-  logic [7:0]  beat_tag;
-  logic [41:0] beat_level;
-  logic [1:0]  beat_shift;
 
   bcjr_tile_input u_input (
     .clk         (engine_clk),
@@ -72,17 +72,9 @@ module bcjr_tile (
     .seg_sel     (seg_sel),
     .seg_beat    (seg_beat),
     .seg_abort   (seg_abort),
-    .seg_data    (seg_data),
-    .seg_tag     (seg_tag),
-    .cfg_ref     (cfg_ref),
-    .cfg_shift   (cfg_shift),
     .beat_select (beat_select),
     .beat_index  (beat_index),
-    .beat_abort  (beat_abort),
-    .beat_data   (beat_data),
-    .beat_tag    (beat_tag),
-    .beat_level  (beat_level),
-    .beat_shift  (beat_shift)
+    .beat_abort  (beat_abort)
   );
 
   // ---------------------------------------------------------------
@@ -146,15 +138,16 @@ module bcjr_tile (
   logic [7:0]      output_tag;
 
   bcjr_sample_buffer u_sample_buffer (
-    .clk             (engine_clk),
+    .clk             (core_clk),
+    .test_enable     (scan_en),
     .write_valid     (sample_write),
     .write_bank      (sample_bank),
     .write_beat      (beat_index),
-    .write_data      (beat_data),
+    .write_data      (seg_data),
     .write_header    (sample_header),
-    .write_tag       (beat_tag),
-    .write_level     (beat_level),
-    .write_shift     (beat_shift),
+    .write_tag       (seg_tag),
+    .write_level     (cfg_ref),
+    .write_shift     (cfg_shift),
     .forward_bank    (forward_bank),
     .forward_index   (forward_index),
     .forward_sample  (forward_sample),
@@ -217,7 +210,8 @@ module bcjr_tile (
   logic [3:0][8:0] alpha_stored;
 
   bcjr_alpha_buffer u_alpha_buffer (
-    .clk           (engine_clk),
+    .clk           (core_clk),
+    .test_enable   (scan_en),
     .write_valid   (alpha_write),
     .write_address (alpha_write_address),
     .write_metric  (alpha),
@@ -241,8 +235,9 @@ module bcjr_tile (
   );
 
   bcjr_llr_buffer u_llr_buffer (
-    .clk          (engine_clk),
+    .clk          (core_clk),
     .rst_n        (reset_n_q),
+    .test_enable  (scan_en),
     .write_valid  (llr_write),
     .write_symbol (llr_write_symbol),
     .write_pair   (llr_pair),

@@ -140,8 +140,11 @@ module bcjr_tile_control (
   // Forward-metric writes: alpha(0) to alpha(30)
   // ---------------------------------------------------------------
   // alpha(0) reaches the state register three cycles after sample 15 is read.
+  // The address is a register of its own, because it drives the entries'
+  // clock gate enables through their decoders alone.
   logic       alpha_valid_q;
   logic [4:0] alpha_symbol_q;
+  logic [4:0] alpha_address_q;
   logic       alpha_bank_q;
   logic       alpha_start;
 
@@ -149,15 +152,18 @@ module bcjr_tile_control (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alpha_valid_q  <= 1'b0;
-      alpha_symbol_q <= 5'd0;
-      alpha_bank_q   <= 1'b0;
+      alpha_valid_q   <= 1'b0;
+      alpha_symbol_q  <= 5'd0;
+      alpha_address_q <= 5'd0;
+      alpha_bank_q    <= 1'b0;
     end else if (alpha_start) begin
-      alpha_valid_q  <= 1'b1;
-      alpha_symbol_q <= 5'd0;
-      alpha_bank_q   <= forward_bank_q;
+      alpha_valid_q   <= 1'b1;
+      alpha_symbol_q  <= 5'd0;
+      alpha_address_q <= forward_bank_q ? 5'd30 : 5'd0;
+      alpha_bank_q    <= forward_bank_q;
     end else if (alpha_valid_q) begin
-      alpha_symbol_q <= alpha_symbol_q + 5'd1;
+      alpha_symbol_q  <= alpha_symbol_q + 5'd1;
+      alpha_address_q <= alpha_bank_q ? (alpha_address_q - 5'd1) : (alpha_address_q + 5'd1);
       if (alpha_symbol_q == 5'd30) begin
         alpha_valid_q <= 1'b0;
       end
@@ -165,7 +171,7 @@ module bcjr_tile_control (
   end
 
   assign alpha_write         = alpha_valid_q;
-  assign alpha_write_address = alpha_bank_q ? (5'd30 - alpha_symbol_q) : alpha_symbol_q;
+  assign alpha_write_address = alpha_address_q;
 
   // ---------------------------------------------------------------
   // Backward lane: samples 63 down to 16

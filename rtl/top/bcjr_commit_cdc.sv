@@ -100,6 +100,7 @@ module bcjr_commit_cdc #(
   logic request_low_seen;
   logic load;
   logic load_delayed;
+  logic load_later;
   logic load_levels;
 
   bcjr_sync2 u_request_sync (
@@ -117,13 +118,15 @@ module bcjr_commit_cdc #(
       request_low_seen <= 1'b0;
       ack              <= 1'b0;
       load_delayed     <= 1'b0;
+      load_later       <= 1'b0;
       load_levels      <= 1'b0;
       config_want      <= 1'b1;
     end else begin
       request_low_seen <= ~request_sync;
       ack              <= request_sync;
       load_delayed     <= load;
-      load_levels      <= load_delayed;
+      load_later       <= load_delayed;
+      load_levels      <= load_later;
       if (load_delayed) begin
         config_want <= 1'b0;
       end
@@ -131,7 +134,9 @@ module bcjr_commit_cdc #(
   end
 
   // Core copy. The enables lead because the distributor computes its offer
-  // from them one cycle ahead, and the levels and shift follow two cycles later.
+  // from them one cycle ahead, and the levels and shift follow three cycles
+  // later, since the tiles take them with a beat's data, a cycle after its
+  // select.
   always_ff @(posedge core_clk) begin
     if (load) begin
       cfg_enable <= hold_enable;

@@ -88,7 +88,7 @@ module bcjr_distributor #(
       seg_sel       <= '0;
       seg_beat      <= '0;
       seg_abort     <= 1'b0;
-      seg_tag       <= '1;
+      beat_tag      <= '1;
       segment_open  <= 1'b0;
       last_assigned <= NUM_TILES'(1) << (NUM_TILES - 1);
       start_event   <= 1'b0;
@@ -110,7 +110,7 @@ module bcjr_distributor #(
       end
 
       if (start) begin
-        seg_tag <= seg_tag + 8'd1;
+        beat_tag <= beat_tag + 8'd1;
       end
 
       segment_open <= start | (follow & (seg_beat != 2'd2));
@@ -142,9 +142,20 @@ module bcjr_distributor #(
     end
   end
 
-  // sample broadcast
+  // ---------------------------------------------------------------
+  // Sample broadcast
+  // ---------------------------------------------------------------
+  // Data and tag reach the tiles one cycle after the beat's select, so that
+  // a tile opens the clock gate of the one bank that the beat is written to
+  // from a register. The tag counter runs on start and the broadcast copy
+  // follows it a cycle later.
+  logic [95:0] beat_data;
+  logic [7:0]  beat_tag;
+
   always_ff @(posedge core_clk) begin
-    seg_data <= stage_data;
+    beat_data <= stage_data;
+    seg_data  <= beat_data;
+    seg_tag   <= beat_tag;
   end
 
   // The offered engine stays enabled for the one cycle in which a disabling
