@@ -339,3 +339,34 @@ commit pending when a core reset comes              delivered after the reset (6
 commit during a core reset                          apb_pslverr once the APB side sees the reset (6.4)
 access during an APB reset                          apb_pready low, completes after the reset (8.3)
 ==================================================  =======================================================
+
+11 Engine tile beats
+====================
+
+The top drives the twelve engine tiles (bcjr_tile) through the tile pins
+that the specification lists (Murdochite-BCJR specification, section 5). A
+beat reaches a tile in two cycles. In cycle n the top drives the beat's
+control, and in cycle n + 1 its data, as the following table gives. A tile
+registers the control at its pins and writes the data straight into the
+bank that the control names, so data on the pins in any other cycle is never
+taken.
+
+===========  =====  ======================================================
+Pins         Cycle  Meaning
+===========  =====  ======================================================
+seg_sel      n      the beat of cycle n + 1 is for this tile
+seg_beat     n      its index, 0 to 3
+seg_abort    n      the open segment is broken (not qualified by seg_sel)
+seg_data     n + 1  the beat's 16 samples
+seg_tag      n + 1  the segment's tag, taken with beat 0
+cfg_ref      n + 1  the reference levels, taken with beat 0
+cfg_shift    n + 1  the branch metric shift, taken with beat 0
+===========  =====  ======================================================
+
+The top's distributor registers the control in the cycle after it takes the
+beat from its input register and the data one cycle later, so the segment
+latency at the block's ports is 92 cycles as before. The commit crossing
+loads the levels and shift three cycles after the enables (two in release
+1.1), so that a segment's levels still come from the set whose enables chose
+its engine (section 6.1). Release 1.1 took control and data in the same
+cycle, so its tile views do not fit a later top.

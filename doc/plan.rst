@@ -104,28 +104,41 @@ times. The units of each level are given in the following table.
 =======  =========  ======================  =================================================
 Level    Module     Configuration           Units
 =======  =========  ======================  =================================================
-tile     bcjr_tile  bcjr_tile sign-off      pin registers, sample double buffer, branch
-                                            metric unit (forward and backward lanes), forward
-                                            ACS, backward ACS, forward-metric buffer, LLR
-                                            unit, LLR reversal buffer, tile control, engine
-                                            clock gate
+tile     bcjr_tile  bcjr_tile sign-off      beat control register, sample double buffer,
+                                            branch metric unit (forward and backward lanes),
+                                            forward ACS, backward ACS, forward-metric buffer,
+                                            LLR unit, LLR reversal buffer, tile control,
+                                            engine clock gate, buffer clock gates
 top      bcjr_top   bcjr_top sign-off       input staging, segment distributor, collector,
                                             APB register block, status counters, commit and
                                             snapshot crossings, reset synchronizers, core
                                             reset tree, tiles u_tile[0] to u_tile[11]
 =======  =========  ======================  =================================================
 
-The three tile buffers are flip-flops, each under 2,000 bits, as the following
-table gives.
+The three tile buffers are flip-flops, each under 2,000 bits. Each buffer
+writes at most one entry in a cycle, so every entry, or group of bits written
+together, has a clock gate of its own (the bcjr_clock_gate wrapper) and no
+hold multiplexer. A gate opens only in the cycle that writes its entry, and
+scan_en opens every gate, as it opens the engine gate. The buffers and their
+gates are given in the following table.
 
-=====================  ===========================================================  =====
-Buffer                 Contents                                                     Bits
-=====================  ===========================================================  =====
-sample double buffer   two banks of 64 samples x 6 bits, each with its segment's    872
-                       tag (8), levels (42) and shift (2)
-forward-metric buffer  alpha(0) to alpha(30), 4 states x 9 bits                     1,116
-LLR reversal buffer    32 LLR pairs x 10 bits                                       320
-=====================  ===========================================================  =====
+=====================  ===================================================  =====  =====================
+Buffer                 Contents                                             Bits   Clock gates
+=====================  ===================================================  =====  =====================
+sample double buffer   two banks of 64 samples x 6 bits, each with its      872    8 (one for each beat
+                       segment's tag (8), levels (42) and shift (2)                of a bank), 2 headers
+forward-metric buffer  alpha(0) to alpha(30), 4 states x 9 bits             1,116  31 (one an entry)
+LLR reversal buffer    32 LLR pairs x 10 bits                               320    32 (one a pair)
+tile output register   LLR beat (80), valid and tag (8)                     89     1
+=====================  ===================================================  =====  =====================
+
+The gates hang on core_clk beside the engine gate. Their enables are decoded
+from registers behind the engine gate (the beat control register, the
+tile control's slots and counters, and a write address register of the
+forward-metric buffer), which rest at no write whenever the engine gate is
+closed, so a buffer gate never opens while its engine is stopped. The output
+register's gate opens to load a beat, in the cycle after a beat to clear the
+port to zero, and in reset.
 
 4 Tile schedule and latency
 ===========================
@@ -169,7 +182,8 @@ following table.
 Step                                                          Cycle
 ============================================================  ==========
 beat 0 on smp_data                                            0
-top input register, distributor register, tile pin register   1, 2, 3
+top input register, distributor select register              1, 2
+distributor data register, tile beat control register         3
 beat 0 in its sample bank                                     4
 forward branch metrics (two stages), forward step t           6 + t
 alpha(31) in the forward state register (bypass to LLR unit)  53
@@ -190,8 +204,12 @@ latency and the OR collector stays free of collisions.
 ============
 
 The top's ports are given in the interface document, section 1. The tile's
-ports are all on its street edge, as the following table gives. Inputs are
-registered at the pin and outputs leave from registers.
+ports are all on its street edge, as the following table gives. A beat's
+select, index and abort reach the tile one cycle ahead of its data, tag and
+configuration, and are registered at the pin. In the next cycle the beat's
+data goes from the pins straight into its bank, whose gate that register
+opens. Outputs leave from registers. The beat timing is given in the
+interface document, section 11.
 
 ===========  =====  =====  ===========================================================
 Port         Dir    Width  Function
@@ -199,17 +217,17 @@ Port         Dir    Width  Function
 core_clk     in     1      clock
 core_rst_n   in     1      synchronous reset from the top's reset tree
 eng_en       in     1      engine enable, for the engine clock gate
-seg_sel      in     1      beat is for this tile
-seg_beat     in     2      beat index
-seg_abort    in     1      the open segment is broken
-seg_data     in     96     samples
-seg_tag      in     8      segment tag, taken with beat 0
-cfg_ref      in     42     reference levels, level l in bits 6l+5:6l, taken with beat 0
-cfg_shift    in     2      branch metric shift, taken with beat 0
+seg_sel      in     1      the beat of the next cycle is for this tile
+seg_beat     in     2      index of the beat of the next cycle
+seg_abort    in     1      the open segment is broken, a cycle ahead as seg_sel
+seg_data     in     96     samples, a cycle after their seg_sel
+seg_tag      in     8      segment tag, taken with beat 0's data
+cfg_ref      in     42     reference levels, level l in bits 6l+5:6l, taken with beat 0's data
+cfg_shift    in     2      branch metric shift, taken with beat 0's data
 llr_data     out    80     LLR beat, zero when not valid
 llr_valid    out    1      beat valid
 llr_tag      out    8      segment tag, zero when not valid
-scan_en      in     1      shift enable, also opens the clock gate
+scan_en      in     1      shift enable, also opens every clock gate
 scan_in      in     4      scan chain inputs
 scan_out     out    4      scan chain outputs
 ===========  =====  =====  ===========================================================
