@@ -60,6 +60,8 @@ module bcjr_distributor #(
   logic [NUM_TILES-1:0]  last_assigned;
   logic [BUSY_WIDTH-1:0] busy_count [NUM_TILES];
   logic [NUM_TILES-1:0]  engine_free;
+  logic [95:0]           beat_data;
+  logic [7:0]            beat_tag;
   logic                  segment_open;
 
   logic                  start;
@@ -132,8 +134,9 @@ module bcjr_distributor #(
     end
   end
 
-  // The offer lags the enables by one cycle, so the commit crossing loads the
-  // levels two cycles after the enables to keep each segment on one set.
+  // The offer lags the enables by one cycle and a tile takes the levels with
+  // beat 0's data, two cycles after the start, so the commit crossing loads
+  // the levels three cycles after the enables to keep each segment on one set.
   always_ff @(posedge core_clk) begin
     if (assign_engine) begin
       offer <= next_engine(offer, engine_enable);
@@ -149,9 +152,6 @@ module bcjr_distributor #(
   // a tile opens the clock gate of the one bank that the beat is written to
   // from a register. The tag counter runs on start and the broadcast copy
   // follows it a cycle later.
-  logic [95:0] beat_data;
-  logic [7:0]  beat_tag;
-
   always_ff @(posedge core_clk) begin
     beat_data <= stage_data;
     seg_data  <= beat_data;
