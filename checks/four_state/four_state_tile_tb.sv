@@ -14,6 +14,7 @@ module four_state_tile_tb;
   // enters reset one cycle after the pin, behind its pin register.
   localparam int  CHECK_FROM     = 3;
 
+  localparam logic [7:0]  SEGMENT_TAG    = 8'h5A;
   localparam logic [41:0] DEFAULT_LEVELS = {6'sd27, 6'sd18, 6'sd9, 6'sd0, -6'sd9, -6'sd18, -6'sd27};
 
   // ===============================================================
@@ -70,16 +71,19 @@ module four_state_tile_tb;
     repeat (RESET_CYCLES - CHECK_FROM) @(negedge core_clk);
     core_rst_n = 1'b1;
 
-    // One segment, so that the engine runs on its unreset data
+    // One segment, so that the engine runs on its unreset data. Each beat's
+    // data follows its select by one cycle, as the top drives it.
     repeat (8) @(negedge core_clk);
-    for (int beat = 0; beat < 4; beat++) begin
-      seg_sel  = 1'b1;
-      seg_beat = 2'(beat);
-      for (int sample = 0; sample < 16; sample++)
-        seg_data[6 * sample +: 6] = 6'($urandom_range(0, 63));
-      seg_tag   = beat == 0 ? 8'h5A : 8'd0;
-      cfg_ref   = beat == 0 ? DEFAULT_LEVELS : '0;
-      cfg_shift = beat == 0 ? 2'd2 : 2'd0;
+    for (int cycle = 0; cycle < 5; cycle++) begin
+      seg_sel  = cycle < 4;
+      seg_beat = cycle < 4 ? 2'(cycle) : 2'd0;
+      if (cycle > 0) begin
+        for (int sample = 0; sample < 16; sample++)
+          seg_data[6 * sample +: 6] = 6'($urandom_range(0, 63));
+      end
+      seg_tag   = cycle == 1 ? SEGMENT_TAG : 8'd0;
+      cfg_ref   = cycle == 1 ? DEFAULT_LEVELS : '0;
+      cfg_shift = cycle == 1 ? 2'd2 : 2'd0;
       @(negedge core_clk);
     end
     seg_sel  = 1'b0;
@@ -100,6 +104,7 @@ module four_state_tile_tb;
   int bad_valid;
   int bad_tag;
   int bad_data;
+  int wrong_tag;
   int first_bad_valid = -1;
   int first_bad_tag   = -1;
   int first_bad_data  = -1;
@@ -121,8 +126,11 @@ module four_state_tile_tb;
         if (first_bad_data < 0)
           first_bad_data = cycles_checked;
       end
-      if (llr_valid === 1'b1)
+      if (llr_valid === 1'b1) begin
         valid_beats++;
+        if (llr_tag !== SEGMENT_TAG)
+          wrong_tag++;
+      end
       cycles_checked++;
     end
   end
@@ -156,12 +164,13 @@ module four_state_tile_tb;
     result("llr_valid known", bad_valid, first_bad_valid);
     result("llr_tag known, 0 when not valid", bad_tag, first_bad_tag);
     result("llr_data known, 0 when not valid", bad_data, first_bad_data);
-    if (valid_beats == 4) begin
-      $display("%s  4 of 4 beats  pass", pad("segment delivered"));
+    if (valid_beats == 4 && wrong_tag == 0) begin
+      $display("%s  4 of 4 beats, tag %h  pass", pad("segment delivered"), SEGMENT_TAG);
       passed++;
     end else begin
-      $display("%s  %0d of 4 beats  FAIL", pad("segment delivered"), valid_beats);
-      $error("segment delivered: %0d of 4 beats", valid_beats);
+      $display("%s  %0d of 4 beats, %0d with a tag other than %h  FAIL", pad("segment delivered"),
+               valid_beats, wrong_tag, SEGMENT_TAG);
+      $error("segment delivered: %0d of 4 beats, %0d with the wrong tag", valid_beats, wrong_tag);
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
