@@ -6,7 +6,10 @@ The plan was worked through concrete cases for ordinary operation, for limits,
 errors and mode changes, and for its budgets. Every fault that could be shown
 with a failing case was fixed in the specification before the RTL was written.
 A second pass over the plan added cases S1 to S3, and a review of the drop
-shares and of the top's clock tree added R14 to R18. The testbench runs named
+shares and of the top's clock tree added R14 to R18. The units that release
+1.2 changed for power were reviewed against the specification before their
+layout, for resets, scan shift and an engine disabled in mid-segment, which
+added R19 to R23. The testbench runs named
 below are entries of the bench's plusargs list, and the layout runs are
 recorded under runs/.
 
@@ -114,6 +117,31 @@ The findings are given in the following table.
      - medium
      - The tile's tree is kept; the top's drop was closed at the top's own tree.
      - tile layout unchanged from release 1.0 (run r10), insertion table of the integration notes (run r13)
+   * - R19
+     - The tile's four-state check still drives beat 0's tag, levels and shift in the cycle of its select. On the release 1.2 tile the header is written a cycle later from the zeros of beat 1, so the segment leaves with tag 00, yet the check passes, since it only asks for known outputs.
+     - low
+     - The check drives data a cycle after its select, as the top does, and fails a beat that leaves without the segment's tag. The old stimulus now fails it (4 of 4 beats with the wrong tag).
+     - make four-state (tile RTL and netlist)
+   * - R20
+     - The specification still gave the release 1.1 tile ports: pin registers, data taken with its select, and 200 ps for the pin register's path behind the 450 ps input budget. On release 1.2 each sample bit drives 8 bank flops and each header bit 2, behind the banks' clock gates, with no pin register.
+     - medium
+     - Sections 3, 4.2, 5 and 8.1 give the one-cycle lead of the beat control, the gated banks and the input budget for the new fanout.
+     - tile sign-off, input port slack at SS and hold at FF in func
+   * - R21
+     - A comment in the distributor still said that the levels load two cycles after the enables; the commit crossing now loads them three cycles after.
+     - low
+     - Comment corrected.
+     - none needed
+   * - R22
+     - The distributor used its new broadcast registers ahead of their declaration, which synthesis and the simulator accept with a warning and a stricter tool can refuse.
+     - low
+     - Declarations moved to the module's declaration block.
+     - synthesis of the top without the warning
+   * - R23
+     - The 74 buffer clock gates of a tile hang on core_clk, so their clock pins and the tree to them toggle in every cycle, also in a disabled engine. Release 1.1's disabled engine stopped all but two flops.
+     - low
+     - None. At the workload every engine is busy, and a gate behind the engine gate would put a second gate into every buffer's clock path. A disabled engine's power was not measured.
+     - sign-off power at the workload (run r16)
    * - S1
      - A core reset shorter than an apb_clk period, or one at power-up while the APB request flop is still random, lets the core take an unstable holding register or reload the snapshot while the APB side samples it.
      - high
@@ -138,3 +166,17 @@ plain max-log with unbounded integers over random segments with extreme levels
 and samples. One segment was worked cycle by cycle to 92 cycles against 97.
 Twelve tiles leave their segments at cycles 4n + 89 to 4n + 92 at the ports
 with no gap or overlap, exactly 8 symbols per cycle.
+
+The release 1.2 units were also run side by side with release 1.1 in a
+testbench kept outside the repository, which compared every output of the
+top in every cycle and asserted that no buffer gate opens while its engine
+gate is closed. Over 84 random starts of 100,000 to 150,000 cycles in the
+two-state simulator and 4 runs from unknown state in the four-state
+simulator, with aborts beside another engine's beat 0, headers written next
+to a levels load, resets during buffer writes and during a commit, segments
+48 cycles apart on one engine and engines disabled in mid-segment, the
+outputs were equal and no gate opened on a closed engine. The same testbench
+failed on the levels loaded two cycles after the enables, on an output gate
+without its reset term and on an engine gate without the output valid term.
+Gating checks, input slack and hold at the new bank inputs were left to the
+layouts' timing.
