@@ -4,6 +4,8 @@
 
 module bcjr_llr_unit (
   input  logic            clk,
+  input  logic            test_enable,
+  input  logic [1:0]      stage_load,
   input  logic [3:0][8:0] alpha,
   input  logic [3:0][8:0] beta,
   input  logic [6:0][6:0] branch_metric,
@@ -28,18 +30,28 @@ module bcjr_llr_unit (
   // ---------------------------------------------------------------
   // Stage 1: metrics relative to state 0
   // ---------------------------------------------------------------
+  // Each stage is clocked only while the LLR lane has a symbol for it, 32
+  // cycles of every 48, so the adders behind it stop with it.
   logic [3:1][8:0] alpha_relative_q;
   logic [3:1][8:0] beta_relative_q;
   logic [6:0][6:0] branch_metric_q;
+  logic            first_clk;
+
+  bcjr_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (stage_load[0]),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
 
   for (genvar s = 1; s < 4; s++) begin : g_relative
-    always_ff @(posedge clk) begin
+    always_ff @(posedge first_clk) begin
       alpha_relative_q[s] <= alpha[s] - alpha[0];
       beta_relative_q[s]  <= beta[s] - beta[0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     branch_metric_q <= branch_metric;
   end
 
@@ -50,6 +62,14 @@ module bcjr_llr_unit (
   logic [3:0][9:0] beta_wide;
   logic [3:0][9:0] pair_min_low_q;
   logic [3:0][9:0] pair_min_high_q;
+  logic            second_clk;
+
+  bcjr_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (stage_load[1]),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
 
   assign alpha_wide[0] = '0;
   assign beta_wide[0]  = '0;
@@ -67,7 +87,7 @@ module bcjr_llr_unit (
       assign path_sum[i] = alpha_wide[i] + {3'b000, branch_metric_q[i + J]} + beta_wide[J];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge second_clk) begin
       pair_min_low_q[d]  <= modulo_min(path_sum[0], path_sum[1]);
       pair_min_high_q[d] <= modulo_min(path_sum[2], path_sum[3]);
     end

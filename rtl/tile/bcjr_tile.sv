@@ -93,6 +93,7 @@ module bcjr_tile (
   logic       backward_keep;
   logic [4:0] alpha_read_address;
   logic       alpha_bypass;
+  logic [1:0] llr_stage_load;
   logic       llr_write;
   logic [4:0] llr_write_symbol;
   logic       output_load;
@@ -118,6 +119,7 @@ module bcjr_tile (
     .backward_keep       (backward_keep),
     .alpha_read_address  (alpha_read_address),
     .alpha_bypass        (alpha_bypass),
+    .llr_stage_load      (llr_stage_load),
     .llr_write           (llr_write),
     .llr_write_symbol    (llr_write_symbol),
     .output_load         (output_load),
@@ -227,7 +229,9 @@ module bcjr_tile (
   logic [9:0] llr_pair;
 
   bcjr_llr_unit u_llr_unit (
-    .clk           (engine_clk),
+    .clk           (core_clk),
+    .test_enable   (scan_en),
+    .stage_load    (llr_stage_load),
     .alpha         (alpha_stored),
     .beta          (beta),
     .branch_metric (backward_metric),

@@ -31,6 +31,7 @@ module bcjr_tile_control (
   // LLR unit and reversal buffer
   output logic [4:0] alpha_read_address,
   output logic       alpha_bypass,
+  output logic [1:0] llr_stage_load,
   output logic       llr_write,
   output logic [4:0] llr_write_symbol,
 
@@ -252,9 +253,9 @@ module bcjr_tile_control (
       alpha_read_address_q <= 5'd31;
     end else if (llr_start) begin
       alpha_read_address_q <= 5'd31;
-    end else if (llr_bank_q[0]) begin
+    end else if (llr_valid_q[0] && llr_bank_q[0]) begin
       alpha_read_address_q <= alpha_read_address_q + 5'd1;
-    end else begin
+    end else if (llr_valid_q[0]) begin
       alpha_read_address_q <= alpha_read_address_q - 5'd1;
     end
   end
@@ -273,6 +274,7 @@ module bcjr_tile_control (
 
   assign alpha_bypass       = (llr_symbol_q[0] == 5'd31);
   assign alpha_read_address = alpha_read_address_q;
+  assign llr_stage_load     = llr_valid_q[1:0];
   assign llr_write          = llr_valid_q[2];
   assign llr_write_symbol   = llr_symbol_q[2];
 
