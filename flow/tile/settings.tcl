@@ -116,6 +116,34 @@ set place_density     0.87
 set density_caps {}
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+# Spares for metal-only changes, placed once the scan chains are stitched.
+# Each group below sits on a grid over the rows, in two rows of cells with
+# a tie cell each for at most spare_tie_loads inputs. A pitch of 13.7 x
+# 16.3 um gives 3 x 4 groups in the core, 108 spares or about 1% of the
+# placed cells, and no point of the core lies more than about 11 um from a
+# group.
+#                     cell                    per group
+set spare_mix {
+                      {NAND2x1_ASAP7_75t_L    1}
+                      {NOR2x1_ASAP7_75t_L     1}
+                      {INVx1_ASAP7_75t_L      1}
+                      {BUFx2_ASAP7_75t_L      1}
+                      {AOI22x1_ASAP7_75t_L    1}
+                      {OAI22x1_ASAP7_75t_L    1}
+                      {AO22x1_ASAP7_75t_L     1}
+                      {XOR2x1_ASAP7_75t_L     1}
+                      {DFFHQNx1_ASAP7_75t_L   1}
+}
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_tie_loads   12
+set spare_clock_port  core_clk
+#                     x         y
+set spare_pitch       {13.7     16.3}
+
+# ===============================================================
 # Clock tree
 # ===============================================================
 

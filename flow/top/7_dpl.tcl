@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set previous_stage 6_scan_stitch
 source $flow_dir/common/open_stage.tcl
 source $flow_dir/top/regions.tcl
+source $flow_dir/common/spare_cells.tcl
 
 if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
   read_liberty -corner [lindex $stage_corners 0] $::env(TILE_LIB)
@@ -23,6 +24,14 @@ set block [ord::get_db_block]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# ===============================================================
+# Spare cells
+# ===============================================================
+
+# Spares go in after repair, so that it never buffers their tie nets, and
+# after stitching, so that no chain takes their flops.
+set spares [insert_spare_cells]
 
 # ===============================================================
 # Legalization
@@ -44,6 +53,9 @@ set report [open $build/7_dpl.rpt w]
 estimate_parasitics -placement
 dict for {name count} $joined {
   report_line $report [format "joined %-7s %8d" $name $count]
+}
+dict for {name count} $spares {
+  report_line $report [format "spare %-22s %4d" $name $count]
 }
 set in_keepout [report_top_cells $report]
 report_timing_summary $report $build/7_dpl.paths.rpt

@@ -155,6 +155,30 @@ set place_density     0.55
 set max_displacement  {20 5}
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+# Spares for metal-only changes, placed once the scan chains are stitched.
+# The grid is laid over each block of rows, so the street takes 6 groups
+# along its middle, the control corner 2 and the east end 1. That is 54
+# spares, about 1% of the top's own cells. The 12 inputs of a group share
+# one tie cell. Groups in a fence join it.
+#                     cell                    per group
+set spare_mix {
+                      {NAND2x1_ASAP7_75t_L    1}
+                      {NOR2x1_ASAP7_75t_L     1}
+                      {INVx1_ASAP7_75t_L      1}
+                      {AO22x1_ASAP7_75t_L     1}
+                      {XOR2x1_ASAP7_75t_L     1}
+                      {DFFHQNx1_ASAP7_75t_L   1}
+}
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_tie_loads   12
+set spare_clock_port  core_clk
+#                     x         y
+set spare_pitch       {48.0     33.0}
+
+# ===============================================================
 # Clock tree
 # ===============================================================
 
