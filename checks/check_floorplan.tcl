@@ -223,8 +223,25 @@ proc trace_chains {chains} {
   }
 }
 
-# Every register a scan flop on exactly one chain
+# A spare flop stays off the chains until an ECO puts it to use. Only an
+# instance named spare_* whose outputs are all open counts as one.
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every register but the spares a scan flop on exactly one chain. Sets
+# spare_flops in the caller.
 proc check_coverage {elements} {
+  upvar spare_flops spare_flops
+  set spare_flops 0
   set on_chain [dict create]
   foreach element $elements {
     dict incr on_chain $element
@@ -235,6 +252,8 @@ proc check_coverage {elements} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_register $inst]} {
       continue
+    } elseif {[is_spare $inst]} {
+      incr spare_flops
     } elseif {[$inst findITerm SI] eq "NULL"} {
       lappend not_scan [$inst getName]
     } elseif {![dict exists $on_chain [$inst getName]]} {
@@ -386,7 +405,7 @@ if {$level eq "tile"} {
 
   check "scan coverage" {
     set problems [check_coverage $elements]
-    list [expr {$problems eq {}}] [expr {$problems eq {} ? "[llength $elements] flops, each on one chain" : [join $problems {, }]}]
+    list [expr {$problems eq {}}] [expr {$problems eq {} ? "[llength $elements] flops, each on one chain, and $spare_flops spare flops" : [join $problems {, }]}]
   }
 
   check utilization {
@@ -574,7 +593,7 @@ check "scan chains" {
 
 check "scan coverage" {
   set problems [check_coverage $elements]
-  list [expr {$problems eq {}}] [expr {$problems eq {} ? "every top flop and tile chain on one chain" : [join $problems {, }]}]
+  list [expr {$problems eq {}}] [expr {$problems eq {} ? "every top flop and tile chain on one chain, and $spare_flops spare flops" : [join $problems {, }]}]
 }
 
 # The figure comes from its own script, which CI also runs alone

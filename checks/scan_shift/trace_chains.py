@@ -173,6 +173,7 @@ class Summary:
     def __init__(self):
         self.chains = {}
         self.flops = 0
+        self.spares = 0
         self.unknown_cells = set()
 
 
@@ -211,11 +212,18 @@ def trace_module(name, modules, cell_outputs, summaries):
                 drivers[net] = ("cell", cell, instance, pin, pins)
 
     # Flops here and below
+    # A spare flop, named spare_* with every output open, stays off the chains
     for cell, instance, pins in module.instances:
         if cell in modules:
-            summary.flops += trace_module(cell, modules, cell_outputs, summaries).flops
+            child = trace_module(cell, modules, cell_outputs, summaries)
+            summary.flops += child.flops
+            summary.spares += child.spares
         elif FLOP.match(cell):
-            summary.flops += 1
+            outputs = [net for pin in cell_outputs.get(cell, ()) for net in pins.get(pin, [])]
+            if plain(instance).startswith("spare_") and not outputs:
+                summary.spares += 1
+            else:
+                summary.flops += 1
 
     # Each chain, walked back from its output bit
     inputs = {bit for port, kind in module.direction.items() if kind == "input" for bit in bits_of(module, port)}
@@ -314,6 +322,7 @@ def main():
         if chain["fault"] is not None:
             print(f"trace: chain {index} {chain['fault']}")
     on_chains = sum(chain["length"] for chain in chains if chain["fault"] is None)
+    print(f"trace: {summary.flops} flops to chain, {summary.spares} spare flops left off")
 
     lengths = ", ".join(str(chain["length"] if chain["fault"] is None else -1) for chain in chains)
     inverted = ", ".join(str(int(chain["inverted"])) for chain in chains)
