@@ -29,10 +29,12 @@ proc spare_areas {} {
 }
 
 # One group of the spare mix at each point of a grid laid over every row
-# block, its inputs tied low by tie cells of its own. Gates and ties are
-# dont_touch. Flops stay free, because the tree builder must connect their
-# clock pins (ODB-0370 on a dont_touch flop), and their outputs stay open.
-# Returns the count of each master placed.
+# block, its inputs tied low by tie cells of its own. Gates, ties and tie
+# nets are dont_touch, so repair leaves them alone. An ECO must clear the
+# flag on a spare and on its tie net before it rewires them (ODB-0370 and
+# ODB-0372). Flops stay free, because the tree builder must connect their
+# clock pins, and their outputs stay open. Returns the count of each
+# master placed.
 proc insert_spare_cells {} {
   global spare_mix spare_pitch spare_tie_cell spare_tie_loads spare_clock_port
   set block [ord::get_db_block]
