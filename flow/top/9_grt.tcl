@@ -45,7 +45,12 @@ estimate_parasitics -global_routing
 read_constraints
 repair_design
 lassign $grt_margins setup_margin hold_margin
-repair_timing -setup -setup_margin $setup_margin
+
+# The setup repair keeps the repeaters of the placement. With every end
+# inside its margin it took 820 of them out for area, which left 77
+# broadcast nets running two tiles or more off the layer plan, and hold
+# repair then put two buffers in place of one at each collector input.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # The repaired placement is routed afresh, so that the overflow is that of
