@@ -517,7 +517,9 @@ tile area          about 2,250 um2 of cells with scan flops, 82% of its outline 
 top area           about 7,200 um2 of street and corners for about 800 um2 of top cells
 latency            92 cycles against 97
 tile inputs        at the pin by 450 ps after the clock at the tile's registers, leaving about
-                   200 ps for the pin register's path inside
+                   200 ps for the path inside, to the beat control register for the control
+                   pins and through an input buffer to 8 bank flops (2 for a header bit) for
+                   the data pins, whose gates delay their clock by one gate
 tile outputs       at the pin by 150 ps, leaving about 480 ps for the street and the OR chain
                    once 21 ps of uncertainty, setup and 5% OCV are taken
 static IR drop     tile 1.0% from its own pins, top 2.0% from the bumps, 3% in all (section 7.3)

@@ -21,10 +21,12 @@ set die_size          {41.472   66.42}
 #                     bottom    top       left      right
 set core_margin       {0.54     0.54      0.216     0.216}
 
-# Cells over the core from the placed scan netlist (about 84%) to the routed
-# tile after the clock tree and repair (about 89%).
+# Cells over the core from the placed scan netlist (about 71%) to the routed
+# tile after the clock tree and repair (about 75%). The buffers' clock gates
+# took out the hold multiplexers and the data pin registers, a sixth of the
+# tile's cell area, and the outline was kept.
 #                     low       high
-set utilization_band  {80       90}
+set utilization_band  {68       78}
 
 # Every pin is on the south edge, below the core margin and so clear of the
 # M5 straps. Groups are placed west to east, and the ports of a group in the
@@ -108,10 +110,11 @@ set scan_first_stages {}
 # Placement
 # ===============================================================
 
-# The scan flops fill 84% of the core. The target sits just above it, and
-# low enough to spread cells away from the strap pairs, whose via stacks
-# cut two M4 tracks at every rail.
-set place_density     0.87
+# The scan netlist fills 71% of the core. The target sits a few points
+# above it, so that cells spread over the whole core. At 0.87, the target
+# of the ungated tile's 84%, the placer packed the bank inputs against the
+# pin edge and global route left 3 edges over there.
+set place_density     0.76
 
 set density_caps {}
 
