@@ -31,6 +31,7 @@ include checks/sims.mk
 include checks/timing.mk
 include checks/views.mk
 include checks/ir.mk
+include checks/power.mk
 
 # ===============================================================
 # Libraries
