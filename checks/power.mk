@@ -12,11 +12,16 @@ POWER_SCRIPT    := checks/power/breakdown.py
 # Breakdown of a sign-off run
 # ===============================================================
 
-# Each level's total is held to the power_mw of the run's own report.
+# Each level's table is held to the power_mw of the run's own report less
+# its macro_power_mw, because the table counts the hardened tiles at zero.
+power_expect = import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+    print(figures["power_mw"] - figures["macro_power_mw"])
+
 # $(call power_level,LEVEL,RUN_DIR,NAME)
-power_level = expect=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-        $(2)/report.json) || { echo "no power_mw in $(2)/report.json"; exit 1; }; \
-    { python3 $(POWER_SCRIPT) --level $(1) --expect-mw $$expect $(2)/power/instances.tsv > $(POWER_BUILD)/$(3).txt; \
+power_level = expect=$$(python3 -c '$(power_expect)' $(2)/report.json) \
+        || { echo "no power_mw or macro_power_mw in $(2)/report.json"; exit 1; }; \
+    { python3 $(POWER_SCRIPT) --level $(1) --expect-mw $$expect --def $(2)/layout/final.def \
+          $(2)/power/instances.tsv > $(POWER_BUILD)/$(3).txt; \
       status=$$?; cat $(POWER_BUILD)/$(3).txt; exit $$status; }
 
 .PHONY: power-breakdown

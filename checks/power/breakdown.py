@@ -68,6 +68,13 @@ CLOCK_BUFFER_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TILE_CELL = "bcjr_tile"
 
+# Output pins of the kit's cells, and of a hardened tile
+OUTPUT_PIN = re.compile(r"^(Y|Q|QN|GCLK|CON|SN|llr_\w+|scan_out)(\[\d+\])?$")
+DEF_COMPONENT = re.compile(r"^\s*- (\S+) (\S+)")
+DEF_CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+BIT_INDEX = re.compile(r"\[\d+\]")
+SOURCE_ROWS = 12
+
 # Each row's parts must give its total to the precision of the table.
 ROW_TOLERANCE = 1e-5
 SUM_TOLERANCE = 1e-9
@@ -169,6 +176,73 @@ def group_of(name, cell, unit):
     return "combinational cells"
 
 
+# ===============================================================
+# Sources of the repair cells
+# ===============================================================
+
+def read_def(path):
+    try:
+        with open(path) as layout:
+            text = layout.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if "\nCOMPONENTS" not in text or "\nEND COMPONENTS" not in text or "\nNETS" not in text:
+        fail(f"{path} has no components or nets")
+
+    masters = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for line in section.splitlines():
+        if match := DEF_COMPONENT.match(line):
+            masters[match.group(1).replace("\\", "")] = match.group(2)
+
+    drivers = {}
+    buffer_inputs = {}
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for body in section.split(";"):
+        head = re.match(r"\s*- (\S+)", body)
+        if not head:
+            continue
+        net = head.group(1).replace("\\", "")
+        for instance, pin in DEF_CONNECTION.findall(re.split(r"\s\+ ", body)[0]):
+            instance = instance.replace("\\", "")
+            if instance == "PIN":
+                drivers.setdefault(net, ("port", pin.replace("\\", "")))
+            elif OUTPUT_PIN.match(pin.replace("\\", "")):
+                drivers[net] = (instance, pin)
+            elif pin == "A" and CLOCK_BUFFER_CELL.match(masters.get(instance, "")):
+                buffer_inputs[instance] = net
+    return masters, drivers, buffer_inputs
+
+
+# A repair cell belongs to the port, register or logic that drives the
+# buffer tree it stands in. Inverters that synthesis placed after a QN pin
+# are walked through like buffers.
+def source_of(level, name, masters, drivers, buffer_inputs):
+    current = name
+    for _ in range(len(masters)):
+        net = buffer_inputs.get(current)
+        if net is None:
+            return "repair gates" if current == name else "undriven buffer"
+        driver, pin = drivers.get(net, ("", ""))
+        if driver == "port":
+            return "port " + BIT_INDEX.sub("[*]", pin)
+        if not driver:
+            return "undriven buffer"
+        if CLOCK_BUFFER_CELL.match(masters.get(driver, "")) and not CLOCK_NAME.match(driver):
+            current = driver
+            continue
+        unit = unit_of(level, driver, masters.get(driver, ""))
+        if masters.get(driver) == TILE_CELL:
+            return f"{unit} {BIT_INDEX.sub('', pin)}"
+        if REGISTER_CELL.match(masters.get(driver, "")) and unit.startswith("u_"):
+            register = re.split(r"[./\\]", driver, maxsplit=1)[-1].split("$")[0]
+            return f"{unit} {BIT_INDEX.sub('', register)}"
+        if unit == REPAIR:
+            return "after repair gates"
+        return f"{unit} logic" if unit.startswith("u_") else unit
+    fail(f"buffer tree of {name} does not end")
+
+
 def add_up(rows, key):
     sums = collections.OrderedDict()
     for name, cell, figures in rows:
@@ -208,6 +282,7 @@ def main():
     parser = argparse.ArgumentParser(description="Power of one level by unit and cell group.")
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
     parser.add_argument("--expect-mw", type=float, help="the level's power, such as sign-off's power_mw")
+    parser.add_argument("--def", dest="layout", help="the run's layout/final.def, to split the repair cells by source")
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     arguments = parser.parse_args()
 
@@ -253,6 +328,34 @@ def main():
     print(f"{'leakage, all cells':<{width}}  {len(rows):>6}  {'':>9}  {'':>9}  {leakage * 1e3:>9.3f}"
           f"  {leakage * 1e3:>9.3f}  {100 * leakage / total:>6.1f}")
     print()
+
+    if arguments.layout:
+        masters, drivers, buffer_inputs = read_def(arguments.layout)
+        missing = [name for name, _, _ in rows if units[name] == REPAIR and name not in masters]
+        if missing:
+            fail(f"{len(missing)} repair cells are not in {arguments.layout}, first {missing[0]}")
+        repair = [row for row in rows if units[row[0]] == REPAIR]
+        by_source = add_up(repair, lambda name, cell: source_of(level, name, masters, drivers, buffer_inputs))
+        added = sum(entry["total_w"] for entry in by_source.values())
+        if abs(added - by_unit[REPAIR]["total_w"]) > SUM_TOLERANCE * abs(total):
+            fail(f"the sources add to {added * 1e3:.6f} mW, the repair cells to {by_unit[REPAIR]['total_w'] * 1e3:.6f} mW")
+        ranked = sorted(by_source, key=lambda key: -by_source[key]["total_w"])
+        if len(ranked) > SOURCE_ROWS:
+            other = {"cells": 0, **{column: 0.0 for column in FIGURES}}
+            for key in ranked[SOURCE_ROWS:]:
+                for field in other:
+                    other[field] += by_source[key][field]
+            by_source["other sources"] = other
+            ranked = ranked[:SOURCE_ROWS] + ["other sources"]
+        width = print_table("Repair cells by source", "source", ranked, by_source, total)
+        print_total(width, len(repair), by_unit[REPAIR], total)
+        print()
+
+    # Sign-off adds a hardened block's power to its power_mw (as macro power)
+    # and not to the instance's row.
+    tiles = by_group.get("hardened tiles")
+    if tiles:
+        print(f"hardened tiles: {tiles['cells']} instances of {TILE_CELL} at {tiles['total_w'] * 1e3:.3f} mW in this table")
 
     unmatched = [name for name in units if units[name] == UNMATCHED]
     if unmatched:
