@@ -1,0 +1,253 @@
+==============================
+Release 1.1 power breakdown
+==============================
+
+1 Run
+=====
+
+The instance tables are those of the release 1.1 layout, a whole sign-off of
+commit 154a199 (run r14). Both levels ended SIGNOFF PASS, and the power
+check's figures are the same as in run r13 (10.734 mW for the tile and
+134.67 mW for the block). Sign-off's power figures are at TT, with the
+activity of the workload run on the final netlist and parasitics extracted
+from the layout. The breakdown was made with the command below, which held
+each level's table to the run's own power_mw less macro_power_mw.
+
+.. code-block:: sh
+
+   make power-breakdown POWER_TILE_RUN=/var/cache/bcjr/base_build/signoff/bcjr_tile \
+       POWER_TOP_RUN=/var/cache/bcjr/base_build/signoff/bcjr_top
+
+Both calls of the script exited 0, with every row's parts adding to its
+total and the rows adding to the table's total. Lines from the two reports:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 341 s
+   SIGNOFF PASS bcjr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  power        4 of 4 items passed, 117 s
+   SIGNOFF PASS bcjr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's table lists u_tile[0] to u_tile[11] as instances of bcjr_tile at
+0 W. Sign-off adds each tile's 10.734 mW from the tile's own run to power_mw
+as macro_power_mw (128.80 mW), so the top's table holds only the top's own
+cells (5.862 mW).
+
+2 Tile
+======
+
+The script's output for the tile is given below.
+
+.. code-block:: text
+
+   tile power from /var/cache/bcjr/base_build/signoff/bcjr_tile/power/instances.tsv, 26232 instances
+
+   By unit
+   unit                    cells   internal  switching    leakage      total   share
+                                         mW         mW         mW         mW       %
+   u_input                   152      0.338      0.081      0.000      0.419     3.9
+   u_control                  63      0.155      0.020      0.001      0.175     1.6
+   u_sample_buffer           872      1.370      0.003      0.000      1.373    12.8
+   u_alpha_buffer           1116      1.767      0.006      0.000      1.774    16.5
+   u_llr_buffer              409      0.722      0.005      0.003      0.729     6.8
+   u_forward_branch           93      0.207      0.048      0.000      0.255     2.4
+   u_backward_branch          93      0.208      0.041      0.000      0.250     2.3
+   u_forward                  36      0.086      0.020      0.000      0.106     1.0
+   u_backward                 36      0.084      0.025      0.000      0.110     1.0
+   u_llr_unit                183      0.488      0.105      0.003      0.596     5.6
+   u_clock_gate                1      0.007      0.005      0.000      0.012     0.1
+   clock tree                105      0.791      1.382      0.000      2.173    20.2
+   level's own registers       2      0.003      0.000      0.000      0.003     0.0
+   repair cells             1253      0.216      0.273      0.005      0.493     4.6
+   physical cells          11107      0.000      0.000      0.000      0.000     0.0
+   logic, no unit name     10711      1.015      1.234      0.014      2.264    21.1
+   unmatched                   0      0.000      0.000      0.000      0.000     0.0
+   total                   26232      7.457      3.249      0.028     10.734   100.0
+
+   By group
+   group                              cells   internal  switching    leakage      total   share
+                                                    mW         mW         mW         mW       %
+   clock cells                          106      0.798      1.387      0.000      2.185    20.4
+   registers, u_input                   152      0.338      0.081      0.000      0.419     3.9
+   registers, u_control                  63      0.155      0.020      0.001      0.175     1.6
+   registers, u_sample_buffer           872      1.370      0.003      0.000      1.373    12.8
+   registers, u_alpha_buffer           1116      1.767      0.006      0.000      1.774    16.5
+   registers, u_llr_buffer              409      0.722      0.005      0.003      0.729     6.8
+   registers, u_forward_branch           93      0.207      0.048      0.000      0.255     2.4
+   registers, u_backward_branch          93      0.208      0.041      0.000      0.250     2.3
+   registers, u_forward                  36      0.086      0.020      0.000      0.106     1.0
+   registers, u_backward                 36      0.084      0.025      0.000      0.110     1.0
+   registers, u_llr_unit                183      0.488      0.105      0.003      0.596     5.6
+   registers, level's own registers       2      0.003      0.000      0.000      0.003     0.0
+   combinational cells                11964      1.231      1.507      0.019      2.757    25.7
+   physical cells                     11107      0.000      0.000      0.000      0.000     0.0
+   total                              26232      7.457      3.249      0.028     10.734   100.0
+   leakage, all cells                 26232                            0.028      0.028     0.3
+
+   Repair cells by source
+   source                            cells   internal  switching    leakage      total   share
+                                                   mW         mW         mW         mW       %
+   port seg_data[*]                    297      0.146      0.048      0.000      0.194     1.8
+   u_forward metric                     72      0.015      0.094      0.000      0.109     1.0
+   logic, no unit name                 239      0.013      0.075      0.001      0.089     0.8
+   repair gates                         42      0.011      0.013      0.000      0.025     0.2
+   u_llr_buffer data_n_q               120      0.007      0.011      0.002      0.021     0.2
+   after repair gates                   13      0.002      0.011      0.000      0.014     0.1
+   u_llr_unit pair_min_high_q           20      0.005      0.003      0.000      0.007     0.1
+   u_llr_unit pair_min_low_q            19      0.005      0.002      0.000      0.007     0.1
+   port seg_beat[*]                      8      0.004      0.002      0.000      0.006     0.1
+   u_control forward_index_q             5      0.002      0.003      0.000      0.005     0.0
+   u_backward metric                     6      0.001      0.002      0.000      0.003     0.0
+   u_backward_branch branch_metric       7      0.001      0.001      0.000      0.002     0.0
+   other sources                       405      0.005      0.006      0.001      0.011     0.1
+   total                              1253      0.216      0.273      0.005      0.493     4.6
+
+   rows add up to the table's total of 10.734 mW
+   total is +0.000% off the expected 10.734 mW
+
+3 Top
+=====
+
+The script's output for the top is given below.
+
+.. code-block:: text
+
+   top power from /var/cache/bcjr/base_build/signoff/bcjr_top/power/instances.tsv, 213272 instances
+
+   By unit
+   unit                    cells   internal  switching    leakage      total   share
+                                         mW         mW         mW         mW       %
+   u_input_stage              98      0.260      0.026      0.000      0.287     4.9
+   u_distributor             217      0.525      0.058      0.002      0.586    10.0
+   u_collector               359      0.287      0.067      0.003      0.357     6.1
+   u_apb_regs                 90      0.011      0.000      0.000      0.011     0.2
+   u_status_counters         160      0.275      0.001      0.000      0.275     4.7
+   u_commit_cdc              125      0.119      0.000      0.000      0.119     2.0
+   u_snapshot_cdc            173      0.283      0.000      0.000      0.284     4.8
+   u_core_reset_tree          17      0.031      0.000      0.000      0.031     0.5
+   reset synchronizers         2      0.000      0.000      0.000      0.000     0.0
+   u_tile[*]                  12      0.000      0.000      0.000      0.000     0.0
+   clock tree                 74      0.487      0.590      0.000      1.077    18.4
+   level's own registers       0      0.000      0.000      0.000      0.000     0.0
+   repair cells             2836      0.930      1.650      0.022      2.602    44.4
+   physical cells         206818      0.000      0.000      0.000      0.000     0.0
+   logic, no unit name      2291      0.075      0.156      0.002      0.232     4.0
+   unmatched                   0      0.000      0.000      0.000      0.000     0.0
+   total                  213272      3.283      2.549      0.031      5.862   100.0
+
+   By group
+   group                            cells   internal  switching    leakage      total   share
+                                                  mW         mW         mW         mW       %
+   clock cells                         74      0.487      0.590      0.000      1.077    18.4
+   hardened tiles                      12      0.000      0.000      0.000      0.000     0.0
+   registers, u_input_stage            98      0.260      0.026      0.000      0.287     4.9
+   registers, u_distributor           217      0.525      0.058      0.002      0.586    10.0
+   registers, u_collector              92      0.218      0.019      0.000      0.238     4.1
+   registers, u_apb_regs               90      0.011      0.000      0.000      0.011     0.2
+   registers, u_status_counters       160      0.275      0.001      0.000      0.275     4.7
+   registers, u_commit_cdc            125      0.119      0.000      0.000      0.119     2.0
+   registers, u_snapshot_cdc          173      0.283      0.000      0.000      0.284     4.8
+   registers, u_core_reset_tree        17      0.031      0.000      0.000      0.031     0.5
+   registers, reset synchronizers       2      0.000      0.000      0.000      0.000     0.0
+   combinational cells               5394      1.074      1.854      0.027      2.954    50.4
+   physical cells                  206818      0.000      0.000      0.000      0.000     0.0
+   total                           213272      3.283      2.549      0.031      5.862   100.0
+   leakage, all cells              213272                            0.031      0.031     0.5
+
+   Repair cells by source
+   source                      cells   internal  switching    leakage      total   share
+                                             mW         mW         mW         mW       %
+   u_distributor seg_data        558      0.438      1.157      0.006      1.601    27.3
+   port smp_data[*]              438      0.237      0.065      0.000      0.302     5.1
+   u_collector logic             171      0.053      0.119      0.002      0.174     3.0
+   u_collector llr_data          168      0.047      0.122      0.000      0.169     2.9
+   after repair gates            174      0.047      0.077      0.001      0.126     2.1
+   repair gates                  219      0.042      0.041      0.002      0.085     1.5
+   logic, no unit name           232      0.040      0.021      0.000      0.060     1.0
+   u_distributor seg_beat         12      0.014      0.027      0.000      0.041     0.7
+   u_distributor seg_tag          50      0.003      0.010      0.001      0.014     0.2
+   u_commit_cdc cfg_ref          253      0.000      0.000      0.006      0.006     0.1
+   u_distributor start_event       4      0.002      0.003      0.000      0.004     0.1
+   u_tile[*] llr_data             24      0.001      0.002      0.000      0.003     0.1
+   other sources                 533      0.006      0.007      0.002      0.016     0.3
+   total                        2836      0.930      1.650      0.022      2.602    44.4
+
+   hardened tiles: 12 instances of bcjr_tile at 0.000 mW in this table
+   rows add up to the table's total of 5.862 mW
+   total is -0.000% off the expected 5.862 mW
+
+4 Agreement with sign-off
+=========================
+
+The group sums of the script are compared with the figures in each run's
+report.json in the following table.
+
+=======================  =============  =============  =============  =============
+Figure                   Tile, report   Tile, script   Top, report    Top, script
+=======================  =============  =============  =============  =============
+power                    10.734 mW      10.734 mW      5.862 mW (1)   5.862 mW
+internal                 7.457 mW       7.457 mW       3.283 mW       3.283 mW
+switching                3.249 mW       3.249 mW       2.549 mW       2.549 mW
+leakage                  0.028 mW       0.028 mW       0.031 mW       0.031 mW
+clock                    2.185 mW       2.185 mW       1.077 mW       1.077 mW
+sequential               5.792 mW       5.792 mW (2)   1.831 mW       1.831 mW (2)
+combinational            2.757 mW       2.757 mW       2.954 mW       2.954 mW
+=======================  =============  =============  =============  =============
+
+(1) power_mw of 134.666 mW less macro_power_mw of 128.804 mW. (2) The sum
+of the register rows.
+
+The clock cells are found by name, as clock gates (ICG) and the buffers
+that the tree builder and the top's trunk script placed (names starting
+clkbuf and clktrunk). A walk of each layout's nets from core_clk (and at the top also
+apb_clk) through buffers, inverters and clock gates reached the same cells,
+106 in the tile and 74 at the top. The 74 are the 65 core_clk and 9 apb_clk
+cells of run r13. The cell's library name alone would have counted
+rebuffer433 in the tile, a CKINVDCx20 on a data net.
+
+5 Where the power goes
+======================
+
+The twelve tiles draw 128.80 mW of the block's 134.67 mW (95.6%), so the
+tile sets the block's power. In the tile, 7.457 of the 10.734 mW are
+internal power, 3.249 mW switching and 0.028 mW leakage. The registers draw
+5.792 mW, nearly all of it internal power, and their switching power is
+small (0.006 mW in the forward-metric buffer), so the clock rather than the
+data sets it. The forward-metric buffer (1,116 flops) draws 1.774 mW, the
+sample double buffer (872 flops) 1.373 mW, the LLR reversal buffer with its
+output register (409 flops, of which 320 hold the pairs and 89 are the
+output's data, tag and valid) 0.729 mW, and the input register (152 flops)
+0.419 mW. These four groups draw 4.295 mW per tile, 40% of it, or 51.5 mW
+across the block. The clock cells draw 2.185 mW, of which 2.173 mW is the
+tree of 105 BUFx12, BUFx8 and BUFx4 cells and 0.012 mW the engine gate.
+
+Synthesis flattened the tile, so 10,711 combinational cells (2.264 mW) keep
+no unit in their names and stand in their own row. The register rows are
+exact by unit, but the logic of the branch metric units, the recursions and
+the LLR unit is not split among them.
+
+At the top, 2.602 of the 5.862 mW are repair cells. The repeater trees of
+the distributor's 96-bit seg_data register, which drives all twelve tiles,
+take 558 cells and 1.601 mW, and the input buffers of smp_data another 438
+cells and 0.302 mW. With the input stage's and the distributor's registers
+(0.287 and 0.586 mW) the sample path draws 2.78 mW, 47% of the top's own
+power. In each tile the seg_data input buffers take 297 cells and 0.194 mW
+more (2.33 mW across the block). The clock cells draw 1.077 mW, the
+collector 0.357 mW and the two crossings 0.403 mW.
+
+These figures agree with those quoted for release 1.1 to their rounding:
+10.73 mW for the tile (internal 7.46, switching 3.25, leakage 0.03), 1.77,
+1.37, 0.73 and 0.42 mW for the four register groups, 2.19 mW for the tile's
+clock cells and about 5.9 mW for the top. One name differs. The 152 pin
+registers quoted there are the registers of u_input in this layout, where
+the input register still holds the beat's data, tag, levels and shift. Only
+reset_n_q and enable_q, 3 uW together, are registers of the tile itself.
+
+6 Not checked
+=============
+
+The activity is from the workload run without cell delays, so glitch power
+is left out, as sign-off notes. The breakdown was not repeated at another
+corner or workload. The split of the tile's flattened logic by unit was not
+attempted. A repair cell is credited to the driver at the root of its
+buffer tree, walked through buffers and inverters in the layout's nets.
