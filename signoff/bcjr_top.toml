@@ -96,6 +96,17 @@ from   = ["u_snapshot_cdc.snap_seg_in", "u_snapshot_cdc.snap_seg_out", "u_snapsh
 reason = "counter snapshot and its fail flag, loaded only on the rising edge of the synchronized request; the APB side takes them once its synchronized acknowledge rises"
 
 # ===============================================================
+# Benches
+# ===============================================================
+
+# Counter reads cut by a core reset, swept over the reset's offset from the
+# read, at two apb_clk phases.
+[[extra_bench]]
+top      = "bcjr_reset_read_tb"
+files    = ["tests/benches/bcjr_reset_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ===============================================================
 # Power
 # ===============================================================
 
