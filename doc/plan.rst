@@ -567,6 +567,10 @@ top-level testbench is written from this document and the interface document.
 Its workload run measures the LLR pairs delivered per cycle over sustained
 traffic (FIGURE symbols_per_cycle, at least 8), and every run prints the largest
 latency of a complete segment (FIGURE segment_latency_cycles, at most 97).
+A second top-level bench sweeps a core reset across counter reads and checks
+that an answer given before the core leaves reset carries the count from
+before it. It counts in the coverage and mutants checks of sign-off, but not
+at a release.
 
 The project's own scripts measure the flat utilization, the Vt mix, flat timing
 across the levels, the clock skew between levels, the worst slack of every
