@@ -47,11 +47,12 @@ UNITS = {
 # Cells outside the units, in the order they are printed
 CLOCK_TREE = "clock tree"
 LEVEL_REGISTERS = "level's own registers"
+SPARES = "spare cells"
 REPAIR = "repair cells"
 PHYSICAL = "physical cells"
 FLAT_LOGIC = "logic, no unit name"
 UNMATCHED = "unmatched"
-REST = [CLOCK_TREE, LEVEL_REGISTERS, REPAIR, PHYSICAL, FLAT_LOGIC, UNMATCHED]
+REST = [CLOCK_TREE, LEVEL_REGISTERS, SPARES, REPAIR, PHYSICAL, FLAT_LOGIC, UNMATCHED]
 
 # A netlist name may be escaped, and its hierarchy may be split by '.',
 # '/' or '\'. The unit is the first part, with a tile's index.
@@ -59,6 +60,7 @@ FIRST_PART = re.compile(r"\\*([A-Za-z_][A-Za-z0-9_]*)(\\*\[\d+\\*\])?(?=$|[./\\$
 RESET_SYNC = re.compile(r"^u_\w+_reset_sync$")
 
 CLOCK_NAME = re.compile(r"^\\*(clkbuf_|clkload|clktrunk_)")
+SPARE_NAME = re.compile(r"^\\*spare_")
 REPAIR_NAME = re.compile(r"^\\*(rebuffer|hold|input|output|remap|max_length|load_slew|split|wire)\d+$")
 FLAT_NAME = re.compile(r"^\\*_\d+_$")
 
@@ -145,6 +147,8 @@ def unit_of(level, name, cell):
         return unit
     if CLOCK_NAME.match(name):
         return CLOCK_TREE
+    if SPARE_NAME.match(name):
+        return SPARES
     if REGISTER_CELL.match(cell):
         return LEVEL_REGISTERS
     if REPAIR_NAME.match(name):
