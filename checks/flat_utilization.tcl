@@ -124,8 +124,29 @@ puts [format "tile cells          %10.2f um2 each, %d tiles" $tile_area $tiles]
 puts [format "top cells           %10.2f um2" $top_area]
 puts [format "core less keep-out  %10.2f um2" $free_area]
 puts [format "FIGURE flat_utilization_pct %.2f" $percent]
+# A miss may stand as the row flat_utilization of the pending list, and
+# such a row must go once the figure is met.
+set listed 0
+set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "flat_utilization"} {
+      set listed 1
+    }
+  }
+  close $channel
+}
+
+if {$percent < $::env(MIN_PCT) && $listed} {
+  puts [format "OPEN  flat utilization  %.2f %% is under %s %%, listed in signoff/pending" $percent $::env(MIN_PCT)]
+  exit 0
+}
 if {$percent < $::env(MIN_PCT)} {
   fail [format "%.2f %% is under %s %%" $percent $::env(MIN_PCT)]
+}
+if {$listed} {
+  fail [format "%.2f %% meets %s %%, so its row in signoff/pending must be removed" $percent $::env(MIN_PCT)]
 }
 puts [format "PASS  flat utilization  %.2f %%, at least %s %%" $percent $::env(MIN_PCT)]
 exit 0
