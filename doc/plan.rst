@@ -14,9 +14,10 @@ precoded PAM4 over a 1+D channel, and it delivers two bit LLRs per symbol to the
 inner Hamming decoder.
 
 The block is twelve identical engine tiles (bcjr_tile) under a control top
-(bcjr_top), about 188,000 placed cells in ASAP7 with no macros. The
+(bcjr_top), about 134,000 placed cells in ASAP7 with no macros. The
 requirements estimated 330,000 cells, and the trial synthesis corrected this
-(section 8). A tile decodes one segment every 48 cycles, two thirds of a symbol
+(section 8). Release 1.2's clock gates took out a third of the tile's cells
+(section 11). A tile decodes one segment every 48 cycles, two thirds of a symbol
 per cycle, so twelve tiles carry exactly the 8 symbols per cycle of the input
 (22.7 Gb/s of LLR pairs). The number of tiles is the top's parameter NUM_TILES,
 accepted from 8 to 12 and set to 12. With fewer tiles the input rate cannot be
@@ -492,10 +493,51 @@ nulled at one. The port budgets still count from the mean arrival at the
 top's registers, and the port registers hang on the street and collector
 trunks.
 
-The tile's own tree is kept. Its leaves in the street-edge band set the
-tile's drop, which lies within the tile's share (section 7.3), and a
-shallower tile tree would change the insertion that the chip reproduces
-(Murdochite-BCJR integration notes, section 2).
+The tile's tree was kept through release 1.1. In release 1.2 it feeds 77
+clock gates (the engine gate, the 74 buffer gates and the LLR unit's two
+stage gates) beside two ungated flops and the spare flops, and the tree
+builder balances each gate's own tree as a sink with its insertion, so the
+2,924 registers lie within 12 ps of each other at SS. The insertion fell
+from 160.3 to 142.3 ps at SS and from 94.5 to 83.3 ps at FF in the flow's
+timing, since far fewer flops hang on the tree, and the top's trunks are
+trimmed to the new figure as above. The insertion is part of the released
+interface (Murdochite-BCJR integration notes, section 2), so release 1.2's
+tile views and top go together.
+
+7.5 Spare cells
+---------------
+
+Each level holds spare cells for later changes in the metal layers alone,
+about 1% of its placed cells. They are placed after the repair of the
+placed design and before legalization (flow/common/spare_cells.tcl, with
+the mix and spacing in each level's settings), in groups on a grid over
+the level's rows, so the top's spares lie in the street, the control corner
+and the east end, inside the fences as their members. Every input of a
+spare gate is tied low by a tie cell of its group, and the gates and ties
+are held from repair. A spare flop has its data input tied, its output
+open and its clock on core_clk, so the tree builder hangs it on the tree
+(at the top, on its region's trunk). Spare flops are left out of the scan
+chains. The spares are given in the following table.
+
+=====  =====================================================  =====  ==========================================
+Level  Cells                                                  Count  Placement
+=====  =====================================================  =====  ==========================================
+tile   NAND2x1, NOR2x1, INVx1, BUFx2, AOI22x1, OAI22x1,       96     12 groups, 3 x 4, 13.68 x 16.34 um apart,
+       AO22x1, XOR2x1, LVT, 12 of each                               centred in the core
+tile   DFFHQNx1                                               12     one a group
+tile   TIELOx1                                                24     two a group, in adjacent rows
+top    NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1, LVT, 9 of      45     9 groups: 6 along the street at y = 72.4
+       each                                                          um, 48.17 um apart, 2 in the control
+                                                                     corner at x = 18 um, y = 16.7 and 50.2 um,
+                                                                     1 in the east end at (267.8, 91.3) um
+top    DFFHQNx1                                               9      one a group
+top    TIELOx1                                                9      one a group
+=====  =====================================================  =====  ==========================================
+
+A spare is used by clearing its hold from repair and that of its tie net,
+then rewiring it in the metal layers. Repair may resize a spare flop to
+another threshold of the same footprint. The names are spare_GROUP_CELL,
+with ties spare_GROUP_tie_K, so the flow's DEF gives each spare's place.
 
 8 Sizes and margins
 ===================
@@ -510,8 +552,9 @@ synthesis and the first layouts, whose figures stand in the run records
 =================  =============================================================================
 Item               Budget
 =================  =============================================================================
-cells              tile about 14,000 synthesized and 15,200 placed, top about 3,500 synthesized
-                   and 5,900 placed, about 188,000 placed in all
+cells              tile about 9,300 synthesized and 10,600 placed, top about 3,800 synthesized
+                   and 6,500 placed, about 134,000 placed in all (release 1.1: 14,000 and
+                   15,200 a tile, 3,500 and 5,900 at the top, 188,000 in all)
 tile area          about 2,250 um2 of cells with scan flops, 82% of its outline at freeze, about
                    89% of its core after the clock tree and repair, routed alone on M2 to M5
 top area           about 7,200 um2 of street and corners for about 800 um2 of top cells
@@ -605,3 +648,67 @@ The scan-netlist figure is derived from the cell areas after the scan swap
 (section 8.2). The placed and routed figures were measured by the project's
 flat utilization script on the placed and routed layouts (run r05 and the CI
 run of commit 9925abd).
+
+The freeze was lifted for release 1.2, whose reason is the power breakdown
+of release 1.1 (section 11). Its RTL is frozen again at commit 97fe7fb, with
+the outline unchanged. The gating removed a sixth of the tile's cell area,
+so the flat utilization in that outline falls below the requirements' 68%
+and stands in the pending list with its figure.
+
+11 Release 1.2 changes for power
+================================
+
+Release 1.1 drew 134.67 mW at the workload, 10.73 mW in each tile and 5.86 mW
+in the top's own cells (power breakdown of run r14). Four flop banks drew
+4.30 mW of each tile, almost all of it internal power at the clock pins of
+flops that held, since each bank writes at most one entry a cycle, and the
+tile's clock tree drew 2.17 mW to reach them. The RTL changes that followed
+are given in the following table, each with its reason from that breakdown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Change
+     - Reason (run r14)
+   * - forward-metric buffer
+     - One clock gate an entry, its enable decoded from a write address
+       register, no hold multiplexer
+     - 1,116 flops, 1.77 mW, each entry written once in 48 cycles
+   * - sample double buffer
+     - One clock gate for each beat of a bank and for each bank's header,
+       written straight from the pins
+     - 872 flops, 1.37 mW, each beat written once in 48 cycles
+   * - LLR reversal buffer and output register
+     - One clock gate a pair, and one for the output register, which opens to
+       load a beat, to clear the port after it and in reset
+     - 409 flops, 0.73 mW, each pair written once in 48 cycles, the output
+       register loaded in 4
+   * - tile pin registers
+     - The 148 data pin registers removed. Select, index and abort come a
+       cycle ahead of the data and open the bank's gate from the beat
+       control register (Murdochite-BCJR interface, section 11)
+     - 152 flops, 0.42 mW, loaded in every cycle for 4 beats in 48
+   * - LLR unit
+     - Its two pipeline stages clocked through gates of their own while the
+       LLR lane holds a symbol, and the forward-metric read address held
+       while the lane is idle
+     - 183 flops, 0.60 mW, with the adders behind them, busy in 32 of 48
+       cycles
+   * - distributor and commit crossing
+     - Data and tag one register later than the select, and the levels
+       loaded three cycles after the enables, so the segment latency stays
+       92 cycles and each segment keeps one set
+     - the tile's gates need the select a cycle ahead of the data
+
+Two further changes were weighed and not made. A sample bus for each row
+would halve the tiles that see each beat, but would double the broadcast's
+wires in a street whose M6 tracks were already short (section 7.2). The
+bus's repeaters drew 1.60 mW and the tiles' input buffers 0.19 mW each in
+run r14, so a second bus could save at most about 1.2 mW of the tiles'
+input power, for about 100 more long nets. Hanging the buffer gates behind
+the engine gate would stop their clock pins in a disabled engine, but would
+put two gates into every buffer's clock path, and at the workload every
+engine is busy (review finding R23).
+
