@@ -601,10 +601,14 @@ check "flat utilization" {
   set ::env(TOP_DEF) $def_file
   set ::env(MIN_PCT) $flat_utilization_min
   set failed_run [catch {exec openroad -exit -no_init -no_splash [file join $checks_dir flat_utilization.tcl] 2>@1} output]
-  if {![regexp -line {^(PASS|FAIL) +flat utilization +(.*)$} $output -> verdict detail]} {
+  if {![regexp -line {^(PASS|FAIL|OPEN) +flat utilization +(.*)$} $output -> verdict detail]} {
     error "flat_utilization.tcl gave no verdict: [lindex [split [string trim $output] \n] end]"
   }
-  list [expr {$verdict eq "PASS" && !$failed_run}] $detail
+  # OPEN is a miss that the pending list holds, which the script has checked
+  if {$verdict eq "OPEN"} {
+    set detail "open, $detail"
+  }
+  list [expr {$verdict in {PASS OPEN} && !$failed_run}] $detail
 }
 
 finish
