@@ -251,3 +251,194 @@ is left out, as sign-off notes. The breakdown was not repeated at another
 corner or workload. The split of the tile's flattened logic by unit was not
 attempted. A repair cell is credited to the driver at the root of its
 buffer tree, walked through buffers and inverters in the layout's nets.
+
+7 Release 1.2
+=============
+
+The same breakdown was made of release 1.2's build, the whole sign-off of a
+clean clone of commit e55ad06 (run r17), whose power figures equal those of
+run r16. Both calls exited 0, each table within 0.000% of its run's power.
+
+.. code-block:: sh
+
+   make power-breakdown POWER_TILE_RUN=/work/release/build/signoff/bcjr_tile \
+       POWER_TOP_RUN=/work/release/build/signoff/bcjr_top
+
+The parts of the tile and of the block are given against release 1.1 in the
+following table, in mW, with the changes that moved them (Murdochite-BCJR
+specification, section 11).
+
+=========================================  ===========  ===========  ======================================
+Part                                       r14 (1.1)    r17 (1.2)    Change
+=========================================  ===========  ===========  ======================================
+forward-metric buffer, with its gates      1.774        0.296        a gate an entry
+sample double buffer, with its gates       1.373        0.300        a gate a beat and a header
+LLR reversal buffer and output register    0.729        0.132        a gate a pair and one for the output
+input register (u_input)                   0.419        0.010        148 data pin registers removed
+LLR unit                                   0.596        0.393        stages gated while the lane is idle
+branch metric units, recursions, control   0.896        0.939        none
+tile clock tree (buffers)                  2.173        0.629        most sinks behind gates
+repair cells                               0.493        0.451        none
+logic with no unit name                    2.264        1.777        no hold multiplexers
+spare cells                                n/a          0.020        added
+tile                                       10.734       4.972        -53.7%
+tile registers                             5.792        2.012
+tile clock cells, gates included           2.185        0.731
+tile combinational cells                   2.757        2.229
+top's own cells                            5.862        6.422        one more data register, spares
+top clock cells                            1.077        1.199
+distributor seg_data repeaters             1.601        1.782
+block (sign-off power_mw)                  134.67       66.09        -50.9%
+=========================================  ===========  ===========  ======================================
+
+The buffers now draw 0.74 mW of the 4.30 mW that they and the input
+register drew, mostly internal power at the D pins of flops whose clock is
+stopped, since the write data (the forward state register's output and
+the tile's sample pins) still reaches every entry in every cycle. The tile's
+tree fell by 1.54 mW, because 2,580 of its 2,912 flops now hang behind
+gates that open in at most 32 cycles of 48, and the trees behind a closed
+gate do not toggle. The logic with no unit name lost 0.49 mW,
+most of it the hold multiplexers. The top's own power rose by 0.56 mW, of
+which 0.30 mW is the distributor's added data and tag register and 0.18 mW
+the repeaters behind it, driven by that register instead of the one before.
+
+The tile's output follows.
+
+.. code-block:: text
+
+   tile power from /work/release/build/signoff/bcjr_tile/power/instances.tsv, 36132 instances
+
+   By unit
+   unit                    cells   internal  switching    leakage      total   share
+                                         mW         mW         mW         mW       %
+   u_input                     4      0.009      0.001      0.000      0.010     0.2
+   u_control                  68      0.157      0.018      0.001      0.176     3.5
+   u_sample_buffer           882      0.296      0.003      0.001      0.300     6.0
+   u_alpha_buffer           1147      0.289      0.006      0.002      0.296     6.0
+   u_llr_buffer              442      0.121      0.007      0.004      0.132     2.6
+   u_forward_branch           93      0.213      0.051      0.000      0.265     5.3
+   u_backward_branch          93      0.215      0.044      0.001      0.259     5.2
+   u_forward                  36      0.089      0.028      0.000      0.118     2.4
+   u_backward                 36      0.093      0.027      0.001      0.121     2.4
+   u_llr_unit                185      0.300      0.089      0.004      0.393     7.9
+   u_clock_gate                1      0.007      0.015      0.000      0.022     0.4
+   clock tree                147      0.252      0.376      0.001      0.629    12.7
+   level's own registers       2      0.003      0.000      0.000      0.003     0.1
+   spare cells               132      0.020      0.000      0.000      0.020     0.4
+   repair cells             1072      0.133      0.315      0.004      0.451     9.1
+   physical cells          25502      0.000      0.000      0.000      0.000     0.0
+   logic, no unit name      6290      0.855      0.908      0.014      1.777    35.7
+   unmatched                   0      0.000      0.000      0.000      0.000     0.0
+   total                   36132      3.053      1.887      0.032      4.972   100.0
+
+   By group
+   group                              cells   internal  switching    leakage      total   share
+                                                    mW         mW         mW         mW       %
+   clock cells                          224      0.328      0.400      0.003      0.731    14.7
+   registers, u_input                     4      0.009      0.001      0.000      0.010     0.2
+   registers, u_control                  68      0.157      0.018      0.001      0.176     3.5
+   registers, u_sample_buffer           872      0.287      0.003      0.000      0.290     5.8
+   registers, u_alpha_buffer           1116      0.257      0.004      0.000      0.261     5.3
+   registers, u_llr_buffer              409      0.098      0.004      0.003      0.105     2.1
+   registers, u_forward_branch           93      0.213      0.051      0.000      0.265     5.3
+   registers, u_backward_branch          93      0.215      0.044      0.001      0.259     5.2
+   registers, u_forward                  36      0.089      0.028      0.000      0.118     2.4
+   registers, u_backward                 36      0.093      0.027      0.001      0.121     2.4
+   registers, u_llr_unit                183      0.295      0.085      0.004      0.384     7.7
+   registers, level's own registers       2      0.003      0.000      0.000      0.003     0.1
+   registers, spare cells                12      0.020      0.000      0.000      0.020     0.4
+   combinational cells                 7482      0.988      1.223      0.018      2.229    44.8
+   physical cells                     25502      0.000      0.000      0.000      0.000     0.0
+   total                              36132      3.053      1.887      0.032      4.972   100.0
+   leakage, all cells                 36132                            0.032      0.032     0.6
+
+   Repair cells by source
+   source                            cells   internal  switching    leakage      total   share
+                                                   mW         mW         mW         mW       %
+   port seg_data[*]                    195      0.087      0.156      0.000      0.243     4.9
+   u_forward metric                     59      0.012      0.089      0.000      0.100     2.0
+   logic, no unit name                  83      0.012      0.042      0.001      0.055     1.1
+   u_llr_buffer data_n_q               114      0.006      0.011      0.002      0.019     0.4
+   u_control backward_index_q            4      0.002      0.006      0.000      0.007     0.1
+   port seg_beat[*]                      6      0.004      0.001      0.000      0.005     0.1
+   u_backward metric                     6      0.001      0.003      0.000      0.004     0.1
+   u_llr_unit pair_min_high_q           11      0.002      0.001      0.000      0.003     0.1
+   u_control forward_index_q             2      0.001      0.002      0.000      0.002     0.0
+   u_llr_unit pair_min_low_q            10      0.002      0.001      0.000      0.002     0.0
+   u_backward_branch branch_metric       6      0.001      0.001      0.000      0.002     0.0
+   u_alpha_buffer g_entry.entry_q      236      0.001      0.000      0.000      0.002     0.0
+   other sources                       340      0.003      0.004      0.001      0.008     0.2
+   total                              1072      0.133      0.315      0.004      0.451     9.1
+
+   rows add up to the table's total of 4.972 mW
+   total is +0.000% off the expected 4.972 mW
+
+The top's output follows.
+
+.. code-block:: text
+
+   top power from /work/release/build/signoff/bcjr_top/power/instances.tsv, 210541 instances
+
+   By unit
+   unit                    cells   internal  switching    leakage      total   share
+                                         mW         mW         mW         mW       %
+   u_input_stage              98      0.260      0.029      0.000      0.289     4.5
+   u_distributor             321      0.797      0.087      0.001      0.885    13.8
+   u_collector               253      0.255      0.083      0.002      0.339     5.3
+   u_apb_regs                 90      0.013      0.000      0.000      0.013     0.2
+   u_status_counters         160      0.274      0.001      0.000      0.275     4.3
+   u_commit_cdc              126      0.125      0.000      0.000      0.125     1.9
+   u_snapshot_cdc            173      0.284      0.000      0.000      0.284     4.4
+   u_core_reset_tree          17      0.031      0.000      0.000      0.031     0.5
+   reset synchronizers         2      0.000      0.000      0.000      0.000     0.0
+   u_tile[*]                  12      0.000      0.000      0.000      0.000     0.0
+   clock tree                 78      0.523      0.676      0.000      1.199    18.7
+   level's own registers       0      0.000      0.000      0.000      0.000     0.0
+   spare cells                63      0.015      0.000      0.000      0.015     0.2
+   repair cells             2748      1.026      1.703      0.012      2.741    42.7
+   physical cells         204020      0.000      0.000      0.000      0.000     0.0
+   logic, no unit name      2380      0.071      0.151      0.002      0.225     3.5
+   unmatched                   0      0.000      0.000      0.000      0.000     0.0
+   total                  210541      3.674      2.728      0.019      6.422   100.0
+
+   By group
+   group                            cells   internal  switching    leakage      total   share
+                                                  mW         mW         mW         mW       %
+   clock cells                         78      0.523      0.676      0.000      1.199    18.7
+   hardened tiles                      12      0.000      0.000      0.000      0.000     0.0
+   registers, u_input_stage            98      0.260      0.029      0.000      0.289     4.5
+   registers, u_distributor           321      0.797      0.087      0.001      0.885    13.8
+   registers, u_collector              92      0.218      0.020      0.000      0.239     3.7
+   registers, u_apb_regs               90      0.013      0.000      0.000      0.013     0.2
+   registers, u_status_counters       160      0.274      0.001      0.000      0.275     4.3
+   registers, u_commit_cdc            126      0.125      0.000      0.000      0.125     1.9
+   registers, u_snapshot_cdc          173      0.284      0.000      0.000      0.284     4.4
+   registers, u_core_reset_tree        17      0.031      0.000      0.000      0.031     0.5
+   registers, reset synchronizers       2      0.000      0.000      0.000      0.000     0.0
+   registers, spare cells               9      0.015      0.000      0.000      0.015     0.2
+   combinational cells               5343      1.133      1.916      0.017      3.066    47.7
+   physical cells                  204020      0.000      0.000      0.000      0.000     0.0
+   total                           210541      3.674      2.728      0.019      6.422   100.0
+   leakage, all cells              210541                            0.019      0.019     0.3
+
+   Repair cells by source
+   source                      cells   internal  switching    leakage      total   share
+                                             mW         mW         mW         mW       %
+   u_distributor seg_data        528      0.555      1.222      0.005      1.782    27.7
+   port smp_data[*]              383      0.189      0.061      0.000      0.250     3.9
+   repair gates                  365      0.084      0.126      0.003      0.212     3.3
+   u_collector llr_data          167      0.046      0.123      0.000      0.169     2.6
+   after repair gates            183      0.072      0.076      0.001      0.149     2.3
+   u_distributor seg_beat         13      0.022      0.031      0.000      0.053     0.8
+   logic, no unit name           168      0.028      0.024      0.000      0.053     0.8
+   u_collector logic              40      0.010      0.015      0.000      0.025     0.4
+   u_distributor seg_tag          50      0.005      0.011      0.000      0.016     0.3
+   u_input_stage stage_data       13      0.005      0.002      0.000      0.006     0.1
+   u_distributor beat_data        11      0.004      0.001      0.000      0.005     0.1
+   u_distributor start_event       3      0.001      0.003      0.000      0.004     0.1
+   other sources                 824      0.005      0.008      0.004      0.016     0.3
+   total                        2748      1.026      1.703      0.012      2.741    42.7
+
+   hardened tiles: 12 instances of bcjr_tile at 0.000 mW in this table
+   rows add up to the table's total of 6.422 mW
+   total is +0.000% off the expected 6.422 mW
