@@ -258,6 +258,34 @@ check hold {
   list [expr {$hold >= 0}] [format "worst %.1f ps" $hold]
 }
 
+# Clock gate enables, the gating checks of every integrated gate
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_enables {*}[get_pins [get_full_name $gate]/ENA]
+}
+set gating_setup ""
+set gating_hold  ""
+foreach pin $gate_enables {
+  set pin_setup [get_property $pin slack_max]
+  set pin_hold  [get_property $pin slack_min]
+  if {$pin_setup ne "INF" && ($gating_setup eq "" || $pin_setup < $gating_setup)} {
+    set gating_setup $pin_setup
+  }
+  if {$pin_hold ne "INF" && ($gating_hold eq "" || $pin_hold < $gating_hold)} {
+    set gating_hold $pin_hold
+  }
+}
+check gating {
+  if {$gate_enables eq {} || $gating_setup eq "" || $gating_hold eq ""} {
+    list 0 "no timed clock gate enable among [llength $gate_enables] gates"
+  } else {
+    puts [format "FIGURE flat_gating_setup_slack_ns_%s_%s %.4f" $::mode $::corner [expr {$::gating_setup / 1000.0}]]
+    puts [format "FIGURE flat_gating_hold_slack_ns_%s_%s %.4f" $::mode $::corner [expr {$::gating_hold / 1000.0}]]
+    list [expr {$gating_setup >= 0 && $gating_hold >= 0}] \
+      [format "%d gate enables, setup %.1f ps, hold %.1f ps" [llength $gate_enables] $gating_setup $gating_hold]
+  }
+}
+
 # Worst paths
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
