@@ -6,22 +6,23 @@ bcjr_top is hardened as one block of 289.008 x 144.84 um in ASAP7, with the
 twelve engine tiles (bcjr_tile) inside it in two rows of six. The chip places
 it as a macro, connects its pins and feeds its M9 supply straps from bumps
 directly over it.
-The figures below come from run r13, a whole sign-off built from commit
-9b83a65 (release 1.1), whose views are the ones handed off. Both levels are
-signed off (r13 Whole sign-off of release 1.1).
+The figures below come from run r17, a whole sign-off built from commit
+e55ad06 (release 1.2), whose views are the ones handed off. Both levels end
+SIGNOFF PASS in that run. Release 1.2 changes the tile's beat timing and
+clock insertion, so its tile views and top go together (section 9).
 
 1 Pins
 ======
 
 Every port bit has one pin. The pins are given by side and layer in the
-following table, as placed in the routed top of run r13
+following table, as placed in the routed top of run r17
 (build/top/final.def) from pin_sides and clock_pin in flow/top/settings.tcl.
 The ports are specified in the Murdochite-BCJR interface, section 1.
 
 ======  =====  ====  ==============================================  ===========================================
 Side    Layer  Pins  Ports                                           Place
 ======  =====  ====  ==============================================  ===========================================
-west    M4     98    smp_data, smp_valid, smp_start                  y = 66.492 to 78.204 um, the street's end
+west    M4     98    smp_data, smp_valid, smp_start                  y = 66.492 to 78.300 um, the street's end
 east    M4     89    llr_data, llr_valid, llr_tag                    y = 78.492 to 86.940 um, below the keep-out
 south   M5     97    apb_* (83 bits with apb_clk and apb_rst_n),     x = 1.020 to 40.092 um, the control corner
                      core_rst_n, scan_en, scan_in, scan_out
@@ -47,7 +48,7 @@ Clock      Pin                        func     shift    Uncertainty (setup,
                                                         hold)
 =========  =========================  =======  =======  ===================
 core_clk   M7, south, x = 144.528 um  705 ps   10 ns    21 ps, 8 ps
-apb_clk    M5, south, x = 30.972 um   10 ns    10 ns    21 ps, 8 ps
+apb_clk    M5, south, x = 30.588 um   10 ns    10 ns    21 ps, 8 ps
 =========  =========================  =======  =======  ===================
 
 core_clk enters on M7 at the middle of the south edge, over a south-row tile,
@@ -57,42 +58,57 @@ region of the top's registers (Murdochite-BCJR specification, section 7.4).
 apb_clk enters with the APB pins under the control corner. The insertion
 from each clock pin to the top's registers is given in the following table
 in ps, with that of a tile from its own clock pin for comparison. These are
-the layout flow's own figures for the routed levels of run r13
-(build/top/12_final.rpt and build/tile/12_final.rpt), not sign-off's.
+the layout flow's own figures for the routed levels of run r17
+(build/top/12_final.rpt and build/tile/12_final.rpt), not sign-off's. The
+register counts include the spare flops (section 9.2).
 
 =========  =========  ======  =====  =====  =====  =========
 Level      Clock      Corner  Mean   Min    Max    Registers
 =========  =========  ======  =====  =====  =====  =========
-bcjr_top   core_clk   SS      316.8  307.3  324.7  813
-bcjr_top   core_clk   TT      226.5  219.6  233.7  813
-bcjr_top   core_clk   FF      176.3  169.6  183.2  813
-bcjr_top   apb_clk    SS       91.4   90.4   91.9  161
-bcjr_top   apb_clk    TT       65.1   64.0   65.7  161
-bcjr_top   apb_clk    FF       50.4   49.2   51.1  161
-bcjr_tile  core_clk   SS      160.3  157.2  163.6  3055
-bcjr_tile  core_clk   TT      117.9  115.1  120.6  3055
-bcjr_tile  core_clk   FF       94.5   91.8   97.0  3055
+bcjr_top   core_clk   SS      306.0  299.6  312.4  927
+bcjr_top   core_clk   TT      221.1  214.4  227.8  927
+bcjr_top   core_clk   FF      174.2  167.0  181.3  927
+bcjr_top   apb_clk    SS       96.4   94.5   97.7  161
+bcjr_top   apb_clk    TT       68.7   66.8   69.9  161
+bcjr_top   apb_clk    FF       53.5   51.5   54.7  161
+bcjr_tile  core_clk   SS      142.3  136.4  148.1  2924
+bcjr_tile  core_clk   TT      104.5   99.5  109.5  2924
+bcjr_tile  core_clk   FF       83.3   78.7   88.2  2924
 =========  =========  ======  =====  =====  =====  =========
 
-These figures changed from release 1.0 (308.6, 223.0 and 174.9 ps on
-core_clk, 155.8, 109.3 and 84.0 ps on apb_clk) with the top's clock tree.
-On sign-off parasitics the top's registers see core_clk 317.7 ps (SS) and
-177.3 ps (FF) after the pin, and the tiles' registers 2.4 ps earlier at SS
-and 3.1 ps later at FF on average, each tile within 6.8 ps of the top (run
-r13, level skew). Every port budget counts from the clock at the port
-register nearest the mean arrival. The chip registers that launch into the block or capture from
-it must therefore see the clock of the pin delayed by this mean insertion. The budgets of the functional mode are given in the
-following table, each driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with
-the layout's worst slack in ps from the sign-off layout and extracted SPEF of
-run r13, timed with the top's constraints.
+In release 1.1 the tile's insertion was 160.3, 117.9 and 94.5 ps and the
+top's 316.8, 226.5 and 176.3 ps on core_clk and 91.4, 65.1 and 50.4 ps on
+apb_clk. The tile's tree now ends at 77 clock gates rather than at its
+flops, and the top's trunks were shortened to match it (Murdochite-BCJR
+specification, section 7.4).
+
+On sign-off parasitics the top's registers see core_clk 306.5 ps (SS) and
+175.0 ps (FF) after the pin, and apb_clk 99.1 ps and 54.6 ps. The tiles'
+registers see core_clk 1.7 ps earlier at SS and 2.5 ps earlier at FF on
+average, and each tile lies within 6.8 ps of the top. u_tile[9] is the
+furthest at both corners, 6.8 ps early at SS and 4.3 ps early at FF (run
+r17, level skew). Every port budget counts from the clock at the port register
+nearest the mean arrival. The chip registers that launch into the block or
+capture from it must therefore see the clock of the pin delayed by this
+mean insertion.
+
+The budgets of the functional mode are given in the following table, each
+driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with the worst slack in
+ps over the group's ports. The slacks were timed on the sign-off netlist and
+extracted SPEF of run r17 with the top's constraints, one corner in a
+session, so that each clock's budgets count from its register nearest the
+mean arrival at that corner. They equal the port slacks that make views
+writes for the bounded timing views (bcjr_top_SS.layout.ports and
+bcjr_top_FF.layout.ports), which count from the clock pin, moved by that
+register's arrival.
 
 ==============  ======  =================================  =========  ========
 Ports           Budget  Chip side                          Setup, SS  Hold, FF
 ==============  ======  =================================  =========  ========
-smp_*           280 ps  feeder, which abuts the west edge  156.0      21.5
-llr_*           320 ps  Hamming decoder across a channel   155.0      60.0
-apb_p* inputs   5 ns    APB master                         4116.3     12.3
-apb_p* outputs  5 ns    APB master                         4716.8     63.5
+smp_*           280 ps  feeder, which abuts the west edge  188.0      10.6
+llr_*           320 ps  Hamming decoder across a channel   152.8      55.8
+apb_p* inputs   5 ns    APB master                         4093.7     9.7
+apb_p* outputs  5 ns    APB master                         4677.0     61.2
 ==============  ======  =================================  =========  ========
 
 3 Resets
@@ -131,37 +147,39 @@ scan_en high shifts every chain and opens every clock gate, and both clocks
 then run at 10 ns. scan_en must change only between shift and capture, and
 must then be held for at least one shift period. The chains are given in the
 following table. Their lengths were measured by the scan shift check (make
-scan-shift) in the make signoff of run r13, on build/top/final.v with
+scan-shift) in the make signoff of run r17, on build/top/final.v with
 build/tile/final.v in every engine. It traces each chain from scan_out back
 to scan_in and then shifts a random pattern through all of them in
-simulation. Every flop of the netlist
-is on a chain (37,634 of 37,634). An inverted chain returns the complement of
-what entered it.
+simulation. Each of the netlist's 36,023 flops is on a chain, and the 153
+spare flops are left off (section 9.2). An inverted chain returns the
+complement of what entered it.
 
 =====  ==========  ===========  ========  =============================  =====  ========
 Chain  Input       Output       Clock     Contents                       Flops  Polarity
 =====  ==========  ===========  ========  =============================  =====  ========
-0      scan_in[0]  scan_out[0]  core_clk  tile chain 0, u_tile[0] to 11  9168   direct
-1      scan_in[1]  scan_out[1]  core_clk  tile chain 1, u_tile[0] to 11  9168   direct
-2      scan_in[2]  scan_out[2]  core_clk  tile chain 2, u_tile[0] to 11  9168   direct
-3      scan_in[3]  scan_out[3]  core_clk  tile chain 3, u_tile[0] to 11  9156   direct
-4      scan_in[4]  scan_out[4]  core_clk  the top's core_clk flops       813    inverted
+0      scan_in[0]  scan_out[0]  core_clk  tile chain 0, u_tile[0] to 11  8736   direct
+1      scan_in[1]  scan_out[1]  core_clk  tile chain 1, u_tile[0] to 11  8736   direct
+2      scan_in[2]  scan_out[2]  core_clk  tile chain 2, u_tile[0] to 11  8736   direct
+3      scan_in[3]  scan_out[3]  core_clk  tile chain 3, u_tile[0] to 11  8736   direct
+4      scan_in[4]  scan_out[4]  core_clk  the top's core_clk flops       918    direct
 5      scan_in[5]  scan_out[5]  apb_clk   the top's apb_clk flops        161    inverted
 =====  ==========  ===========  ========  =============================  =====  ========
 
-A tile's own chains hold 764, 764, 764 and 763 flops, with chain 3 inverted
-(scan_chains in flow/tile/settings.tcl), and the top stitches only its own
-flops into chains 4 and 5 (scan_chains in flow/top/settings.tcl). In shift
-mode every scan port has a budget of 5 ns. In the functional mode, where the
-chains carry no data, scan_in[4:0] and scan_out[4:0] take the sample and LLR
-budgets, and scan_in[5] and scan_out[5] take the APB budget.
+A tile's own chains hold 728 flops each, all four direct (scan_chains in
+flow/tile/settings.tcl), and the top stitches only its own flops into
+chains 4 and 5 (scan_chains in flow/top/settings.tcl). In release 1.1 the
+chains held 9168, 9168, 9168, 9156, 813 and 161 flops, with chains 3 and 4
+inverted. In shift mode every scan port has a budget of 5 ns. In the
+functional mode, where the chains carry no data, scan_in[4:0] and
+scan_out[4:0] take the sample and LLR budgets, and scan_in[5] and
+scan_out[5] take the APB budget.
 
 5 Supply
 ========
 
 The block is fed from the chip's bumps directly over it, through its own grid
-on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r13 it
-drew 134.67 mW, with each tile counted at the 10.734 mW of the tile's own
+on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r17 it
+drew 66.09 mW, with each tile counted at the 4.972 mW of the tile's own
 sign-off.
 
 5.1 Bumps
@@ -210,27 +228,32 @@ puts them (section 5.1), landing on the block's M9 straps, and must hold
 every bump at 0.7 V (VDD) and 0 V (VSS), the supplies at which the drop is
 analysed. The chip's own drop up to the bumps is outside the block's 3%.
 
-The drops measured on the layout of run r13 are given in the following
+The drops measured on the layout of run r17 are given in the following
 table. The level rows are sign-off's. The block row is the block drop check
 (checks/ir/block_drop.py), which solves the top's grid with each tile site
 drawing its current from the tile's own run and then each tile behind its
 sites, at every tile cell. Solved as one network, the top and the twelve
-tiles give 1.53% and 1.56% at the worst tile cell.
+tiles give 1.22% and 1.21% at the worst tile cell.
 
 =====================  =====  ======  ======
 Part                   Limit  VDD     VSS
 =====================  =====  ======  ======
-tile                   1.0%   0.65%   0.70%
-top                    2.0%   1.00%   1.35%
-top at the band sites  2.0%   1.67%   1.66%
-block, at tile cells   3%     2.05%   2.06%
+tile                   1.0%   0.78%   0.70%
+top                    2.0%   0.91%   1.34%
+top at the band sites  2.0%   0.82%   0.82%
+block, at tile cells   3%     1.50%   1.40%
 =====================  =====  ======  ======
 
-The tile's worst point lies in the rows along its street edge, where the
-input registers and their clock leaves draw most, and the top's at a
-repeater of the street (VDD) and an input buffer of the sample ports at the
-west edge (VSS). The top's drop at the tiles' street-edge band sites, which
-feed the tile's worst rows, sets the block's worst point.
+The tile's worst point lies at the west end of its pin edge, at the pin
+buffers of seg_data[0] (VDD) and seg_data[1] (VSS), which now feed the
+sample banks directly. The top's worst point lies at a repeater of
+the street (VDD) and an input buffer of the sample ports at the west edge
+(VSS). The tile's current fell by more than half from release 1.1, and with
+it the top's drop at the band sites, so at the block's worst tile cell the
+two levels now add about equal parts. In u_tile[8] these are 5.15 mV from
+the top and 5.37 mV from the tile on VDD. Release 1.1 gave 0.65% and 0.70%
+in the tile, 1.00% and 1.35% at the top, 1.67% and 1.66% at the band sites
+and 2.05% and 2.06% at the tile cells.
 
 5.3 Grid
 --------
@@ -279,8 +302,8 @@ y = 104.84 to 144.84 um) is reserved for the module's process and temperature
 monitor. The layout blocks it for placement and on every routing layer from
 M1 to M9, puts no supply shape or bump over it, and places no pin along its
 edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract obstructs the
-keep-out on every routing layer, Pad included, and the trial of the r13
-views found it so (r13 Whole sign-off of release 1.1, section 5).
+keep-out on every routing layer, Pad included, and the views trial found
+it so on the release 1.2 views (section 8).
 
 6.2 Street
 ----------
@@ -364,40 +387,93 @@ top's reset inputs have no arc in the view: the SDC times them with a
 max-delay exception of 705 ps to their synchronizers (section 3).
 
 make views-trial reads the views as a user of the block would (checks/views).
-On the views of run r13 every trial passes: both levels' abstracts, timing
-views against the port budgets and against the signed-off layout, netlists
-and GDS. Every port of both levels reads at least 0.44 ps less slack in its
-view than in the layout at SS and FF. The SPEF and SDC views were not read
-as a chip would, and the abstract was not placed or routed in a chip.
+It ran on the views of run r16, an earlier whole sign-off of the release
+1.2 design from the same inputs, whose views equal those of run r17 (the
+same LEF, Liberty, netlist and SDC, SPEF equal but for its date line, and
+GDS of equal cells and shapes). Every trial
+passes: both levels' abstracts, timing views against the port budgets and
+against the signed-off layout, netlists and GDS. Every port of both levels
+reads at least 0.43 ps less slack in its view than in the layout at SS and
+FF. The trial was not run on the files of run r17 themselves. The SPEF and
+SDC views were not read as a chip would, and the abstract was not placed or
+routed in a chip.
 
-9 Loop-slack table
-==================
+9 Release 1.2 at the boundary
+=============================
+
+9.1 Tile pins and views
+-----------------------
+
+Release 1.2 keeps the tile's outline and its 253 signal pins, each pin
+shape where release 1.1 placed it. The beat timing at those pins changed.
+seg_sel, seg_beat and seg_abort now reach the tile one cycle ahead of
+seg_data, seg_tag, cfg_ref and cfg_shift, and the tile writes the data from
+its pins straight into the bank that the registered control names
+(Murdochite-BCJR interface, section 11). The tile's clock insertion also
+fell, from 160.3 to 142.3 ps at SS (section 2), and the top's trunks were
+shortened to match it.
+
+The tile views and the top of one release must therefore be used together.
+A release 1.1 tile under a release 1.2 top, or the reverse, takes each
+beat's data in the wrong cycle, and the skew between the levels no longer
+holds. The block's own ports, budgets, pin sides and pin ranges are
+unchanged, and the segment latency at its ports stays 92 cycles. The
+placer moved the top's pins within their ranges (apb_clk from
+x = 30.972 to 30.588 um), so the chip must take the abstract of the same
+release as the netlist and GDS.
+
+9.2 Spare cells
+---------------
+
+Both levels hold spare cells for changes in the metal layers alone, about
+1% of their placed cells (Murdochite-BCJR specification, section 7.5). The
+spares of run r17 are given in the following table, as counted in each
+level's final DEF.
+
+=====  ==================================================  =====  =====  ======
+Level  Gates                                               Flops  Ties   Groups
+=====  ==================================================  =====  =====  ======
+tile   96: NAND2x1, NOR2x1, INVx1, BUFx2, AOI22x1,         12     24     12
+       OAI22x1, AO22x1, XOR2x1, 12 of each
+top    45: NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1,         9      9      9
+       9 of each
+=====  ==================================================  =====  =====  ======
+
+Every spare input is tied low and every spare flop is clocked by core_clk,
+so the spare flops are counted in the insertion table of section 2 and are
+left off the scan chains. The spares are named spare_GROUP_CELL and their
+ties spare_GROUP_tie_K. A change that uses them alters the layout, so the
+views, netlist and GDS must then be written again and handed off together.
+
+10 Loop-slack table
+===================
 
 The loop-slack table is part of the hand-off, in runs/loop_slack.rst (Loop
 slack of the recursion engines). make loop-slack writes it with
 checks/loop_slack.tcl from flat timing at SS in func mode, with every tile's
 netlist and extracted parasitics linked into the top. The table now comes
-from the sign-off netlists and parasitics of run r13. Every forward loop has
-+35.7 ps and every backward loop +34.1 ps of slack, which makes +34.1 ps the
-worst of the 24 loops.
+from the sign-off netlists and parasitics of run r17. Every forward loop has
++32.4 ps and every backward loop +42.2 ps of slack, which makes +32.4 ps the
+worst of the 24 loops. In release 1.1 the figures were +35.7 ps and
++34.1 ps.
 
-10 Estimates
+11 Estimates
 ============
 
 The following figures rest on an estimate or a model.
 
-* The block's power of 134.67 mW (run r13) takes its activity from a
+* The block's power of 66.09 mW (run r17) takes its activity from a
   simulation without cell delays, so glitch power is left out.
-* Each tile counts in the top's power and drop with the 10.734 mW of the
-  tile's own sign-off in run r13, drawn evenly at its supply pin sites. The
+* Each tile counts in the top's power and drop with the 4.972 mW of the
+  tile's own sign-off in run r17, drawn evenly at its supply pin sites. The
   block drop check draws it at each site as the tile's own run does.
 * The bumps are modelled as feed points on the M9 straps under each pad, held
   at ideal supplies, without the resistance of the bump or the chip.
 * The IR drop is static only, at the workload's power. No dynamic drop was
   analysed.
 * The clock insertion of section 2 is the layout flow's own timing of run
-  r13, with sign-off's named where given.
+  r17, with sign-off's named where given.
 * One set of RC rules serves extraction at the slow and the fast corner, so
-  the SS, TT and FF parasitics are one file (sign-off of run r13).
+  the SS, TT and FF parasitics are one file (sign-off of run r17).
 * The timing views were compared with the layout in the functional mode at
   SS and FF only (section 8).
