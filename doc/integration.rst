@@ -78,8 +78,8 @@ bcjr_tile  core_clk   FF       83.3   78.7   88.2  2924
 
 In release 1.1 the tile's insertion was 160.3, 117.9 and 94.5 ps and the
 top's 316.8, 226.5 and 176.3 ps on core_clk and 91.4, 65.1 and 50.4 ps on
-apb_clk. The tile's tree now ends at 77 clock gates rather than at its
-flops, and the top's trunks were shortened to match it (Murdochite-BCJR
+apb_clk. The tile's tree now ends mostly at 77 clock gates rather than at
+its flops, and the top's trunks were shortened to match it (Murdochite-BCJR
 specification, section 7.4).
 
 On sign-off parasitics the top's registers see core_clk 306.5 ps (SS) and
@@ -390,12 +390,12 @@ make views-trial reads the views as a user of the block would (checks/views).
 It ran on the views of run r16, an earlier whole sign-off of the release
 1.2 design from the same inputs, whose views equal those of run r17 (the
 same LEF, Liberty, netlist and SDC, SPEF equal but for its date line, and
-GDS of equal cells and shapes). Every trial
-passes: both levels' abstracts, timing views against the port budgets and
-against the signed-off layout, netlists and GDS. Every port of both levels
-reads at least 0.43 ps less slack in its view than in the layout at SS and
-FF. The trial was not run on the files of run r17 themselves. The SPEF and
-SDC views were not read as a chip would, and the abstract was not placed or
+GDS of equal cells and shapes). Every trial passes: both levels'
+abstracts, timing views against the port budgets and against the
+signed-off layout, netlists and GDS. Every port of both levels reads at
+least 0.43 ps less slack in its view than in the layout at SS and FF. The
+trial was not run on the files of run r17 themselves. The SPEF and SDC
+views were not read as a chip would, and the abstract was not placed or
 routed in a chip.
 
 9 Release 1.2 at the boundary
@@ -415,12 +415,14 @@ shortened to match it.
 
 The tile views and the top of one release must therefore be used together.
 A release 1.1 tile under a release 1.2 top, or the reverse, takes each
-beat's data in the wrong cycle, and the skew between the levels no longer
-holds. The block's own ports, budgets, pin sides and pin ranges are
-unchanged, and the segment latency at its ports stays 92 cycles. The
-placer moved the top's pins within their ranges (apb_clk from
-x = 30.972 to 30.588 um), so the chip must take the abstract of the same
-release as the netlist and GDS.
+beat's data in the wrong cycle, and the top's trunks no longer match the
+tile's insertion. The block's own ports, budgets and pin sides are unchanged, and the
+segment latency at its ports stays 92 cycles. The pin placer moved 97 of
+the 98 west pins and 80 of the 97 south M5 pins along their edges (the
+west pins now reach y = 78.300 um instead of 78.204 um, and apb_clk moved
+from x = 30.972 to 30.588 um), while the LLR pins and core_clk kept their
+places. The chip must therefore take the abstract of the same release as
+the netlist and GDS.
 
 9.2 Spare cells
 ---------------
