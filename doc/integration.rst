@@ -387,12 +387,12 @@ top's reset inputs have no arc in the view: the SDC times them with a
 max-delay exception of 705 ps to their synchronizers (section 3).
 
 make views-trial reads the views as a user of the block would (checks/views).
-It ran on the views of run r16, an earlier whole sign-off of the release
-1.2 design from the same inputs, whose views equal those of run r17 (the
-same LEF, Liberty, netlist and SDC, SPEF equal but for its date line, and
-GDS of equal cells and shapes). Every trial passes: both levels'
-abstracts, timing views against the port budgets and against the
-signed-off layout, netlists and GDS. Every port of both levels reads at
+It ran on the views of run r16 (r16 Whole sign-off of the clock-gated
+design), an earlier whole sign-off from the same inputs, whose views equal
+those of run r17. The two runs wrote the same LEF, Liberty, netlist and SDC
+files, SPEF that differ only in their date line, and GDS of equal cells and
+shapes. Every trial passes: both levels' abstracts, timing views against
+the port budgets and against the signed-off layout, netlists and GDS. Every port of both levels reads at
 least 0.43 ps less slack in its view than in the layout at SS and FF. The
 trial was not run on the files of run r17 themselves. The SPEF and SDC
 views were not read as a chip would, and the abstract was not placed or
