@@ -2,7 +2,103 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is the block as built by make signoff from a clean checkout of
+commit e55ad06 (run r17). It cuts the block's power at the workload from
+134.67 to 66.09 mW at the same clock, on the same workload run and in the
+same outline. Both levels end SIGNOFF PASS in the whole run and in signoff
+run --release, and the project's own checks pass, the block drop check among
+them. One requirement is not met: the flat utilization is 61.02% against
+68%, because the gating removed a sixth of the tile's cell area and the
+outline was kept. It stands in signoff/pending. The repository holds no
+release tag, and the release is named by these notes and the README.
+
+1.1 Changes since release 1.1
+-----------------------------
+
+The changes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - tile buffers
+     - Every entry of the forward-metric, sample and LLR buffers and the
+       tile's output register has a clock gate of its own, opened only in
+       the cycle that writes it, and no hold multiplexer (specification,
+       sections 3 and 11). The tile drew 10.73 mW and now draws 4.97 mW.
+   * - tile pins
+     - seg_sel, seg_beat and seg_abort come one cycle ahead of seg_data,
+       seg_tag, cfg_ref and cfg_shift, which go from the pins straight into
+       their bank, and the 148 data pin registers are gone (interface,
+       section 11). Release 1.2's tile views do not fit release 1.1's top,
+       nor the other way round.
+   * - LLR unit
+     - Its two stages are clocked only while the LLR lane holds a symbol.
+   * - top
+     - The distributor sends data and tag a register after the select, and
+       the commit crossing loads the levels a cycle later, so the segment
+       latency stays 92 cycles and each segment keeps one committed set.
+   * - clock insertion
+     - The tile's insertion fell from 160.3 to 142.3 ps at SS and from 94.5
+       to 83.3 ps at FF, and the top's from 316.8 to 306.0 ps and from 176.3
+       to 174.2 ps, in the flow's timing (integration notes, section 2).
+       The tiles lie 1.7 ps (SS) and 2.5 ps (FF) earlier than the top's
+       registers on average, the worst tile 6.8 ps.
+   * - spare cells
+     - 108 spares in the tile and 54 at the top, gates and flops with their
+       inputs tied, for changes in the metal layers alone (specification,
+       section 7.5).
+   * - pins of the top
+     - The pin placer moved most of the west and south pins by small
+       amounts (integration notes, section 1).
+   * - checks
+     - A power breakdown by unit and group of each level's power table, the
+       gating checks of every clock gate in flat timing, the four-state
+       tile check driving the new beat timing, and a second top-level
+       bench that catches top mutant 110.
+
+1.2 Sign-off verdicts
+---------------------
+
+The verdicts of the whole runs of r17 and of the release runs on the same
+build are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - make signoff (r17)
+     - signoff run --release
+   * - bcjr_tile
+     - SIGNOFF PASS, 26 passed
+     - SIGNOFF PASS, 27 passed
+   * - bcjr_top
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+
+1.3 Open items
+--------------
+
+- Flat utilization: 61.02% of the core less the keep-out against the
+  requirements' 68% at RTL freeze, listed in signoff/pending. Meeting it
+  would take a core less keep-out of about 36,100 um2 instead of 40,260
+  um2, a new floorplan of the top.
+- Mutant survivors: tile 96 shows only from a power-up state that the
+  mutants check never starts from, and top 24 and 99 move a counter
+  snapshot within the span that the interface leaves free. The others are
+  argued equivalent, and top 110 is caught by the second bench, which the
+  release bars leave out (Mutant survivors and their tests).
+- The drop is static only, and power was judged at TT on the workload
+  alone. A disabled engine's power was not measured, and its 74 buffer
+  gates still take the clock (review finding R23).
+- The views trial and the gating figures ran on the layouts of run r16,
+  whose files equal those of r17.
+
+2 Release 1.1
 =============
 
 Release 1.1 is the block as built by make signoff from a clean checkout of
@@ -12,7 +108,7 @@ bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-1.1 Changes since release 1.0
+2.1 Changes since release 1.0
 -----------------------------
 
 The changes are given in the following table.
@@ -56,7 +152,7 @@ The changes are given in the following table.
      - The annotation check resolves ports as well as pins, which removes
        the twelve "NULL not found" warnings.
 
-1.2 Sign-off verdicts
+2.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r13 and of the release runs on the same
@@ -78,7 +174,7 @@ build are given in the following table.
 The release runs add the record check, which compared each level's figures
 with runs/signoff.csv as the whole run recorded them, and passed.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - Mutant survivors: tile 101 shows only from a random power-up state, which
@@ -93,14 +189,14 @@ with runs/signoff.csv as the whole run recorded them, and passed.
 - The views must be timed with at least the block's 5% derates (integration
   notes, section 8).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
 commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
 signed off: both levels passed every sign-off check but the static IR drop.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the sources from which make rebuilds every view. None of
@@ -120,7 +216,7 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-2.2 Sign-off verdicts
+3.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
@@ -143,7 +239,7 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%
