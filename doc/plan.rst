@@ -183,7 +183,7 @@ following table.
 Step                                                          Cycle
 ============================================================  ==========
 beat 0 on smp_data                                            0
-top input register, distributor select register              1, 2
+top input register, distributor select register               1, 2
 distributor data register, tile beat control register         3
 beat 0 in its sample bank                                     4
 forward branch metrics (two stages), forward step t           6 + t
