@@ -652,8 +652,8 @@ run of commit 9925abd).
 The freeze was lifted for release 1.2, whose reason is the power breakdown
 of release 1.1 (section 11). Its RTL is frozen again at commit 97fe7fb, with
 the outline unchanged. The gating removed a sixth of the tile's cell area,
-so the flat utilization in that outline falls below the requirements' 68%
-and stands in the pending list with its figure.
+so the flat utilization in that outline falls to 61.02% (run r17), below
+the requirements' 68%, and stands in the pending list with its figure.
 
 11 Release 1.2 changes for power
 ================================
