@@ -11,7 +11,14 @@ foreach cap $density_caps {
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $percent
 }
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+  -density $place_density
+
+# The caps shape global placement only; legalization and the later stages
+# see the whole core.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 set report [open $build/5_gpl.rpt w]

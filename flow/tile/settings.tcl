@@ -9,24 +9,23 @@ set design_top        bcjr_tile
 # ===============================================================
 
 # The specification's flat utilization of 68% is taken over the whole block,
-# twelve tiles and the top's cells over the core less the keep-out. In a 2:1
-# outline of two tile rows, the 12 um street and the 40 um corner columns,
-# 288.8 x 144.8 um less 1,600 um2, that is 27,360 um2 of cells. The top's own
-# cells are only about 500 um2, so each tile must hold about 2,240 um2, 81% of
-# its outline once the flops are scan flops. The width is a multiple of
-# 0.432 um, a whole number of sites and of M3 and M5 tracks, so that abutted
-# tiles share one track grid, and the height is 246 whole rows.
+# twelve tiles and the top's cells over the core less the keep-out. The
+# gated tile of release 1.2 holds about 1,980 um2 of cells once routed, so
+# at 68% the block's core less the keep-out may be about 36,100 um2. With
+# the 12 um street and the 40 um corner column of a 2:1 outline, that leaves
+# each tile about 2,320 um2 of core, 85% of it filled once routed. The width
+# is a multiple of 0.432 um, a whole number of sites and of M3 and M5
+# tracks, so that abutted tiles share one track grid, and the height is 230
+# whole rows.
 #                     width     height
-set die_size          {41.472   66.42}
+set die_size          {38.448   62.1}
 #                     bottom    top       left      right
 set core_margin       {0.54     0.54      0.216     0.216}
 
-# Cells over the core from the placed scan netlist (about 71%) to the routed
-# tile after the clock tree and repair (about 75%). The buffers' clock gates
-# took out the hold multiplexers and the data pin registers, a sixth of the
-# tile's cell area, and the outline was kept.
+# Cells over the core from the placed scan netlist (about 82%) to the routed
+# tile after the clock tree and repair (about 85%)
 #                     low       high
-set utilization_band  {68       78}
+set utilization_band  {78       90}
 
 # Every pin is on the south edge, below the core margin and so clear of the
 # M5 straps. Groups are placed west to east, and the ports of a group in the
@@ -37,8 +36,8 @@ set pin_length        0.27
 set pin_groups {
                       {west     0.504     M5        0.144     {seg_data* seg_tag* cfg_ref* cfg_shift* seg_beat* seg_abort}}
                       {west     22.464    M3        0.144     {seg_sel eng_en scan_en scan_in*}}
-                      {centre   24.624    M5        0.432     {core_clk core_rst_n}}
-                      {east     41.184    M3        0.144     {llr_data* llr_tag* llr_valid scan_out*}}
+                      {centre   23.6      M5        0.432     {core_clk core_rst_n}}
+                      {east     38.16     M3        0.144     {llr_data* llr_tag* llr_valid scan_out*}}
 }
 
 # The end caps are taps too. The floorplan measures how far any point of a
@@ -64,7 +63,7 @@ set rail_stripes {
 }
 #                     layer     width     spacing   pitch     offset
 set strap_stripes {
-                      {M5       0.12      0.072     6.912     3.144}
+                      {M5       0.12      0.072     6.912     1.608}
 }
 set grid_connects     {{M1 M2} {M2 M5}}
 set supply_pin_layer  M5
@@ -72,13 +71,14 @@ set supply_pin_layer  M5
 # The supply pins are drawn only at the sites where the top's M6 straps
 # cross the M5 straps, so that the top's analysis draws the tile's current
 # where it enters. A site holds one strap of each net, since VDD and VSS
-# swap between the two tile rows. Sites come every 2.7 um from 5.96 um,
-# with one more over the port registers in the 6 um band that the top
-# keeps for the sample broadcast on M6.
+# swap between the two tile rows. Sites come every 2.7 um from 5.96 um up
+# to the core's top, with one more over the port registers in the 6 um band
+# that the top keeps for the sample broadcast on M6.
 set supply_pin_length 0.77
-set supply_pin_sites  {3.3 65.05}
-for {set site 0} {$site < 22} {incr site} {
-  lappend supply_pin_sites [expr {5.96 + 2.7 * $site}]
+set supply_pin_sites  {3.3}
+set core_top          [expr {[lindex $die_size 1] - [lindex $core_margin 1]}]
+for {set index 0} {5.96 + 2.7 * $index + $supply_pin_length <= $core_top} {incr index} {
+  lappend supply_pin_sites [format %.2f [expr {5.96 + 2.7 * $index}]]
 }
 
 # ===============================================================
@@ -110,13 +110,25 @@ set scan_first_stages {}
 # Placement
 # ===============================================================
 
-# The scan netlist fills 71% of the core. The target sits a few points
-# above it, so that cells spread over the whole core. At 0.87, the target
-# of the ungated tile's 84%, the placer packed the bank inputs against the
-# pin edge and global route left 3 edges over there.
-set place_density     0.76
+# The scan netlist fills about 82% of the core. The target sits a few
+# points above it, so that cells spread over the whole core.
+set place_density     0.86
 
-set density_caps {}
+# At 0.86 alone, timing repair left 7 gcell edges one track over in the
+# pin band, where the 151 data pins fan out into the sample buffer and its
+# read multiplexers. A cap of 80% over the band during global placement
+# keeps their wires' room.
+#                     x1        y1        x2        y2        density
+set density_caps {
+                      {0        0         24        12        80}
+}
+
+# The placer spreads cells where the routes of its estimate come above this
+# share of the target. At the default of 1.0 the read multiplexers of the
+# forward-metric buffer, at 0.98 of it, left one gcell edge one track over
+# beside an M5 strap, where the strap's via stacks take a third of the
+# horizontal tracks.
+set routability_target 0.90
 
 # ===============================================================
 # Spare cells
@@ -124,9 +136,9 @@ set density_caps {}
 
 # Spares for metal-only changes, placed once the scan chains are stitched.
 # Each group below sits on a grid over the rows, in two rows of cells with
-# a tie cell each for at most spare_tie_loads inputs. A pitch of 13.7 x
-# 16.3 um gives 3 x 4 groups in the core, 108 spares or about 1% of the
-# placed cells, and no point of the core lies more than about 11 um from a
+# a tie cell each for at most spare_tie_loads inputs. A pitch of 12.7 x
+# 15.3 um gives 3 x 4 groups in the core, 108 spares or about 1% of the
+# placed cells, and no point of the core lies more than about 10 um from a
 # group.
 #                     cell                    per group
 set spare_mix {
@@ -144,7 +156,7 @@ set spare_tie_cell    TIELOx1_ASAP7_75t_L
 set spare_tie_loads   12
 set spare_clock_port  core_clk
 #                     x         y
-set spare_pitch       {13.7     16.3}
+set spare_pitch       {12.7     15.3}
 
 # ===============================================================
 # Clock tree
