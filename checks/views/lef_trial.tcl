@@ -9,8 +9,8 @@ source [file join $views_dir trial.tcl]
 # Specification figures by level
 #                        outline            signal    supply
 set level_figures {
-  tile                   {41.472  66.42     M1 M5     M5}
-  top                    {289.008 144.84    M1 M7     M9}
+  tile                   {38.448  62.1      M1 M5     M5}
+  top                    {270.864 136.2     M1 M7     M9}
 }
 set keepout_um           {40.0 40.0}
 

@@ -92,7 +92,22 @@ foreach {grid orient} {tiles_north R0 tiles_south MX} {
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 }
 
+# Wider keep-out for the M8 and M9 straps
+set tech [[ord::get_db] getTech]
+set keepout_x1 [expr {$die_width - $keepout_width}]
+set keepout_y1 [expr {$die_height - $keepout_height}]
+set wide_keepouts {}
+foreach wide_layer $wide_layers {
+  lappend wide_keepouts [odb::dbObstruction_create $block [$tech findLayer $wide_layer] \
+    [ord::microns_to_dbu [expr {$keepout_x1 - $wide_halo}]] [ord::microns_to_dbu [expr {$keepout_y1 - $wide_halo}]] \
+    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]]
+}
+
 pdngen
+
+foreach obstruction $wide_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # pdngen puts a pin shape wherever a supply shape meets the die edge.
 # Only those on M9 are kept, where the chip's bumps land.

@@ -32,6 +32,14 @@ for {set x $m9_offset} {$x + $m9_width / 2 <= $die_width} {set x [expr {$x + $m9
   }
 }
 
+# The straps run one row inside the die's south and north edges. Beside the
+# keep-out they stop short of its wider copy (3_pdn.tcl), where a pad that
+# reaches past the strap's end feeds only the part under it.
+set strap_bottom [expr {$strap_end_margin}]
+set strap_top    [expr {$die_height - $strap_end_margin}]
+set cut_x        [expr {$keepout_x - $wide_halo - $wide_spacing}]
+set cut_y        [expr {$keepout_y - $wide_halo - $wide_spacing}]
+
 # Feed points across each pad, on the straps of its rail
 set half [expr {$bump_pad / 2}]
 set points(VDD) {}
@@ -49,7 +57,14 @@ for {set column 0} {$column < $columns} {incr column} {
         continue
       }
       for {set offset -$half} {$offset <= $half} {set offset [expr {$offset + $bump_feed_step}]} {
-        lappend points($net) [format {["%s", %.3f, %.3f]} $m9_layer $strap [expr {$y + $offset}]]
+        set point_y [expr {$y + $offset}]
+        if {$point_y < $strap_bottom || $point_y > $strap_top} {
+          continue
+        }
+        if {$strap + $m9_width / 2 > $cut_x && $point_y > $cut_y} {
+          continue
+        }
+        lappend points($net) [format {["%s", %.3f, %.3f]} $m9_layer $strap $point_y]
       }
     }
   }

@@ -15,12 +15,12 @@ set tile_master       bcjr_tile
 # the common multiple of the site and of the M3 and M5 pitches, because
 # the south row is placed from the east edge and its pins must land on
 # the tracks. The height is two tiles and the 12 um street. With the tile
-# of 41.472 x 66.42 um that gives 289.008 x 144.84 um (2:1). The flat
+# of 38.448 x 62.1 um that gives 270.864 x 136.2 um (1.99:1). The flat
 # utilization, the cells of the twelve tiles and of the top over the core
-# less the keep-out (40,070 um2), is then 68% at 27,250 um2 of cells. A
+# less the keep-out (35,145 um2), is then 68% at 23,900 um2 of cells. A
 # new tile abstract moves these figures.
 #                     width     height
-set die_size          {289.008  144.84}
+set die_size          {270.864  136.2}
 set keepout_size      {40.0     40.0}
 set corner_width      40.176
 set tiles_per_row     6
@@ -107,10 +107,18 @@ set m2_m7_cut_pitch   0.078
 set m6_m7_cut_pitch   {0.34 0.08}
 set m8_m9_cut_pitch   0.114
 
+# pdngen keeps its straps only the minimum space from the keep-out, while
+# the ends of the 2 um M8 and M9 straps need 1 um. A copy of the keep-out
+# 1 um wider on those layers stands while the grid is built.
+set wide_layers       {M8 M9}
+set wide_halo         1.0
+set wide_spacing      1.0
+
 # Bumps (bump_sources.tcl)
 set bump_pitch        40.0
 set bump_pad          16.0
 set bump_feed_step    4.0
+set strap_end_margin  0.27
 
 # ===============================================================
 # Scan
@@ -205,9 +213,9 @@ set trunk_buffer      BUFx4_ASAP7_75t_L
 set trunk_slow_buffer BUFx4_ASAP7_75t_R
 #                     region     box                          path                                stages
 set clock_trunks {
-                      {street    {0 66.42 70 78.42}           {140 72.4 72 72.4}                  2}
-                      {corner    {0 0 70 66.42}               {140 72.4 44 72.4 38 64}            3}
-                      {collector {70 0 289.008 144.84}        {150 72.4 200 72.4}                 1}
+                      {street    {0 62.1 70 74.1}             {131 68.1 72 68.1}                  2}
+                      {corner    {0 0 70 62.1}                {131 68.1 44 68.1 38 59.7}          3}
+                      {collector {70 0 270.864 136.2}         {141 68.1 191 68.1}                 1}
 }
 
 # ===============================================================
