@@ -98,40 +98,67 @@ proc build_clock_trunks {clock_name trunks buffer} {
 }
 
 # Routed, the top's trees came out about 11 ps faster at SS and 9 ps at FF
-# than the estimates that the tree builder balanced (run r12). The trunks'
-# stages are swapped one rank at a time, the first stage of every trunk
-# first, to the slower threshold of the same footprint, which moves no wire,
-# and the rank that leaves the smaller worse skew of SS and FF is kept.
+# than the estimates that the tree builder balanced (run r12). Each trunk's
+# first stages are swapped to the slower threshold of the same footprint,
+# which moves no wire. Every count of slowed stages is tried on every trunk,
+# and the set that leaves the smallest worse skew of SS and FF is kept,
+# since a slowed stage moves SS about three times as far as FF and only a
+# mix of trunks comes near both. Returns the counts by trunk and the skews.
 proc trim_clock_trunks {trunks slow_buffer} {
   set block [ord::get_db_block]
   set slow [[ord::get_db] findMaster $slow_buffer]
-  set best [level_skews]
-  set best_rank 0
-  set ranks [tcl::mathfunc::max {*}[lmap trunk $trunks {lindex $trunk 3}]]
-  set swapped {}
-  for {set rank 0} {$rank < $ranks} {incr rank} {
-    set swapped_rank {}
-    foreach trunk $trunks {
-      set inst [$block findInst clktrunk_[lindex $trunk 0]_$rank]
-      if {$inst ne "NULL"} {
-        lappend swapped_rank [list $inst [$inst getMaster]]
-        $inst swapMaster $slow
+
+  # Stages of each trunk with their own masters
+  set stages [dict create]
+  set choices {{}}
+  foreach trunk $trunks {
+    lassign $trunk name area path count
+    set insts {}
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set inst [$block findInst clktrunk_${name}_$stage]
+      if {$inst eq "NULL"} {
+        error "no trunk stage clktrunk_${name}_$stage"
+      }
+      lappend insts [list $inst [$inst getMaster]]
+    }
+    dict set stages $name $insts
+    set longer {}
+    foreach choice $choices {
+      for {set slowed 0} {$slowed <= $count} {incr slowed} {
+        lappend longer [concat $choice [list $name $slowed]]
+      }
+    }
+    set choices $longer
+  }
+
+  set best ""
+  foreach choice $choices {
+    dict for {name slowed} $choice {
+      set index 0
+      foreach pair [dict get $stages $name] {
+        lassign $pair inst master
+        $inst swapMaster [expr {$index < $slowed ? $slow : $master}]
+        incr index
       }
     }
     read_constraints
     set skews [level_skews]
-    if {[worst_skew $skews] >= [worst_skew $best]} {
-      foreach pair $swapped_rank {
-        lassign $pair inst master
-        $inst swapMaster $master
-      }
-      read_constraints
-      break
+    if {$best eq "" || [worst_skew $skews] < [worst_skew [lindex $best 1]]} {
+      set best [list $choice $skews]
     }
-    set best $skews
-    set best_rank [expr {$rank + 1}]
   }
-  return [list $best_rank $best]
+
+  lassign $best choice skews
+  dict for {name slowed} $choice {
+    set index 0
+    foreach pair [dict get $stages $name] {
+      lassign $pair inst master
+      $inst swapMaster [expr {$index < $slowed ? $slow : $master}]
+      incr index
+    }
+  }
+  read_constraints
+  return $best
 }
 
 proc worst_skew {skews} {
