@@ -37,9 +37,9 @@ read_constraints
 
 set report [open $build/11_eco.rpt w]
 set skews_before [level_skews]
-lassign [trim_clock_trunks $clock_trunks $trunk_slow_buffer] slowed_stages skews_after
-report_line $report [format "level skew     SS %+.1f ps, FF %+.1f ps before; stages slowed %s; SS %+.1f ps, FF %+.1f ps after" \
-  [dict get $skews_before SS] [dict get $skews_before FF] $slowed_stages [dict get $skews_after SS] [dict get $skews_after FF]]
+lassign [trim_clock_trunks $clock_trunks $trunk_slow_buffer] slowed_stages worst_region skews_after
+report_line $report [format "level skew     SS %+.1f ps, FF %+.1f ps before; stages slowed %s; SS %+.1f ps, FF %+.1f ps after, worst region %.1f ps" \
+  [dict get $skews_before SS] [dict get $skews_before FF] $slowed_stages [dict get $skews_after SS] [dict get $skews_after FF] $worst_region]
 
 # ===============================================================
 # Misses on extracted wires

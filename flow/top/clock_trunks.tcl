@@ -97,68 +97,104 @@ proc build_clock_trunks {clock_name trunks buffer} {
   return $taps
 }
 
+# Clock pins of the top's registers by the trunk that feeds them, found by
+# walking up the clock tree from each register to a trunk's stage
+proc trunk_registers {} {
+  set block [ord::get_db_block]
+  set trunk_pins [dict create]
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "no clock pin $name in the database"
+    }
+    set net [$iterm getNet]
+    set trunk ""
+    while {$net ne "NULL" && $trunk eq ""} {
+      if {[regexp {^clktrunk_(\w+)_\d+_out$} [$net getName] -> trunk]} {
+        break
+      }
+      set driver ""
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set net "NULL"
+      foreach driver_iterm [$driver getITerms] {
+        if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+          set net [$driver_iterm getNet]
+        }
+      }
+    }
+    if {$trunk ne ""} {
+      dict lappend trunk_pins $trunk $name
+    }
+  }
+  return $trunk_pins
+}
+
 # Routed, the top's trees came out about 11 ps faster at SS and 9 ps at FF
 # than the estimates that the tree builder balanced (run r12). Each trunk's
 # first stages are swapped to the slower threshold of the same footprint,
-# which moves no wire. Every count of slowed stages is tried on every trunk,
-# and the set that leaves the smallest worse skew of SS and FF is kept,
-# since a slowed stage moves SS about three times as far as FF and only a
-# mix of trunks comes near both. Returns the counts by trunk and the skews.
+# which moves no wire. Each trunk takes the count of slowed stages that
+# brings its own registers nearest the tiles' at the worse of SS and FF,
+# so that every region, not only the top's mean, is balanced with the
+# tiles. Returns the counts by trunk, the worst skew of a region and the
+# skews of the top's mean.
 proc trim_clock_trunks {trunks slow_buffer} {
   set block [ord::get_db_block]
   set slow [[ord::get_db] findMaster $slow_buffer]
+  set registers [trunk_registers]
 
-  # Stages of each trunk with their own masters
-  set stages [dict create]
-  set choices {{}}
+  set chosen [dict create]
+  set worst_region 0.0
   foreach trunk $trunks {
     lassign $trunk name area path count
-    set insts {}
+    if {![dict exists $registers $name]} {
+      error "no register hangs on trunk $name"
+    }
+    set stages {}
     for {set stage 0} {$stage < $count} {incr stage} {
       set inst [$block findInst clktrunk_${name}_$stage]
       if {$inst eq "NULL"} {
         error "no trunk stage clktrunk_${name}_$stage"
       }
-      lappend insts [list $inst [$inst getMaster]]
+      lappend stages [list $inst [$inst getMaster]]
     }
-    dict set stages $name $insts
-    set longer {}
-    foreach choice $choices {
-      for {set slowed 0} {$slowed <= $count} {incr slowed} {
-        lappend longer [concat $choice [list $name $slowed]]
+
+    set best ""
+    for {set slowed 0} {$slowed <= $count} {incr slowed} {
+      slow_stages $stages $slowed $slow
+      read_constraints
+      set skew [worst_skew [level_skews [dict get $registers $name]]]
+      if {$best eq "" || $skew < [lindex $best 1]} {
+        set best [list $slowed $skew]
       }
     }
-    set choices $longer
-  }
-
-  set best ""
-  foreach choice $choices {
-    dict for {name slowed} $choice {
-      set index 0
-      foreach pair [dict get $stages $name] {
-        lassign $pair inst master
-        $inst swapMaster [expr {$index < $slowed ? $slow : $master}]
-        incr index
-      }
-    }
-    read_constraints
-    set skews [level_skews]
-    if {$best eq "" || [worst_skew $skews] < [worst_skew [lindex $best 1]]} {
-      set best [list $choice $skews]
-    }
-  }
-
-  lassign $best choice skews
-  dict for {name slowed} $choice {
-    set index 0
-    foreach pair [dict get $stages $name] {
-      lassign $pair inst master
-      $inst swapMaster [expr {$index < $slowed ? $slow : $master}]
-      incr index
-    }
+    lassign $best slowed skew
+    slow_stages $stages $slowed $slow
+    dict set chosen $name $slowed
+    set worst_region [expr {max($worst_region, $skew)}]
   }
   read_constraints
-  return $best
+  return [list $chosen $worst_region [level_skews]]
+}
+
+# The first count stages of a trunk on the slow master, the rest on their own
+proc slow_stages {stages count slow} {
+  set index 0
+  foreach pair $stages {
+    lassign $pair inst master
+    $inst swapMaster [expr {$index < $count ? $slow : $master}]
+    incr index
+  }
 }
 
 proc worst_skew {skews} {

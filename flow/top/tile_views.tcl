@@ -85,19 +85,33 @@ proc rise_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Mean arrival at the tiles' registers at one corner, in ps
+proc tile_register_mean {corner} {
+  set tile_means {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bcjr_tile" *] -filter "name == core_clk"] {
+    set slew [get_property $pin slew_max]
+    lappend tile_means [expr {[rise_arrival $pin $corner] + [tile_insertion_delay $corner $slew]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means]}]
+}
+
 # Mean arrival at the tiles' registers less that at the top's registers,
-# by corner, in ps
-proc level_skews {} {
+# by corner, in ps. With a list of register clock pins, only those count
+# on the top's side.
+proc level_skews {{pins {}}} {
   set skews [dict create]
   dict for {corner latencies} [::clock_arrival::sinks core_clk] {
-    set values [dict values $latencies]
-    set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set tile_means {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bcjr_tile" *] -filter "name == core_clk"] {
-      set slew [get_property $pin slew_max]
-      lappend tile_means [expr {[rise_arrival $pin $corner] + [tile_insertion_delay $corner $slew]}]
+    set values {}
+    dict for {pin latency} $latencies {
+      if {$pins eq {} || [get_full_name $pin] in $pins} {
+        lappend values $latency
+      }
     }
-    dict set skews $corner [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means] - $top_mean}]
+    if {$values eq {}} {
+      error "no register of the given set at $corner"
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set skews $corner [expr {[tile_register_mean $corner] - $top_mean}]
   }
   return $skews
 }
