@@ -31,8 +31,8 @@ bcjr_top,exceptions,9
 bcjr_top,hold_slack_ns,0.00931
 bcjr_top,max_delays_ns,0.705
 bcjr_top,period_ns,0.705
-bcjr_top,power_mw,65.8512
-bcjr_top,setup_slack_ns,0.060265
+bcjr_top,power_mw,65.8518
+bcjr_top,setup_slack_ns,0.070684
 bcjr_top,synth_cells,3803
 bcjr_top,timed_endpoints,8366
 bcjr_top,wire_length_um,113317
