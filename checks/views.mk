@@ -112,3 +112,17 @@ TRIALS := $(foreach level,tile top,views-trial-$(level)-lef \
 .PHONY: views-trial
 views-trial:
 	@$(MAKE) --no-print-directory -k $(TRIALS)
+
+# Worst slack of each port of the top's views at SS and FF, counted from
+# the register nearest the mean clock arrival, for the integration notes
+.PHONY: port-budgets
+port-budgets:
+	@mkdir -p $(TRIAL_BUILD)
+	@for corner in SS FF; do \
+	    DESIGN=bcjr_top CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/bcjr_top.sdc \
+	      TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib NETLIST=$(BUILD)/top/views/bcjr_top.v \
+	      SPEF=$(BUILD)/top/views/bcjr_top.spef PORTS=$(TRIAL_BUILD)/budgets_$$corner.ports \
+	      sta -no_init -no_splash -exit checks/views/port_budgets.tcl > $(TRIAL_BUILD)/budgets_$$corner.log 2>&1 \
+	      || { tail -5 $(TRIAL_BUILD)/budgets_$$corner.log; exit 1; }; \
+	    tail -1 $(TRIAL_BUILD)/budgets_$$corner.log; \
+	done
