@@ -9,7 +9,8 @@ A second pass over the plan added cases S1 to S3, and a review of the drop
 shares and of the top's clock tree added R14 to R18. The units that release
 1.2 changed for power were reviewed against the specification before their
 layout, for resets, scan shift and an engine disabled in mid-segment, which
-added R19 to R23. The testbench runs named
+added R19 to R23, and the outline derived again from that RTL added R24 and
+R25. The testbench runs named
 below are entries of the bench's plusargs list, and the layout runs are
 recorded under runs/.
 
@@ -142,6 +143,16 @@ The findings are given in the following table.
      - low
      - None. At the workload every engine is busy, and a gate behind the engine gate would put a second gate into every buffer's clock path. A disabled engine's power was not measured.
      - sign-off power at the workload (run r16)
+   * - R24
+     - The clock gates take a sixth of the tile's cell area out, and release 1.1's outline is kept, so at release 1.2's freeze the flat utilization is 61.02% against the requirements' 68%.
+     - medium
+     - The outline is derived again from the frozen RTL: tiles of 38.448 x 62.1 um, 85% full once routed, in a die of 270.864 x 136.2 um.
+     - flat utilization check, 69.58% (run r19)
+   * - R25
+     - The smaller tile's clock tree is one level deeper, so its insertion, part of the released interface (R18), rises by about 20 ps. Slowing the top's trunk stages rank by rank then holds the top's mean only to -7.1 ps at SS and +4.6 ps at FF from the tiles, and a set chosen for the top's mean alone leaves the corner's registers 20.5 ps late and the collector's 16.9 ps early.
+     - low
+     - Each trunk takes the count of slowed stages that brings its own registers nearest the tiles' at the worse of SS and FF.
+     - trunk trim report and level skew check on sign-off parasitics, integration notes' insertion table (runs r18 and r19)
    * - S1
      - A core reset shorter than an apb_clk period, or one at power-up while the APB request flop is still random, lets the core take an unstable holding register or reload the snapshot while the APB side samples it.
      - high

@@ -324,8 +324,8 @@ the APB reset 4 apb_clk cycles.
 7.1 Regions
 -----------
 
-The outline is 289.008 x 144.84 um (2:1), set from the trial synthesis so that
-the flat utilization is 68% at RTL freeze (section 8.2). Flat utilization is the cell area of
+The outline is 270.864 x 136.2 um (1.99:1), set so that the flat utilization
+is 68% at the RTL freeze of release 1.2 (section 8.2). Flat utilization is the cell area of
 all levels (twelve tiles and the top, taps and fill excluded) over the core
 area less the keep-out. The regions follow the data flow from west to east, as
 the following table gives.
@@ -333,7 +333,7 @@ the following table gives.
 =================  ============================================  ==============================================
 Region             Place and size                                Contents
 =================  ============================================  ==============================================
-north row          six tiles of 41.472 x 66.42 um, abutted,      u_tile[0] to u_tile[5], west to east, R0
+north row          six tiles of 38.448 x 62.1 um, abutted,       u_tile[0] to u_tile[5], west to east, R0
                    from the west edge to 40 um short of the
                    east edge
 street             between the rows, 12 um, full width           input register and distributor at the west end,
@@ -341,7 +341,7 @@ street             between the rows, 12 um, full width           input register 
                                                                  chain, core clock spine, tile pin access
 south row          six tiles, abutted, from 40.176 um east of    u_tile[6] to u_tile[11], east to west, MX
                    the west edge to the east edge
-south-west corner  40 x 66 um, under the street                  APB block, crossings, status counters, reset
+south-west corner  40 x 62 um, under the street                  APB block, crossings, status counters, reset
                                                                  synchronizers, APB, reset, scan and apb_clk
                                                                  pins
 north-east corner  40 x 40 um keep-out on all layers             nothing, and no pins along it
@@ -401,7 +401,7 @@ The top's analysis draws a hard block's current at the middle of each of its
 pin shapes. With whole-length pins, each tile's 15.4 mA ran along its 0.12 um
 M5 pins to that point, and 94% of the top's drop lay there. The tile's supply
 pins are therefore drawn only at the sites where the top's M6 straps land:
-every 2.7 um from 5.96 um, one at 65.05 um and one at 3.3 um over the port
+every 2.7 um from 5.96 um to 59.96 um and one at 3.3 um over the port
 registers, each holding one strap of either net, since VDD and VSS swap
 between the rows. The top places one M6 pair on each site, narrowed to 0.16 um
 in the broadcast band. The straps themselves stay whole in the tile.
@@ -436,7 +436,7 @@ so the shares add.
 The tile takes 1.0%, its measured 0.70% with room for a tile cell's
 current to move between sites. The top takes 2.0%, which holds both its own
 cells and the band sites, the highest drop at any tile pin. Sign-off judges
-each level alone and draws a tile's current evenly over its 144 sites a rail,
+each level alone and draws a tile's current evenly over its 132 sites a rail,
 while in the tile's own run the six band sites at y = 3.3 um carry 10.5% of
 it, so the block's drop is also checked at every tile cell with each site's
 own current (checks/ir/block_drop.py, review finding R14). In run r13 the
@@ -484,12 +484,20 @@ collector   collector and its output register   east of 70 um   1
 
 The builder balances on estimated wires, and the routed trees came out about
 11 ps faster at SS and 9 ps at FF on the top's side (run r12). After
-routing, the trunks' stages are swapped rank by rank, the first stage of
-every trunk first, to the RVT buffer of the same footprint, and the rank that
-leaves the smaller worse skew of SS and FF is kept. A swap moves no wire. A
-buffer chain scales by about 1.8 from SS to FF and the tile's tree by 1.7, so
-the skew between levels is held to about 5 ps at both corners rather than
-nulled at one. The port budgets still count from the mean arrival at the
+routing, the first stages of each trunk are swapped to the RVT buffer of the
+same footprint, which moves no wire. Each trunk takes the count of slowed
+stages that brings its own registers nearest the mean of the tiles'
+registers at the worse of SS and FF, so that every region is balanced with
+the tiles. A slowed stage moves SS about three times as far as FF, so the
+skew between levels is held to about 5 to 10 ps at both corners rather than
+nulled at one. Through run r17 the stages were swapped rank by rank, the
+first stage of every trunk first, for the top's mean alone. On the smaller
+outline that left the top's mean -7.1 ps at SS and +4.6 ps at FF from the
+tiles, and a search over every set for the top's mean (run r18) left -5.1
+and +5.2 ps but the corner's registers 20.5 ps late and the collector's
+16.9 ps early at SS. By region, every region lies within 9.7 ps of the
+tiles, and the top's mean +3.3 ps at SS and +8.1 ps at FF in the flow's
+timing (run r19). The port budgets still count from the mean arrival at the
 top's registers, and the port registers hang on the street and collector
 trunks.
 
@@ -499,8 +507,11 @@ stage gates) beside two ungated flops and the spare flops, and the tree
 builder balances each gate's own tree as a sink with its insertion, so the
 2,924 registers lie within 12 ps of each other at SS. The insertion fell
 from 160.3 to 142.3 ps at SS and from 94.5 to 83.3 ps at FF in the flow's
-timing, since far fewer flops hang on the tree, and the top's trunks are
-trimmed to the new figure as above. The insertion is part of the released
+timing, since far fewer flops hang on the tree (run r17). In the smaller
+outline of release 1.2 (section 8.2) the tree is one level deeper, with 148
+leaf buffers where the larger tile had 144, and the insertion is 163.2 ps at
+SS and 96.7 ps at FF (run r19). The top's trunks are trimmed to it as
+above. The insertion is part of the released
 interface (Murdochite-BCJR integration notes, section 2), so release 1.2's
 tile views and top go together.
 
@@ -522,14 +533,15 @@ chains. The spares are given in the following table.
 =====  =====================================================  =====  ==========================================
 Level  Cells                                                  Count  Placement
 =====  =====================================================  =====  ==========================================
-tile   NAND2x1, NOR2x1, INVx1, BUFx2, AOI22x1, OAI22x1,       96     12 groups, 3 x 4, 13.68 x 16.34 um apart,
+tile   NAND2x1, NOR2x1, INVx1, BUFx2, AOI22x1, OAI22x1,       96     12 groups, 3 x 4, 12.67 x 15.26 um apart,
        AO22x1, XOR2x1, LVT, 12 of each                               centred in the core
 tile   DFFHQNx1                                               12     one a group
 tile   TIELOx1                                                24     two a group, in adjacent rows
-top    NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1, LVT, 9 of      45     9 groups: 6 along the street at y = 72.4
-       each                                                          um, 48.17 um apart, 2 in the control
-                                                                     corner at x = 18 um, y = 16.7 and 50.2 um,
-                                                                     1 in the east end at (267.8, 91.3) um
+top    NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1, LVT, 9 of      45     9 groups: 6 along the street at y = 68.0
+       each                                                          um, 45.14 um apart from x = 21.8 um, 2 in
+                                                                     the control corner at x = 18.8 um, y =
+                                                                     15.6 and 47.0 um, 1 in the east end at
+                                                                     (250.6, 84.8) um
 top    DFFHQNx1                                               9      one a group
 top    TIELOx1                                                9      one a group
 =====  =====================================================  =====  ==========================================
@@ -553,11 +565,12 @@ synthesis and the first layouts, whose figures stand in the run records
 Item               Budget
 =================  =============================================================================
 cells              tile about 9,300 synthesized and 10,600 placed, top about 3,800 synthesized
-                   and 6,500 placed, about 134,000 placed in all (release 1.1: 14,000 and
+                   and 6,700 placed, about 134,000 placed in all (release 1.1: 14,000 and
                    15,200 a tile, 3,500 and 5,900 at the top, 188,000 in all)
-tile area          about 2,250 um2 of cells with scan flops, 82% of its outline at freeze, about
-                   89% of its core after the clock tree and repair, routed alone on M2 to M5
-top area           about 7,200 um2 of street and corners for about 800 um2 of top cells
+tile area          about 1,830 um2 of cells with scan flops, 79% of its core at freeze, about
+                   85% after the clock tree and repair, routed alone on M2 to M5 (release 1.1:
+                   2,250 um2 and 89%)
+top area           about 6,640 um2 of street and corners for about 930 um2 of top cells
 latency            92 cycles against 97
 tile inputs        at the pin by 450 ps after the clock at the tile's registers, leaving about
                    200 ps for the path inside, to the beat control register for the control
@@ -591,6 +604,17 @@ gives a die of 289.008 x 144.84 um, 40,260 um2 of core less the keep-out and
 68.4% flat. Each tile is then 82% full at freeze, and review finding R12 was
 answered by routing it alone after the clock tree and repair at 89.4% of its
 core (run r03).
+
+Release 1.2's clock gates took the hold multiplexers and the data pin
+registers out of the tile, a sixth of its cell area, so the outline was
+derived again at release 1.2's freeze (section 10, review finding R24). In
+release 1.1's outline the flat utilization fell to 61.02% (run r17). Twelve
+tiles of 1,976 um2 once routed and about 850 um2 at the top need 35,900 um2
+of core less the keep-out at 68%. A tile of 38.448 x 62.1 um (89 sites by
+230 rows) gives a die of 270.864 x 136.2 um (1.99:1), 35,292 um2 of core
+less the keep-out and 69.58% flat (run r19). The routed tile fills 85% of
+its core, where release 1.0's filled 89.4%. The height keeps four rows of
+bumps on the 40 um grid, which needs 136 um.
 
 The street carries about 280 nets east to west at the first tile column
 boundary: 151 broadcast bits (96 samples, 8 tag, 42 levels, 2 shift, 2 beat
@@ -632,28 +656,28 @@ whole sign-off runs and the testbench called for. From then on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
 freeze is given in the following table.
 
-=====================================  =====================
-Item                                   Value
-=====================================  =====================
-die                                    289.008 x 144.84 um
-die_area_um2                           41,860
-core less the keep-out                 40,260 um2
-tile                                   41.472 x 66.42 um
-flat utilization, scan netlists        68.4%
-flat utilization, placed               71.24%
-flat utilization, routed               73.61%
-=====================================  =====================
+=====================================  =====================  =====================
+Item                                   Freeze of 75ee0ef      Freeze of 97fe7fb
+=====================================  =====================  =====================
+die                                    289.008 x 144.84 um    270.864 x 136.2 um
+die_area_um2                           41,860                 36,892
+core less the keep-out                 40,260 um2             35,292 um2
+tile                                   41.472 x 66.42 um      38.448 x 62.1 um
+flat utilization, scan netlists        68.4%                  63.9%
+flat utilization, routed               73.61%                 69.58%
+=====================================  =====================  =====================
 
-The scan-netlist figure is derived from the cell areas after the scan swap
-(section 8.2). The placed and routed figures were measured by the project's
-flat utilization script on the placed and routed layouts (run r05 and the CI
-run of commit 9925abd).
+The scan-netlist figures are derived from the cell areas after the scan
+swap (section 8.2). The routed figures were measured by the project's flat
+utilization script, the first on the layouts of the CI run of commit
+9925abd, the second on the routed tiles and placed top of run r19.
 
 The freeze was lifted for release 1.2, whose reason is the power breakdown
-of release 1.1 (section 11). Its RTL is frozen again at commit 97fe7fb, with
-the outline unchanged. The gating removed a sixth of the tile's cell area,
-so the flat utilization in that outline falls to 61.02% (run r17), below
-the requirements' 68%, and stands in the pending list with its figure.
+of release 1.1 (section 11). Its RTL is frozen again at commit 97fe7fb. The
+gating removed a sixth of the tile's cell area, so the flat utilization in
+release 1.1's outline fell to 61.02% (run r17), and the outline was derived
+again from the frozen RTL (section 8.2). Release 1.2 is given in that
+outline.
 
 11 Release 1.2 changes for power
 ================================
@@ -712,3 +736,8 @@ the engine gate would stop their clock pins in a disabled engine, but would
 put two gates into every buffer's clock path, and at the workload every
 engine is busy (review finding R23).
 
+
+The changes took a sixth of the tile's cell area out, so release 1.2 takes
+a smaller outline, derived again from the frozen RTL at 68% flat (section
+8.2). The power target holds in both outlines: 66.09 mW in release 1.1's
+(run r17) and 65.85 mW in release 1.2's (run r19).
