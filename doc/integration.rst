@@ -2,31 +2,32 @@
 Murdochite-BCJR integration notes
 ===================================
 
-bcjr_top is hardened as one block of 289.008 x 144.84 um in ASAP7, with the
+bcjr_top is hardened as one block of 270.864 x 136.2 um in ASAP7, with the
 twelve engine tiles (bcjr_tile) inside it in two rows of six. The chip places
 it as a macro, connects its pins and feeds its M9 supply straps from bumps
 directly over it.
-The figures below come from run r17, a whole sign-off built from commit
-e55ad06 (release 1.2), whose views are the ones handed off. Both levels end
-SIGNOFF PASS in that run. Release 1.2 changes the tile's beat timing and
-clock insertion, so its tile views and top go together (section 9).
+The figures below come from run r19, a whole sign-off built from commit
+9caffb6 (release 1.2), whose views are the ones handed off. Both levels end
+SIGNOFF PASS in that run and at the release bars. Release 1.2 changes the
+block's outline, the tile's beat timing and the clock insertion, so its tile
+views and top go together (section 9).
 
 1 Pins
 ======
 
 Every port bit has one pin. The pins are given by side and layer in the
-following table, as placed in the routed top of run r17
+following table, as placed in the routed top of run r19
 (build/top/final.def) from pin_sides and clock_pin in flow/top/settings.tcl.
 The ports are specified in the Murdochite-BCJR interface, section 1.
 
 ======  =====  ====  ==============================================  ===========================================
 Side    Layer  Pins  Ports                                           Place
 ======  =====  ====  ==============================================  ===========================================
-west    M4     98    smp_data, smp_valid, smp_start                  y = 66.492 to 78.300 um, the street's end
-east    M4     89    llr_data, llr_valid, llr_tag                    y = 78.492 to 86.940 um, below the keep-out
+west    M4     98    smp_data, smp_valid, smp_start                  y = 62.172 to 73.884 um, the street's end
+east    M4     89    llr_data, llr_valid, llr_tag                    y = 74.172 to 82.620 um, below the keep-out
 south   M5     97    apb_* (83 bits with apb_clk and apb_rst_n),     x = 1.020 to 40.092 um, the control corner
                      core_rst_n, scan_en, scan_in, scan_out
-south   M7     1     core_clk                                        x = 144.528 um, the middle of the edge
+south   M7     1     core_clk                                        x = 135.440 um, the middle of the edge
 north          0
 supply  M9     2     VDD, VSS                                        the M9 straps over the whole block
 ======  =====  ====  ==============================================  ===========================================
@@ -47,8 +48,8 @@ following table (Murdochite-BCJR specification, section 6.2).
 Clock      Pin                        func     shift    Uncertainty (setup,
                                                         hold)
 =========  =========================  =======  =======  ===================
-core_clk   M7, south, x = 144.528 um  705 ps   10 ns    21 ps, 8 ps
-apb_clk    M5, south, x = 30.588 um   10 ns    10 ns    21 ps, 8 ps
+core_clk   M7, south, x = 135.440 um  705 ps   10 ns    21 ps, 8 ps
+apb_clk    M5, south, x = 30.972 um   10 ns    10 ns    21 ps, 8 ps
 =========  =========================  =======  =======  ===================
 
 core_clk enters on M7 at the middle of the south edge, over a south-row tile,
@@ -58,57 +59,54 @@ region of the top's registers (Murdochite-BCJR specification, section 7.4).
 apb_clk enters with the APB pins under the control corner. The insertion
 from each clock pin to the top's registers is given in the following table
 in ps, with that of a tile from its own clock pin for comparison. These are
-the layout flow's own figures for the routed levels of run r17
+the layout flow's own figures for the routed levels of run r19
 (build/top/12_final.rpt and build/tile/12_final.rpt), not sign-off's. The
 register counts include the spare flops (section 9.2).
 
 =========  =========  ======  =====  =====  =====  =========
 Level      Clock      Corner  Mean   Min    Max    Registers
 =========  =========  ======  =====  =====  =====  =========
-bcjr_top   core_clk   SS      306.0  299.6  312.4  927
-bcjr_top   core_clk   TT      221.1  214.4  227.8  927
-bcjr_top   core_clk   FF      174.2  167.0  181.3  927
-bcjr_top   apb_clk    SS       96.4   94.5   97.7  161
-bcjr_top   apb_clk    TT       68.7   66.8   69.9  161
-bcjr_top   apb_clk    FF       53.5   51.5   54.7  161
-bcjr_tile  core_clk   SS      142.3  136.4  148.1  2924
-bcjr_tile  core_clk   TT      104.5   99.5  109.5  2924
-bcjr_tile  core_clk   FF       83.3   78.7   88.2  2924
+bcjr_top   core_clk   SS      312.8  303.1  315.3  927
+bcjr_top   core_clk   TT      223.6  217.4  226.6  927
+bcjr_top   core_clk   FF      174.1  168.9  177.9  927
+bcjr_top   apb_clk    SS       97.8   96.9   98.8  161
+bcjr_top   apb_clk    TT       69.2   68.4   70.0  161
+bcjr_top   apb_clk    FF       53.5   52.6   54.2  161
+bcjr_tile  core_clk   SS      163.2  158.3  167.5  2924
+bcjr_tile  core_clk   TT      120.6  117.0  124.0  2924
+bcjr_tile  core_clk   FF       96.7   93.4  100.4  2924
 =========  =========  ======  =====  =====  =====  =========
 
 In release 1.1 the tile's insertion was 160.3, 117.9 and 94.5 ps and the
 top's 316.8, 226.5 and 176.3 ps on core_clk and 91.4, 65.1 and 50.4 ps on
 apb_clk. The tile's tree now ends mostly at 77 clock gates rather than at
-its flops, and the top's trunks were shortened to match it (Murdochite-BCJR
-specification, section 7.4).
+its flops. In the smaller tile of release 1.2 it is one level deeper, and
+each of the top's trunks is trimmed to it (Murdochite-BCJR specification,
+section 7.4).
 
-On sign-off parasitics the top's registers see core_clk 306.5 ps (SS) and
-175.0 ps (FF) after the pin, and apb_clk 99.1 ps and 54.6 ps. The tiles'
-registers see core_clk 1.7 ps earlier at SS and 2.5 ps earlier at FF on
-average, and each tile lies within 6.8 ps of the top. u_tile[9] is the
-furthest at both corners, 6.8 ps early at SS and 4.3 ps early at FF (run
-r17, level skew). Every port budget counts from the clock at the port register
+On sign-off parasitics the top's registers see core_clk 315.0 ps (SS) and
+175.6 ps (FF) after the pin. The tiles' registers see core_clk 3.2 ps later
+at SS and 6.3 ps later at FF on average, and each tile lies within 9.6 ps
+of the top. u_tile[0] is the furthest at both corners, 5.9 ps late at SS
+and 9.6 ps late at FF (run r19, level skew). Every port budget counts from the clock at the port register
 nearest the mean arrival. The chip registers that launch into the block or
 capture from it must therefore see the clock of the pin delayed by this
 mean insertion.
 
 The budgets of the functional mode are given in the following table, each
 driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, with the worst slack in
-ps over the group's ports. The slacks were timed on the sign-off netlist and
-extracted SPEF of run r17 with the top's constraints, one corner in a
-session, so that each clock's budgets count from its register nearest the
-mean arrival at that corner. They equal the port slacks that make views
-writes for the bounded timing views (bcjr_top_SS.layout.ports and
-bcjr_top_FF.layout.ports), which count from the clock pin, moved by that
-register's arrival.
+ps over the group's ports. make port-budgets timed them on the netlist and
+SPEF views of run r19 with the top's constraints, one corner in a session,
+so that each clock's budgets count from its register nearest the mean
+arrival at that corner (checks/views/port_budgets.tcl).
 
 ==============  ======  =================================  =========  ========
 Ports           Budget  Chip side                          Setup, SS  Hold, FF
 ==============  ======  =================================  =========  ========
-smp_*           280 ps  feeder, which abuts the west edge  188.0      10.6
-llr_*           320 ps  Hamming decoder across a channel   152.8      55.8
-apb_p* inputs   5 ns    APB master                         4093.7     9.7
-apb_p* outputs  5 ns    APB master                         4677.0     61.2
+smp_*           280 ps  feeder, which abuts the west edge  201.0      9.2
+llr_*           320 ps  Hamming decoder across a channel   138.5      59.2
+apb_p* inputs   5 ns    APB master                         4080.1     12.6
+apb_p* outputs  5 ns    APB master                         4717.7     61.1
 ==============  ======  =================================  =========  ========
 
 3 Resets
@@ -147,7 +145,7 @@ scan_en high shifts every chain and opens every clock gate, and both clocks
 then run at 10 ns. scan_en must change only between shift and capture, and
 must then be held for at least one shift period. The chains are given in the
 following table. Their lengths were measured by the scan shift check (make
-scan-shift) in the make signoff of run r17, on build/top/final.v with
+scan-shift) in the make signoff of run r19, on build/top/final.v with
 build/tile/final.v in every engine. It traces each chain from scan_out back
 to scan_in and then shifts a random pattern through all of them in
 simulation. Each of the netlist's 36,023 flops is on a chain, and the 153
@@ -178,8 +176,8 @@ scan_out[5] take the APB budget.
 ========
 
 The block is fed from the chip's bumps directly over it, through its own grid
-on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r17 it
-drew 66.09 mW, with each tile counted at the 4.972 mW of the tile's own
+on M6 to M9, with M8 and M9 for supply only. In the sign-off of run r19 it
+drew 65.85 mW, with each tile counted at the 4.983 mW of the tile's own
 sign-off.
 
 5.1 Bumps
@@ -193,15 +191,18 @@ Item         Plan
 ===========  ==================================================================
 pitch        40 um in both directions (bump_pitch)
 pad          16 um (bump_pad)
-grid         7 columns from x = 24.504 um and 4 rows from y = 12.42 um, centred
+grid         7 columns from x = 15.432 um and 4 rows from y = 8.1 um, centred
              on the die
 nets         VDD and VSS alternating in both directions, VDD at the south-west
              bump, so each rail's nearest bumps are 56.6 um apart
 keep-out     no pad reaches into it, which leaves out the bump at
-             (264.504, 132.42) um
+             (255.432, 128.1) um
 count        27 bumps, 14 VDD and 13 VSS
 feed points  every 4 um across each pad (bump_feed_step) on each M9 strap of
-             its rail under the pad, 140 VDD and 130 VSS
+             its rail under the pad where the strap runs, 124 VDD and 118
+             VSS, since the pads of the south and north rows reach within
+             0.1 um of the die's edges and the straps beside the keep-out
+             end 2 um short of it
 ===========  ==================================================================
 
 make bumps writes the feed points into signoff/bcjr_top.bumps.toml from these
@@ -228,32 +229,33 @@ puts them (section 5.1), landing on the block's M9 straps, and must hold
 every bump at 0.7 V (VDD) and 0 V (VSS), the supplies at which the drop is
 analysed. The chip's own drop up to the bumps is outside the block's 3%.
 
-The drops measured on the layout of run r17 are given in the following
+The drops measured on the layout of run r19 are given in the following
 table. The level rows are sign-off's. The block row is the block drop check
 (checks/ir/block_drop.py), which solves the top's grid with each tile site
 drawing its current from the tile's own run and then each tile behind its
 sites, at every tile cell. Solved as one network, the top and the twelve
-tiles give 1.22% and 1.21% at the worst tile cell.
+tiles give 0.92% and 0.89% at the worst tile cell.
 
 =====================  =====  ======  ======
 Part                   Limit  VDD     VSS
 =====================  =====  ======  ======
-tile                   1.0%   0.78%   0.70%
-top                    2.0%   0.91%   1.34%
-top at the band sites  2.0%   0.82%   0.82%
-block, at tile cells   3%     1.50%   1.40%
+tile                   1.0%   0.53%   0.47%
+top                    2.0%   0.96%   1.44%
+top at the band sites  2.0%   0.74%   0.86%
+block, at tile cells   3%     1.10%   1.12%
 =====================  =====  ======  ======
 
-The tile's worst point lies at the west end of its pin edge, at the pin
-buffers of seg_data[0] (VDD) and seg_data[1] (VSS), which now feed the
-sample banks directly. The top's worst point lies at a repeater of
-the street (VDD) and an input buffer of the sample ports at the west edge
-(VSS). The tile's current fell by more than half from release 1.1, and with
-it the top's drop at the band sites, so at the block's worst tile cell the
-two levels now add about equal parts. In u_tile[8] these are 5.15 mV from
-the top and 5.37 mV from the tile on VDD. Release 1.1 gave 0.65% and 0.70%
-in the tile, 1.00% and 1.35% at the top, 1.67% and 1.66% at the band sites
-and 2.05% and 2.06% at the tile cells.
+The tile's worst VDD point lies at the west end of its pin edge, at the
+input buffer of a sample pin, and its worst VSS point at a clock leaf in
+the middle of the core. The top's worst points lie at an output buffer of
+the LLR ports at the east edge (VDD) and an input buffer of the sample
+ports at the west edge (VSS). At the block's worst tile cell the two levels
+add about equal parts. In u_tile[8] these are 4.11 mV from the top and
+3.61 mV from the tile on VDD. In release 1.1's outline (run r17) release
+1.2 gave 0.78% and 0.70% in the tile, 0.91% and 1.34% at the top and 1.50%
+and 1.40% at the tile cells, and release 1.1 gave 0.65% and 0.70% in the
+tile, 1.00% and 1.35% at the top, 1.67% and 1.66% at the band sites and
+2.05% and 2.06% at the tile cells.
 
 5.3 Grid
 --------
@@ -283,8 +285,8 @@ supply_pin_sites (tile)      M5     where the tile's supply pins are drawn on it
 
 The tile has six M5 strap pairs 6.912 um apart, centred on its core. Its
 supply pins are drawn only at the sites where the top's M6 pairs land: every
-2.7 um from 5.96 um, with one more site at 65.05 um and one at 3.3 um over
-the port registers in the band. Each site holds one strap of either net,
+2.7 um from 5.96 um to 59.96 um, with one more site at 3.3 um over the port
+registers in the band. Each site holds one strap of either net,
 because VDD and VSS swap between the two tile rows, and the straps stay whole
 inside the tile. The top places one M6 pair on each site, narrowed to 0.16 um
 in the band. With whole-length pins the top's analysis drew each tile's
@@ -297,11 +299,12 @@ lay (Murdochite-BCJR specification, section 7.3).
 6.1 Keep-out
 ------------
 
-A 40 x 40 um keep-out at the north-east corner (x = 249.008 to 289.008 um,
-y = 104.84 to 144.84 um) is reserved for the module's process and temperature
+A 40 x 40 um keep-out at the north-east corner (x = 230.864 to 270.864 um,
+y = 96.2 to 136.2 um) is reserved for the module's process and temperature
 monitor. The layout blocks it for placement and on every routing layer from
 M1 to M9, puts no supply shape or bump over it, and places no pin along its
-edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The abstract obstructs the
+edges (flow/top/2_floorplan.tcl and 3_pdn.tcl). The M8 and M9 straps end
+2 um short of it, the spacing that their 2 um width needs. The abstract obstructs the
 keep-out on every routing layer, Pad included, and the views trial found
 it so on the release 1.2 views (section 8).
 
@@ -309,7 +312,7 @@ it so on the release 1.2 views (section 8).
 ----------
 
 The two tile rows face each other across a street of 12 um
-(y = 66.42 to 78.42 um) that runs the full width of the block. It is the only
+(y = 62.1 to 74.1 um) that runs the full width of the block. It is the only
 channel between tiles, since the tiles abut within a row. The abstract covers
 it, and the chip never routes there. What runs in the street is given in the
 following table (Murdochite-BCJR specification, section 7.2, and
@@ -387,49 +390,51 @@ top's reset inputs have no arc in the view: the SDC times them with a
 max-delay exception of 705 ps to their synchronizers (section 3).
 
 make views-trial reads the views as a user of the block would (checks/views).
-It ran on the views of run r16 (r16 Whole sign-off of the clock-gated
-design), an earlier whole sign-off from the same inputs, whose views equal
-those of run r17. The two runs wrote the same LEF, Liberty, netlist and SDC
-files, SPEF that differ only in their date line, and GDS of equal cells and
-shapes. Every trial passes: both levels' abstracts, timing views against
-the port budgets and against the signed-off layout, netlists and GDS. Every port of both levels reads at
+It ran on the views of run r19 itself. Every trial passes: both levels'
+abstracts, timing views against the port budgets and against the
+signed-off layout, netlists and GDS. Every port of both levels reads at
 least 0.43 ps less slack in its view than in the layout at SS and FF. The
-trial was not run on the files of run r17 themselves. The SPEF and SDC
-views were not read as a chip would, and the abstract was not placed or
-routed in a chip.
+SPEF and SDC views were not read as a chip would, and the abstract was not
+placed or routed in a chip.
 
 9 Release 1.2 at the boundary
 =============================
 
-9.1 Tile pins and views
------------------------
+9.1 Outline, tile pins and views
+--------------------------------
 
-Release 1.2 keeps the tile's outline and its 253 signal pins, each pin
-shape where release 1.1 placed it. The beat timing at those pins changed.
-seg_sel, seg_beat and seg_abort now reach the tile one cycle ahead of
-seg_data, seg_tag, cfg_ref and cfg_shift, and the tile writes the data from
-its pins straight into the bank that the registered control names
-(Murdochite-BCJR interface, section 11). The tile's clock insertion also
-fell, from 160.3 to 142.3 ps at SS (section 2), and the top's trunks were
-shortened to match it.
+Release 1.2 takes a smaller outline: the block is 270.864 x 136.2 um where
+release 1.1's was 289.008 x 144.84 um, and each tile 38.448 x 62.1 um where
+it was 41.472 x 66.42 um (Murdochite-BCJR specification, section 8.2). The
+block's pins keep their sides, layers and order. The west and east pins
+moved down with the street, core_clk moved to the middle of the shorter
+south edge (x = 135.440 um), and apb_clk lies at x = 30.972 um. The tile
+keeps its 253 signal pins on its street edge in the same order, and its
+LLR, scan_out, core_clk and core_rst_n pins moved west to fit the narrower
+tile. The bumps, the keep-out and the street moved with the outline
+(sections 5.1 and 6).
+
+The beat timing at the tile pins also changed. seg_sel, seg_beat and
+seg_abort now reach the tile one cycle ahead of seg_data, seg_tag, cfg_ref
+and cfg_shift, and the tile writes the data from its pins straight into the
+bank that the registered control names (Murdochite-BCJR interface, section
+11). The tile's clock insertion is 163.2 ps at SS (section 2), where release
+1.1's was 160.3 ps, and the top's trunks are trimmed to it.
 
 The tile views and the top of one release must therefore be used together.
-A release 1.1 tile under a release 1.2 top, or the reverse, takes each
-beat's data in the wrong cycle, and the top's trunks no longer match the
-tile's insertion. The block's own ports, budgets and pin sides are unchanged, and the
-segment latency at its ports stays 92 cycles. The pin placer moved 97 of
-the 98 west pins and 80 of the 97 south M5 pins along their edges (the
-west pins now reach y = 78.300 um instead of 78.204 um, and apb_clk moved
-from x = 30.972 to 30.588 um), while the LLR pins and core_clk kept their
-places. The chip must therefore take the abstract of the same release as
-the netlist and GDS.
+A release 1.1 tile under a release 1.2 top, or the reverse, does not fit
+the outline, takes each beat's data in the wrong cycle, and leaves the
+top's trunks off the tile's insertion. The block's own ports, budgets and
+pin sides are unchanged, and the segment latency at its ports stays 92
+cycles. The chip must take the abstract of the same release as the netlist
+and GDS, and give the block its new outline and bumps.
 
 9.2 Spare cells
 ---------------
 
 Both levels hold spare cells for changes in the metal layers alone, about
 1% of their placed cells (Murdochite-BCJR specification, section 7.5). The
-spares of run r17 are given in the following table, as counted in each
+spares of run r19 are given in the following table, as counted in each
 level's final DEF.
 
 =====  ==================================================  =====  =====  ======
@@ -454,8 +459,8 @@ The loop-slack table is part of the hand-off, in runs/loop_slack.rst (Loop
 slack of the recursion engines). make loop-slack writes it with
 checks/loop_slack.tcl from flat timing at SS in func mode, with every tile's
 netlist and extracted parasitics linked into the top. The table now comes
-from the sign-off netlists and parasitics of run r17. Every forward loop has
-+32.4 ps and every backward loop +42.2 ps of slack, which makes +32.4 ps the
+from the sign-off netlists and parasitics of run r19. Every forward loop has
++36.5 ps and every backward loop +41.5 ps of slack, which makes +36.5 ps the
 worst of the 24 loops. In release 1.1 the figures were +35.7 ps and
 +34.1 ps.
 
@@ -464,18 +469,18 @@ worst of the 24 loops. In release 1.1 the figures were +35.7 ps and
 
 The following figures rest on an estimate or a model.
 
-* The block's power of 66.09 mW (run r17) takes its activity from a
+* The block's power of 65.85 mW (run r19) takes its activity from a
   simulation without cell delays, so glitch power is left out.
-* Each tile counts in the top's power and drop with the 4.972 mW of the
-  tile's own sign-off in run r17, drawn evenly at its supply pin sites. The
+* Each tile counts in the top's power and drop with the 4.983 mW of the
+  tile's own sign-off in run r19, drawn evenly at its supply pin sites. The
   block drop check draws it at each site as the tile's own run does.
 * The bumps are modelled as feed points on the M9 straps under each pad, held
   at ideal supplies, without the resistance of the bump or the chip.
 * The IR drop is static only, at the workload's power. No dynamic drop was
   analysed.
 * The clock insertion of section 2 is the layout flow's own timing of run
-  r17, with sign-off's named where given.
+  r19, with sign-off's named where given.
 * One set of RC rules serves extraction at the slow and the fast corner, so
-  the SS, TT and FF parasitics are one file (sign-off of run r17).
+  the SS, TT and FF parasitics are one file (sign-off of run r19).
 * The timing views were compared with the layout in the functional mode at
   SS and FF only (section 8).
