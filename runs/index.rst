@@ -243,6 +243,46 @@ used.
      - 0
      - 0
      - 938.6
+   * - r18
+     - tile
+     - c985b9c
+     - sign-off, whole, from a clean checkout, new outline
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r18
+     - top
+     - c985b9c
+     - sign-off, whole, from a clean checkout, new outline
+     - +60.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r19
+     - tile
+     - 9caffb6
+     - sign-off, whole, from a clean checkout, release 1.2
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r19
+     - top
+     - 9caffb6
+     - sign-off, whole, from a clean checkout, release 1.2
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
 
 2 Records
 =========
@@ -264,6 +304,8 @@ The records of the runs that decided something are the following.
 * r15 Top layout on the clock-gated tile
 * r16 Whole sign-off of the clock-gated design
 * r17 Whole sign-off of release 1.2
+* r18 Release 1.2 in an outline at 68% flat
+* r19 Whole sign-off of release 1.2 in its own outline
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
@@ -279,6 +321,6 @@ and mutants at both levels (commit 36d005e) it took 10 minutes 49 seconds and
 exited 0. On commit 811bbd3, with the revised grid, it took 12 minutes 23
 seconds and exited 0. On commit 04c7402, with the trunked top and the
 bounded views, it took 11 minutes 56 seconds and exited 0. On commit e55ad06,
-release 1.2's build, .ci/run took 10 minutes 17 seconds in a clean clone
+release 1.2's first build in release 1.1's outline, .ci/run took 10 minutes 17 seconds in a clean clone
 with an empty HOME and exited 0, and on commit fc3df5d, with release 1.2's
 records, 10 minutes 45 seconds.

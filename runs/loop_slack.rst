@@ -6,7 +6,7 @@ The worst setup slack of each engine's forward and backward recursion
 loop comes from flat timing at SS in func mode, with every tile's
 netlist and extracted parasitics linked into the top. A loop is the set
 of paths that start and end on one state register. The inputs are given
-in the following table, from run r17.
+in the following table, from run r19.
 
 =====  ======================================  ==========================================
 Level  Netlist                                 Parasitics
@@ -20,30 +20,30 @@ The loops are given in the following table.
 ==========  ========  ==========  =================================  =================================
 Engine      Loop      Slack (ps)  Startpoint                         Endpoint
 ==========  ========  ==========  =================================  =================================
-u_tile[0]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[0]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[1]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[1]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[2]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[2]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[3]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[3]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[4]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[4]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[5]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[5]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[6]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[6]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[7]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[7]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[8]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[8]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[9]   forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[9]   backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[10]  forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[10]  backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
-u_tile[11]  forward   32.4        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[17]$_DFF_P_``
-u_tile[11]  backward  42.2        ``u_backward.metric[18]$_DFF_P_``  ``u_backward.metric[23]$_DFF_P_``
+u_tile[0]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[0]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[1]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[1]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[2]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[2]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[3]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[3]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[4]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[4]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[5]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[5]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[6]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[6]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[7]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[7]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[8]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[8]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[9]   forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[9]   backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[10]  forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[10]  backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
+u_tile[11]  forward   36.5        ``u_forward.metric[27]$_DFF_P_``   ``u_forward.metric[25]$_DFF_P_``
+u_tile[11]  backward  41.5        ``u_backward.metric[27]$_DFF_P_``  ``u_backward.metric[35]$_DFF_P_``
 ==========  ========  ==========  =================================  =================================
 
-The worst of the 24 loops has 32.4 ps of slack.
+The worst of the 24 loops has 36.5 ps of slack.

@@ -442,3 +442,40 @@ The top's output follows.
    hardened tiles: 12 instances of bcjr_tile at 0.000 mW in this table
    rows add up to the table's total of 6.422 mW
    total is +0.000% off the expected 6.422 mW
+
+8 Release 1.2 in its own outline
+================================
+
+The breakdown was made again of run r19, the whole sign-off of a clean
+clone of commit 9caffb6 in release 1.2's smaller outline. Both calls exited
+0, each table within 0.000% of its run's power.
+
+.. code-block:: sh
+
+   make power-breakdown
+
+The parts that moved are given against run r17 in the following table, in
+mW.
+
+=========================================  ===========  ===========
+Part                                       r17          r19
+=========================================  ===========  ===========
+forward-metric buffer, with its gates      0.296        0.294
+sample double buffer, with its gates       0.300        0.300
+LLR reversal buffer and output register    0.132        0.132
+LLR unit                                   0.393        0.382
+tile clock tree (buffers)                  0.629        0.652
+repair cells                               0.451        0.461
+logic with no unit name                    1.777        1.783
+tile                                       4.972        4.983
+tile clock cells, gates included           0.731        0.752
+top's own cells                            6.422        6.060
+top clock cells                            1.199        1.164
+distributor seg_data repeaters             1.782        1.514
+block (sign-off power_mw)                  66.09        65.85
+=========================================  ===========  ===========
+
+The tile drew 0.011 mW more, most of it in its tree, which is one level
+deeper in the smaller tile (153 buffers, where r17's had 147). The top drew
+0.36 mW less, 0.27 mW of it in the sample broadcast's repeaters along a
+street 18.1 um shorter.

@@ -259,3 +259,27 @@ top    FF      -0.50  -0.44
 The margins against the port budgets moved by less than 2 ps from r09 on
 the tile. On the top the sample inputs allow 454.5 ps at SS against 506.5
 ps in r09 and the LLR outputs 516.1 against 513.7, within the budgets.
+
+7 Trial on the views of run r19
+===============================
+
+make views-trial ran in the clean clone of commit 9caffb6 on the views of
+its make signoff (run r19), release 1.2 in its own outline, and every trial
+passed at both levels. The abstracts give 38.448 x 62.1 um for the tile and
+270.864 x 136.2 um for the top, against the figures of lef_trial.tcl. The
+layout comparison gives the following worst figures in ps, as the view's
+slack less the layout's over all ports and both checks.
+
+=====  ======  =====
+Level  Corner  Worst
+=====  ======  =====
+tile   SS      -0.47
+tile   FF      -0.47
+top    SS      -0.45
+top    FF      -0.43
+=====  ======  =====
+
+The abstract and netlist cases of checks/views/README.rst were seen to
+fail again on views of this outline built in a working tree before run r18
+(pin smp_valid not west, and cell hold1000 only in the view). The timing
+and layout cases were not run again.
