@@ -6,14 +6,16 @@ Murdochite-BCJR release notes
 =============
 
 Release 1.2 is the block as built by make signoff from a clean checkout of
-commit e55ad06 (run r17). It cuts the block's power at the workload from
-134.67 to 66.09 mW at the same clock, on the same workload run and in the
-same outline. Both levels end SIGNOFF PASS in the whole run and in signoff
-run --release, and the project's own checks pass, the block drop check among
-them. One requirement is not met: the flat utilization is 61.02% against
-68%, because the gating removed a sixth of the tile's cell area and the
-outline was kept. It stands in signoff/pending. The repository holds no
-release tag, and the release is named by these notes and the README.
+commit 9caffb6 (run r19), with the sign-off record of commit 8dd1d92. It
+cuts the block's power at the workload from 134.67 to 65.85 mW at the same
+clock and on the same workload run, and it takes a smaller outline, 270.864
+x 136.2 um, derived again at its RTL freeze so that the flat utilization is
+69.58% against the requirements' 68%. In release 1.1's outline the same RTL
+drew 66.09 mW (run r17, commit e55ad06), where the flat utilization fell to
+61.02%. Both levels end SIGNOFF PASS in the whole run and in signoff run
+--release, the pending list is empty, and the project's own checks pass,
+the block drop check among them. The repository holds no release tag, and
+the release is named by these notes and the README.
 
 1.1 Changes since release 1.1
 -----------------------------
@@ -29,7 +31,7 @@ The changes are given in the following table.
      - Every entry of the forward-metric, sample and LLR buffers and the
        tile's output register has a clock gate of its own, opened only in
        the cycle that writes it, and no hold multiplexer (specification,
-       sections 3 and 11). The tile drew 10.73 mW and now draws 4.97 mW.
+       sections 3 and 11). The tile drew 10.73 mW and now draws 4.98 mW.
    * - tile pins
      - seg_sel, seg_beat and seg_abort come one cycle ahead of seg_data,
        seg_tag, cfg_ref and cfg_shift, which go from the pins straight into
@@ -42,36 +44,42 @@ The changes are given in the following table.
      - The distributor sends data and tag a register after the select, and
        the commit crossing loads the levels a cycle later, so the segment
        latency stays 92 cycles and each segment keeps one committed set.
+   * - outline
+     - The block is 270.864 x 136.2 um (1.99:1) and each tile 38.448 x 62.1
+       um, 85% full once routed, where release 1.1's were 289.008 x 144.84
+       and 41.472 x 66.42 um. The pins, bumps, keep-out and street moved
+       with it, and the M8 and M9 straps end 2 um short of the keep-out
+       (integration notes, sections 1, 5, 6 and 9.1).
    * - clock insertion
-     - The tile's insertion fell from 160.3 to 142.3 ps at SS and from 94.5
-       to 83.3 ps at FF, and the top's from 316.8 to 306.0 ps and from 176.3
-       to 174.2 ps, in the flow's timing (integration notes, section 2).
-       The tiles lie 1.7 ps (SS) and 2.5 ps (FF) earlier than the top's
-       registers on average, the worst tile 6.8 ps.
+     - The tile's insertion is 163.2 ps at SS and 96.7 ps at FF (160.3 and
+       94.5 ps in release 1.1), its tree one level deeper in the smaller
+       tile, and the top's 312.8 and 174.1 ps (316.8 and 176.3 ps), in the
+       flow's timing (integration notes, section 2). Each of the top's
+       trunks is trimmed to bring its own registers nearest the tiles'. The
+       tiles lie 3.2 ps (SS) and 6.3 ps (FF) later than the top's registers
+       on average, the worst tile 9.6 ps.
    * - spare cells
      - 108 spares in the tile and 54 at the top, gates and flops with their
        inputs tied, for changes in the metal layers alone (specification,
        section 7.5).
-   * - pins of the top
-     - The pin placer moved most of the west and south pins by small
-       amounts (integration notes, section 1).
    * - checks
      - A power breakdown by unit and group of each level's power table, the
        gating checks of every clock gate in flat timing, the four-state
-       tile check driving the new beat timing, and a second top-level
-       bench that catches top mutant 110.
+       tile check driving the new beat timing, a second top-level bench that
+       catches top mutant 110, and make port-budgets for the port slacks of
+       the integration notes.
 
 1.2 Sign-off verdicts
 ---------------------
 
-The verdicts of the whole runs of r17 and of the release runs on the same
+The verdicts of the whole run r19 and of the release runs on the same
 build are given in the following table.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - make signoff (r17)
+     - make signoff (r19)
      - signoff run --release
    * - bcjr_tile
      - SIGNOFF PASS, 26 passed
@@ -83,10 +91,6 @@ build are given in the following table.
 1.3 Open items
 --------------
 
-- Flat utilization: 61.02% of the core less the keep-out against the
-  requirements' 68% at RTL freeze, listed in signoff/pending. Meeting it
-  would take a core less keep-out of about 36,100 um2 instead of 40,260
-  um2, a new floorplan of the top.
 - Mutant survivors: tile 96 shows only from a power-up state that the
   mutants check never starts from, and top 24 and 99 move a counter
   snapshot within the span that the interface leaves free. The others are
@@ -95,8 +99,11 @@ build are given in the following table.
 - The drop is static only, and power was judged at TT on the workload
   alone. A disabled engine's power was not measured, and its 74 buffer
   gates still take the clock (review finding R23).
-- The views trial and the gating figures ran on the layouts of run r16,
-  whose files equal those of r17.
+- The smaller tile's clock tree is one level deeper than release 1.1's, and
+  the tiles lie up to 9.6 ps after the top's registers at FF (review
+  finding R25).
+- The outline differs from release 1.1's, so a chip floorplan made for
+  release 1.1 must take the new outline, pins and bumps.
 
 2 Release 1.1
 =============

@@ -46,12 +46,18 @@ r17    e55ad06  tile   build/signoff/bcjr_tile       PASS in the whole run, surv
 r17    e55ad06  top    build/signoff/bcjr_top        PASS in the whole run, survivors 14, 24,
                                                      30, 99 and 103, and at the release bars
                                                      110 as well
+r19    9caffb6  tile   build/signoff/bcjr_tile       PASS in the whole run, survivors 25, 96,
+                                                     97 and 98
+r19    9caffb6  top    build/signoff/bcjr_top        PASS in the whole run, survivors 14, 24,
+                                                     30, 99 and 103, and at the release bars
+                                                     110 as well
 =====  =======  =====  ============================  ==========================================
 
 Commit 97fe7fb, after run m4, gated the LLR unit's stages. The whole
 sign-off of release 1.2 (run r17) drew the same mutants on that RTL and left
 the same survivors, and its release run, which leaves the second bench out,
-also left top 110.
+also left top 110. The whole sign-off of release 1.2 in its own outline
+(run r19) left the same survivors again, on the same RTL.
 
 The verdict lines of run m4 were these.
 
