@@ -72,8 +72,8 @@ It runs the reference model's check, sign-off's lock, design, bench, coverage
 and mutants checks at both levels, the layout flow at full size through GDS
 with a gate on the last stage, sign-off's early checks on each placed layout,
 the project's own checks and simulations, and the equivalence of the last
-netlists with the RTL (10 minutes 45 seconds in a clean clone of commit
-`fc3df5d`, with an empty HOME). `make signoff` rebuilds every level to GDS
+netlists with the RTL (10 minutes 34 seconds in a clean clone of commit
+`0b2b18a`, with an empty HOME). `make signoff` rebuilds every level to GDS
 and runs the whole sign-off at both levels, the own checks, flat timing and
 the block's static drop at every tile cell (checks/README.rst), in 42
 minutes. `make power-breakdown` splits each level's sign-off power by unit
