@@ -82,8 +82,8 @@ min = 8.0
 figure = "bench_max_segment_latency_cycles"
 max = 97
 
-# Outline at RTL freeze: 68% flat utilization in a 2:1 landscape outline
-# (289.008 x 144.84 um)
+# Outline at RTL freeze: 68% flat utilization in a 2:1 landscape outline,
+# derived again at release 1.2's freeze (270.864 x 136.2 um)
 [[goal]]
 figure = "die_area_um2"
-max = 41860
+max = 36900
