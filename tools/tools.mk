@@ -22,6 +22,12 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1) / $(shell laypnr --ve
 synthesize = { $(3) gatesyn tools/synth.tcl $(1) > $(2) 2>&1 || { tail -5 $(2); false; }; } && \
     sed -n 's/^Note: \[FLOW-040\] /estimate         /p' $(2) >> $(dir $(2))synth_summary.txt
 
+# Synthesis of a patched copy of the sources, from the copy's root, where
+# the script finds rtl/
+# $(call synthesize_copy,COPY,LEVEL,LOG,ENVIRONMENT)
+synthesize_copy = { cd $(1) && $(4) gatesyn $(CURDIR)/tools/synth.tcl $(2) > $(3) 2>&1 || { tail -5 $(3); false; }; } && \
+    sed -n 's/^Note: \[FLOW-040\] /estimate         /p' $(3) >> $(dir $(3))synth_summary.txt
+
 # Reference for the equivalence check: the RTL as word-level cells, without
 # the scan outputs, which the RTL ties low and the layout stitches.
 # $(call synth_reference,TOP,SOURCES,BLACK_BOXES,OUTPUT,LOG)
@@ -97,3 +103,9 @@ signoff_run = signoff run $(1)
 # cell models with their specify blocks off.
 # $(call four_state_sim,FILE_LIST,TOP,SEED)
 four_state_sim = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS)
+
+# Two states, with every flop of the named modules' instances started at a
+# value drawn from the seed. The simulator marks this mode as a trial.
+# $(call two_state_sim,FILE_LIST,TOP,SEED,MODULES)
+two_state_sim = poppy sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(addprefix --two-state-module ,$(4)) \
+    --threads $(NUM_THREADS) --build-threads $(NUM_THREADS)
