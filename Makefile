@@ -32,6 +32,7 @@ include checks/timing.mk
 include checks/views.mk
 include checks/ir.mk
 include checks/power.mk
+include checks/compare.mk
 
 # ===============================================================
 # Libraries
