@@ -317,11 +317,13 @@ equiv: equiv-tile equiv-top
 # One sign-off run at a time: each takes most of the machine's memory.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: views equiv
+signoff: views equiv eco
 	$(call signoff_run,signoff/bcjr_tile.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/bcjr_top_eco.toml) $(SIGNOFF_ARGS)
 	$(MAKE) test-checks
 	$(MAKE) -k timing-checks block-drop
+	$(MAKE) eco-checks
 
 # The test command of CI: model, function, the flow at full size as far as it
 # goes, early sign-off on each placed layout, the own checks, equivalence.
@@ -338,6 +340,8 @@ test-model:
 test-function:
 	signoff run signoff/bcjr_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/top_function
 	signoff run signoff/bcjr_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/tile_function
+	$(MAKE) eco-source
+	signoff run signoff/bcjr_top_eco.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/eco_function
 
 # A stage that fails stops the flow there; the gate then judges the last
 # stage reached, and fails the test.
@@ -345,10 +349,12 @@ test-flow:
 	-$(MAKE) tile top
 	python3 checks/flow_gate.py --level tile --stages $(LAST_STAGES)
 	python3 checks/flow_gate.py --level top --stages $(LAST_STAGES)
+	$(MAKE) eco-layout
 
 test-early:
 	signoff run signoff/bcjr_tile.toml --early $(BUILD)/tile/7_dpl.def --out $(CI_OUT)/tile_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/top/7_dpl.def --out $(CI_OUT)/top_early
+	signoff run signoff/bcjr_top_eco.toml --early $(BUILD)/eco/layout.def --out $(CI_OUT)/eco_early
 
 test-checks: scan-shift four-state
 	LEVEL=tile DEF=$(BUILD)/tile/7_dpl.def openroad -exit -no_init -no_splash checks/check_floorplan.tcl
@@ -359,7 +365,7 @@ test-checks: scan-shift four-state
 	    openroad -exit -no_init -no_splash checks/flat_utilization.tcl
 	python3 checks/vt_mix.py tile=$(BUILD)/tile/final.def top=$(BUILD)/top/7_dpl.def
 
-test-equiv: equiv
+test-equiv: equiv equiv-eco
 
 # The pictures of the top and the tile, from the last stage that wrote a DEF
 picture:
@@ -381,4 +387,98 @@ bumps:
 	  tclsh flow/top/bump_sources.tcl; } > signoff/bcjr_top.bumps.toml
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(CI_OUT)
+	rm -rf $(BUILD)/tile $(BUILD)/top $(ECO_BUILD) $(CI_OUT)
+
+# ===============================================================
+# Metal revision ECO of the top
+# ===============================================================
+
+# Release 1.2 stays as built above. The ECO takes a copy of its sources
+# with the patches of eco/ applied, synthesizes that copy for the
+# equivalence check, and rewires spares in a copy of the routed top.
+ECO_BUILD   := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_rtl      = $(addprefix $(ECO_SOURCE)/,$(rtl.top))
+
+eco-source.out = $(ECO_BUILD)/source.patched
+eco-source.in  = $(rtl.top) tb/bcjr_tb.sv tb/bcjr_tb_pkg.sv $(ECO_PATCHES)
+eco-source.set =
+eco-source.cmd = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/ && \
+                 for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+                 touch $(ECO_BUILD)/source.patched
+$(eval $(call step_rule,eco-source,))
+
+synth-eco.out = $(ECO_BUILD)/1_synth.v
+synth-eco.in  = $(ECO_BUILD)/source.patched $(eco_rtl) tools/synth.tcl $(sdc.top) /opt/signoff/sdc.tcl
+synth-eco.set = $(TOOL_VERSIONS) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
+synth-eco.env = BUILD_DIR=$(REAL_BUILD)/eco SDC_FILE=$(CURDIR)/$(sdc.top) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB= \
+                NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
+synth-eco.cmd = $(call synthesize_copy,$(ECO_SOURCE),top,$(REAL_BUILD)/eco/1_synth.log,$(synth-eco.env)) && \
+                $(call synth_reference,bcjr_top,$(eco_rtl),bcjr_tile,$(ECO_BUILD)/reference.v,$(ECO_BUILD)/reference.log)
+$(eval $(call step_rule,synth-eco,eco-source))
+
+# The ECO opens a copy of the routed 1.2 top and writes layout.odb, with
+# its DEF, netlist and GDS, beside it.
+eco_env = LEVEL=top DESIGN=bcjr_top BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(sdc.top) \
+          NUM_THREADS=$(NUM_THREADS) $(tile_env.top) $(layout_hook_env.top)
+
+eco-layout.out = $(ECO_BUILD)/layout.odb
+eco-layout.in  = $(sort $(wildcard flow/eco/*.tcl)) $(call flow_helpers,top) $(sdc.top) /opt/signoff/sdc.tcl \
+                 $(BUILD)/top/12_final.odb $(tile_views.top) $(layout_hooks.top)
+eco-layout.set = $(TOOL_VERSIONS) $(eco_env)
+eco-layout.cmd = mkdir -p $(ECO_BUILD) && cp $(BUILD)/top/12_final.odb $(ECO_BUILD)/start.odb && \
+                 $(call layout_step,flow/eco/metal_revision.tcl,$(ECO_BUILD)/layout.log,$(eco_env))
+$(eval $(call step_rule,eco-layout,top-12_final))
+
+# Hand-off views of the ECO top, as for the levels
+design.eco     := bcjr_top
+sdc.eco        := $(sdc.top)
+view_stage.eco := layout
+tile_views.eco := $(tile_views.top)
+tile_lefs.eco  := $(tile_lefs.top)
+tile_gds.eco   := $(tile_gds.top)
+tile_env.eco   := $(tile_env.top)
+unmodelled.eco := $(unmodelled.top)
+$(eval $(call view_steps,eco))
+
+# Equivalence of the ECO netlist with the patched RTL
+equiv-eco-netlist.out = $(ECO_BUILD)/layout_netlist.v
+equiv-eco-netlist.in  = $(ECO_BUILD)/layout.odb
+equiv-eco-netlist.set = $(TOOL_VERSIONS)
+equiv-eco-netlist.cmd = $(call layout_netlist,$(ECO_BUILD)/layout.odb,$(ECO_BUILD)/layout_netlist.v,$(ECO_BUILD)/layout_netlist.v.log)
+$(eval $(call step_rule,equiv-eco-netlist,eco-layout))
+
+equiv-eco.dir = $(REAL_BUILD)/eco/equiv
+equiv-eco.out = $(ECO_BUILD)/equiv.pass
+equiv-eco.in  = $(ECO_BUILD)/layout_netlist.v $(ECO_BUILD)/reference.v $(ECO_BUILD)/1_synth.v $(EQUIVALENCE_FILES)
+equiv-eco.set = $(TOOL_VERSIONS) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
+equiv-eco.cmd = rm -rf $(equiv-eco.dir) && mkdir -p $(equiv-eco.dir)/in && \
+                cp $(ECO_BUILD)/reference.v $(ECO_BUILD)/reference.v.boxes $(equiv-eco.dir)/in/ && \
+                cp -r $(ECO_BUILD)/synth_stages $(equiv-eco.dir)/in/stages && \
+                $(call equivalence_netlist,bcjr_top,$(ECO_BUILD)/layout_netlist.v,$(equiv-eco.dir)/in/netlist.v) && \
+                $(call equivalence_job,$(equiv-eco.dir),bcjr_top,$(clocks.top),$(control.top)) && \
+                $(call equivalence,$(equiv-eco.dir),equiv.log) && \
+                touch $(equiv-eco.out)
+$(eval $(call step_rule,equiv-eco,equiv-eco-netlist synth-eco))
+
+.PHONY: eco
+eco: eco-layout views-eco equiv-eco
+
+# Sign-off of the ECO top and the own checks that apply to it, on its
+# sign-off run
+ECO_SIGNOFF := $(BUILD)/signoff/bcjr_top_eco
+
+.PHONY: eco-signoff eco-checks
+eco-signoff: eco
+	$(call signoff_run,signoff/bcjr_top_eco.toml) $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
+
+eco-checks:
+	TOP_DEF=$(ECO_BUILD)/layout.def TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef MIN_PCT=68 \
+	    openroad -exit -no_init -no_splash checks/flat_utilization.tcl
+	$(MAKE) -k timing-checks block-drop TIMING_BUILD=$(BUILD)/checks/eco_timing DROP_BUILD=$(BUILD)/checks/eco_block_drop \
+	    TIMING_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	    TIMING_TOP_SPEF='$$(ECO_SIGNOFF)/parasitics/$$(1).spef' DROP_TOP_RUN=$(ECO_SIGNOFF) \
+	    LOOP_TABLE=$(BUILD)/checks/eco_timing/loop_slack.rst
+	$(MAKE) port-budgets BUDGET_VIEWS=$(ECO_BUILD)/views TRIAL_BUILD=$(BUILD)/checks/eco_views

@@ -115,13 +115,15 @@ views-trial:
 
 # Worst slack of each port of the top's views at SS and FF, counted from
 # the register nearest the mean clock arrival, for the integration notes
+BUDGET_VIEWS ?= $(BUILD)/top/views
+
 .PHONY: port-budgets
 port-budgets:
 	@mkdir -p $(TRIAL_BUILD)
 	@for corner in SS FF; do \
 	    DESIGN=bcjr_top CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/bcjr_top.sdc \
-	      TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib NETLIST=$(BUILD)/top/views/bcjr_top.v \
-	      SPEF=$(BUILD)/top/views/bcjr_top.spef PORTS=$(TRIAL_BUILD)/budgets_$$corner.ports \
+	      TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib NETLIST=$(BUDGET_VIEWS)/bcjr_top.v \
+	      SPEF=$(BUDGET_VIEWS)/bcjr_top.spef PORTS=$(TRIAL_BUILD)/budgets_$$corner.ports \
 	      sta -no_init -no_splash -exit checks/views/port_budgets.tcl > $(TRIAL_BUILD)/budgets_$$corner.log 2>&1 \
 	      || { tail -5 $(TRIAL_BUILD)/budgets_$$corner.log; exit 1; }; \
 	    tail -1 $(TRIAL_BUILD)/budgets_$$corner.log; \

@@ -1,0 +1,151 @@
+include = ["signoff/bcjr_top.limits.toml", "signoff/bcjr_top.bumps.toml"]
+design  = "designs/bcjr_top_eco.json"
+
+[files]
+synth = "build/eco/1_synth.v"
+def   = "build/eco/final.def"
+gds   = "build/eco/views/bcjr_top.gds"
+
+# ===============================================================
+# Modes
+# ===============================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bcjr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bcjr_top.sdc"]
+
+# ===============================================================
+# Engine tile
+# ===============================================================
+
+[[macro]]
+name = "bcjr_tile"
+lef  = "build/tile/views/bcjr_tile.lef"
+gds  = "build/tile/views/bcjr_tile.gds"
+lib  = { SS = "build/tile/views/bcjr_tile_SS.lib", TT = "build/tile/views/bcjr_tile_TT.lib", FF = "build/tile/views/bcjr_tile_FF.lib" }
+
+# ===============================================================
+# Port budgets
+# ===============================================================
+
+# The scan ports carry no data in func, where scan_en holds every scan
+# multiplexer on its functional input; they take the budgets of the sample
+# and LLR ports, whose edges they share.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.280]
+output_ns = [0.0, 0.320]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ===============================================================
+# Scan
+# ===============================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the RTL ties the top's own scan outputs low; flops are swapped to scan flops and stitched in layout"
+
+# ===============================================================
+# Structure
+# ===============================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds bits 31:30 of the write data; the widest field, REF_LO, ends at bit 29"
+
+# ===============================================================
+# Crossings
+# ===============================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_tree.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous APB reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_cdc.request", "u_commit_cdc.ack", "u_commit_cdc.config_want", "u_snapshot_cdc.request", "u_snapshot_cdc.ack", "u_snapshot_cdc.core_alive"]
+reason = "four-phase request and acknowledge levels, the core's configuration request and its out-of-reset level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_commit_cdc.hold_ref", "u_commit_cdc.hold_shift", "u_commit_cdc.hold_enable"]
+reason = "holding register, loaded only while the commit handshake is idle; the core loads it on the rising edge of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_cdc.snap_seg_in", "u_snapshot_cdc.snap_seg_out", "u_snapshot_cdc.snap_seg_drop", "u_snapshot_cdc.snap_seg_abort", "u_snapshot_cdc.snap_collision", "u_snapshot_cdc.snap_fail"]
+reason = "counter snapshot and its fail flag, loaded only on the rising edge of the synchronized request; the APB side takes them once its synchronized acknowledge rises"
+
+# ===============================================================
+# Benches
+# ===============================================================
+
+# Counter reads cut by a core reset, swept over the reset's offset from the
+# read, at two apb_clk phases.
+[[extra_bench]]
+top      = "bcjr_reset_read_tb"
+files    = ["tests/benches/bcjr_reset_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ===============================================================
+# Power
+# ===============================================================
+
+[power]
+workload = "test=workload"
+
+# ===============================================================
+# Metal revision ECO
+# ===============================================================
+
+# Release 1.3 is release 1.2's routed top with three spares of the
+# control corner wired in ahead of one read data register. Every cell,
+# place and connection but theirs, and every layer from V3 up, must equal
+# the 1.2 layout that make builds. The ECO's wires lie on M1 to M3.
+[frozen]
+start  = "build/top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_0_nand2x1", "spare_0_invx1", "spare_0_ao22x1", "u_apb_regs.apb_prdata[12]$_SDFF_PP0_"]
+reason = "the three spares that make the INFO metal revision field change only their connections, and apb_prdata[12] takes its D from the last of them"
+
+# Three spares joined by three new nets, and five nets of the 1.2 layout
+# that lose or gain a pin
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
