@@ -58,3 +58,19 @@ power-breakdown-test:
 	@python3 $(POWER_SCRIPT) --level tile --expect-mw 6.288 $(POWER_CASES)/good.tsv > $(POWER_BUILD)/good.txt \
 	    || { echo "FAIL  good.tsv was rejected"; exit 1; }
 	@echo "PASS  good.tsv accepted: $$(tail -1 $(POWER_BUILD)/good.txt)"
+
+# ===============================================================
+# Enabled and disabled engine
+# ===============================================================
+
+# Both runs count u_tile[0] on the engines test, one in its 11-engine window
+# and one while every engine is disabled.
+POWER_ENGINE_RUNS := $(BUILD)/power_r23
+
+.PHONY: power-disabled
+power-disabled:
+	@mkdir -p $(POWER_BUILD) $(POWER_ENGINE_RUNS)
+	$(call signoff_run,signoff/bcjr_tile_enabled.toml) --only power -j 2 --out $(POWER_ENGINE_RUNS)/enabled
+	$(call signoff_run,signoff/bcjr_tile_disabled.toml) --only power -j 2 --out $(POWER_ENGINE_RUNS)/disabled
+	@$(call power_level,tile,$(POWER_ENGINE_RUNS)/enabled,bcjr_tile_enabled)
+	@$(call power_level,tile,$(POWER_ENGINE_RUNS)/disabled,bcjr_tile_disabled)

@@ -479,3 +479,120 @@ The tile drew 0.011 mW more, most of it in its tree, which is one level
 deeper in the smaller tile (153 buffers, where r17's had 147). The top drew
 0.36 mW less, 0.27 mW of it in the sample broadcast's repeaters along a
 street 18.1 um shorter.
+
+9 Enabled and disabled engine
+=============================
+
+The tile was measured on the engines test of the testbench, in run r21,
+once in the 11-engine throughput window with u_tile[0] enabled (1332.097 to
+2008.897 ns) and once in the test's opening, with every engine disabled
+(400.440 to 649.305 ns). Both sign-off runs passed the power check, and
+both calls of the script exited 0, each table within 0.000% of its run's
+power.
+
+.. code-block:: sh
+
+   make power-disabled
+
+The power of each unit is given in the following table, in mW at TT.
+
+=====================  =======  ========
+Unit                   Enabled  Disabled
+=====================  =======  ========
+u_input                0.011    0.001
+u_control              0.197    0.001
+u_sample_buffer        0.306    0.281
+u_alpha_buffer         0.378    0.029
+u_llr_buffer           0.159    0.026
+u_forward_branch       0.292    0.000
+u_backward_branch      0.286    0.000
+u_forward              0.137    0.001
+u_backward             0.131    0.001
+u_llr_unit             0.494    0.005
+u_clock_gate           0.022    0.002
+clock tree             0.681    0.335
+level's own registers  0.003    0.003
+spare cells            0.020    0.020
+repair cells           0.523    0.271
+logic, no unit name    2.345    0.022
+internal               3.631    0.614
+switching              2.326    0.346
+leakage                0.029    0.040
+total                  5.986    0.999
+=====================  =======  ========
+
+A disabled engine keeps 29 of the 153 clock buffers and the clock pins of
+all 77 clock gates toggling, 0.40 mW together. The sample buffer's stopped
+flops and the seg_data repeaters still follow the sample stream, 0.54 mW.
+The enabled engine's 5.986 mW is at its steady load, while the tile's
+sign-off figure of 4.983 mW is taken over the whole workload run. The
+disabled engine's output follows.
+
+.. code-block:: text
+
+   tile power from /work/main/build/power_r23/disabled/power/instances.tsv, 23422 instances
+
+   By unit
+   unit                    cells   internal  switching    leakage      total   share
+                                         mW         mW         mW         mW       %
+   u_input                     4      0.001      0.000      0.000      0.001     0.1
+   u_control                  68      0.000      0.000      0.001      0.001     0.1
+   u_sample_buffer           882      0.281      0.000      0.001      0.281    28.1
+   u_alpha_buffer           1147      0.027      0.000      0.001      0.029     2.9
+   u_llr_buffer              442      0.022      0.000      0.004      0.026     2.6
+   u_forward_branch           93      0.000      0.000      0.000      0.000     0.0
+   u_backward_branch          93      0.000      0.000      0.000      0.000     0.0
+   u_forward                  36      0.000      0.000      0.001      0.001     0.1
+   u_backward                 36      0.000      0.000      0.001      0.001     0.1
+   u_llr_unit                185      0.001      0.000      0.004      0.005     0.5
+   u_clock_gate                1      0.002      0.000      0.000      0.002     0.2
+   clock tree                153      0.148      0.187      0.001      0.335    33.6
+   level's own registers       2      0.003      0.000      0.000      0.003     0.3
+   spare cells               132      0.020      0.000      0.000      0.020     2.0
+   repair cells             1084      0.108      0.160      0.004      0.271    27.1
+   physical cells          12773      0.000      0.000      0.000      0.000     0.0
+   logic, no unit name      6291      0.000      0.000      0.022      0.022     2.2
+   unmatched                   0      0.000      0.000      0.000      0.000     0.0
+   total                   23422      0.614      0.346      0.040      0.999   100.0
+
+   By group
+   group                              cells   internal  switching    leakage      total   share
+                                                    mW         mW         mW         mW       %
+   clock cells                          230      0.209      0.187      0.003      0.399    39.9
+   registers, u_input                     4      0.001      0.000      0.000      0.001     0.1
+   registers, u_control                  68      0.000      0.000      0.001      0.001     0.1
+   registers, u_sample_buffer           872      0.272      0.000      0.000      0.272    27.2
+   registers, u_alpha_buffer           1116      0.000      0.000      0.000      0.000     0.0
+   registers, u_llr_buffer              409      0.000      0.000      0.003      0.003     0.3
+   registers, u_forward_branch           93      0.000      0.000      0.000      0.000     0.0
+   registers, u_backward_branch          93      0.000      0.000      0.000      0.000     0.0
+   registers, u_forward                  36      0.000      0.000      0.001      0.001     0.1
+   registers, u_backward                 36      0.000      0.000      0.001      0.001     0.1
+   registers, u_llr_unit                183      0.000      0.000      0.004      0.004     0.4
+   registers, level's own registers       2      0.003      0.000      0.000      0.003     0.3
+   registers, spare cells                12      0.020      0.000      0.000      0.020     2.0
+   combinational cells                 7495      0.108      0.160      0.026      0.293    29.3
+   physical cells                     12773      0.000      0.000      0.000      0.000     0.0
+   total                              23422      0.614      0.346      0.040      0.999   100.0
+   leakage, all cells                 23422                            0.040      0.040     4.0
+
+   Repair cells by source
+   source                             cells   internal  switching    leakage      total   share
+                                                    mW         mW         mW         mW       %
+   port seg_data[*]                     236      0.102      0.157      0.000      0.259    26.0
+   port seg_beat[*]                       6      0.005      0.002      0.000      0.006     0.6
+   port seg_tag[*]                       24      0.001      0.001      0.000      0.002     0.2
+   u_llr_buffer data_n_q                128      0.000      0.000      0.002      0.002     0.2
+   logic, no unit name                   67      0.000      0.000      0.001      0.001     0.1
+   u_llr_buffer tag_n_q                  14      0.000      0.000      0.000      0.000     0.0
+   u_forward metric                      59      0.000      0.000      0.000      0.000     0.0
+   u_llr_buffer g_pair.pair_value_q      27      0.000      0.000      0.000      0.000     0.0
+   u_llr_buffer valid_n_q                 2      0.000      0.000      0.000      0.000     0.0
+   port scan_en                         135      0.000      0.000      0.000      0.000     0.0
+   u_control forward_index_q              6      0.000      0.000      0.000      0.000     0.0
+   u_alpha_buffer g_entry.entry_q       176      0.000      0.000      0.000      0.000     0.0
+   other sources                        204      0.000      0.000      0.000      0.000     0.0
+   total                               1084      0.108      0.160      0.004      0.271    27.1
+
+   rows add up to the table's total of 0.999 mW
+   total is +0.000% off the expected 0.999 mW
