@@ -36,3 +36,22 @@ bcjr_top,setup_slack_ns,0.070684
 bcjr_top,synth_cells,3803
 bcjr_top,timed_endpoints,8366
 bcjr_top,wire_length_um,113317
+bcjr_top_eco,bench_segment_latency_cycles,92
+bcjr_top_eco,bench_symbols_per_cycle,8
+bcjr_top_eco,bench_symbols_per_cycle_11_engines,7.333
+bcjr_top_eco,bench_symbols_per_cycle_12_engines,8
+bcjr_top_eco,bench_symbols_per_cycle_8_engines,5.333
+bcjr_top_eco,bench_symbols_per_cycle_reenabled,8
+bcjr_top_eco,cell_area_um2,932.974
+bcjr_top_eco,core_area_um2,25889.2
+bcjr_top_eco,die_area_um2,36891.7
+bcjr_top_eco,excepted_endpoints,388
+bcjr_top_eco,exceptions,9
+bcjr_top_eco,hold_slack_ns,0.00931
+bcjr_top_eco,max_delays_ns,0.705
+bcjr_top_eco,period_ns,0.705
+bcjr_top_eco,power_mw,65.8519
+bcjr_top_eco,setup_slack_ns,0.070684
+bcjr_top_eco,synth_cells,3813
+bcjr_top_eco,timed_endpoints,8366
+bcjr_top_eco,wire_length_um,113392
