@@ -141,8 +141,8 @@ The findings are given in the following table.
    * - R23
      - The 74 buffer clock gates of a tile hang on core_clk, so their clock pins and the tree to them toggle in every cycle, also in a disabled engine. Release 1.1's disabled engine stopped all but two flops.
      - low
-     - None. At the workload every engine is busy, and a gate behind the engine gate would put a second gate into every buffer's clock path. A disabled engine's power was not measured.
-     - sign-off power at the workload (run r16)
+     - None in the RTL. A gate behind the engine gate would put a second gate into every buffer's clock path, and at the workload every engine is busy. A disabled engine draws 1.00 mW against an enabled engine's 5.99 mW at the 11-engine load (TT). Of that, 0.40 mW is the 29 clock buffers from core_clk and the clock pins of the engine gate, the 74 buffer gates and the LLR unit's two stage gates, and 0.54 mW is sample data reaching the stopped sample-buffer flops and the seg_data repeaters.
+     - sign-off power at the workload (run r16); sign-off power on bench run engines, u_tile[0] enabled and disabled (run r21, make power-disabled)
    * - R24
      - The clock gates take a sixth of the tile's cell area out, and release 1.1's outline is kept, so at release 1.2's freeze the flat utilization is 61.02% against the requirements' 68%.
      - medium
@@ -178,16 +178,28 @@ and samples. One segment was worked cycle by cycle to 92 cycles against 97.
 Twelve tiles leave their segments at cycles 4n + 89 to 4n + 92 at the ports
 with no gap or overlap, exactly 8 symbols per cycle.
 
-The release 1.2 units were also run side by side with release 1.1 in a
-testbench kept outside the repository, which compared every output of the
-top in every cycle and asserted that no buffer gate opens while its engine
-gate is closed. Over 84 random starts of 100,000 to 150,000 cycles in the
-two-state simulator and 4 runs from unknown state in the four-state
-simulator, with aborts beside another engine's beat 0, headers written next
-to a levels load, resets during buffer writes and during a commit, segments
-48 cycles apart on one engine and engines disabled in mid-segment, the
-outputs were equal and no gate opened on a closed engine. The same testbench
-failed on the levels loaded two cycles after the enables, on an output gate
-without its reset term and on an engine gate without the output valid term.
+The release 1.2 units were also run side by side with release 1.1 in the
+comparison testbench (tests/benches/bcjr_compare_tb.sv, make compare), which
+drives release 1.1 from commit 154a199 and release 1.2 with the same
+stimulus, compares every output port at every falling edge of either clock,
+and fails when a buffer clock gate of a release 1.2 tile is open while its
+engine gate is closed. In run r20, 84 random starts in the two-state
+simulator and 4 runs from unknown state in the four-state simulator, each of
+150,000 cycles, passed, with engines disabled in mid-segment, resets during
+buffer writes and with a commit pending, headers beside a levels load,
+aborts beside another engine's header and segments 48 cycles apart on one
+engine. A core reset entering during a commit load was reached in 23 of the
+88 runs. The same testbench failed on every seed with the levels loaded two
+cycles after the enables, with an output gate without its reset term and
+with an engine gate without the output valid term (make compare-faults).
+An earlier run of this comparison, over the same count of starts, was made
+with a bench that was not kept; the figures above are those of run r20.
 Gating checks, input slack and hold at the new bank inputs were left to the
 layouts' timing.
+
+The metal revision ECO of release 1.3 was run in the same testbench against
+release 1.2 (make compare-eco, 16 random starts of 150,000 cycles in run
+r20). Every output was equal in every cycle except INFO[15:12] in the 1,770
+cycles that completed an INFO read, where release 1.2 read 0 and the ECO
+copy 1. The comparison fails without the patch and with the field moved to
+INFO[19:16].

@@ -452,6 +452,25 @@ left off the scan chains. The spares are named spare_GROUP_CELL and their
 ties spare_GROUP_tie_K. A change that uses them alters the layout, so the
 views, netlist and GDS must then be written again and handed off together.
 
+9.3 Release 1.3
+---------------
+
+Release 1.3 adds the metal revision field INFO[15:12], which reads 1, where
+release 1.2 reads 0 (Murdochite-BCJR interface, section 5.2). Software tells
+the two releases apart by that field. The change uses spare_0_nand2x1,
+spare_0_invx1 and spare_0_ao22x1 of the top's control corner and changes M1,
+V1, M2, V2 and M3 alone. Nothing else at the boundary moved: the ports,
+pins, pin order, outline, placement, base layers, clock tree and every layer
+from V3 up equal release 1.2's, by sign-off's frozen check on the ECO top
+(run r22), and the tile is release 1.2's. The hand-off views of release 1.3
+are those of the ECO top, written again from its database by make eco into
+build/eco/views, with the tile's views of release 1.2. The port budgets of the ECO top's views (make eco-checks, run r22) equal
+release 1.2's on every sample, LLR, reset and clock port. The APB ports move
+by at most 0.85 ps of setup and 11.5 ps of hold at SS (0.33 and 3.9 ps at FF),
+since apb_paddr now also reaches apb_prdata[12] through the spares, and their
+least hold slack is 39.9 ps at SS and 12.6 ps at FF. The scan ports move by
+under 0.4 ps. The views trial was not run on these views.
+
 10 Loop-slack table
 ===================
 

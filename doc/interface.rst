@@ -164,7 +164,7 @@ the value last written, not the value in use.
 Offset  Name        Type  Reset             Fields
 ======  ==========  ====  ================  =============================================
 0x000   ID          RO    0x42434A52        identification
-0x004   INFO        RO    NUM_TILES         [3:0] number of engines
+0x004   INFO        RO    see below         [3:0] number of engines, [15:12] metal revision
 0x010   REF_LO      RW    see below         [5:0] level 0, [11:6] level 1, [17:12] level 2, [23:18] level 3, [29:24] level 4
 0x014   REF_HI      RW    see below         [5:0] level 5, [11:6] level 6
 0x018   SHIFT       RW    2                 [1:0] branch metric shift
@@ -177,6 +177,12 @@ Offset  Name        Type  Reset             Fields
 0x04C   SEG_ABORT   RO    0                 assigned segments that were broken
 0x050   COLLISION   RO    0                 cycles with two or more engines valid
 ======  ==========  ====  ================  =============================================
+
+INFO reads NUM_TILES in [3:0] and the metal revision in [15:12]. The metal
+revision tells apart layouts that differ only in their metal masks. It reads
+0 in release 1.2 and 1 in release 1.3, so INFO reads 0x0000000C and
+0x0000100C in the two releases as built. Nothing else at the ports or
+registers differs between them.
 
 The default levels are -27, -18, -9, 0, 9, 18 and 27 for levels 0 to 6. The
 counters are 32 bits wide, wrap, and are cleared only by the core reset.

@@ -2,7 +2,142 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with one metal-only change: INFO[15:12] holds a
+metal revision field, which reads 0 in release 1.2 and 1 in release 1.3
+(Murdochite-BCJR interface, section 5.2). Nothing else changes at any port,
+register or output. Release 1.2's RTL, testbench, constraints, flow and
+settings are as they were, so make builds release 1.2's databases of both
+levels first. The ECO then opens a copy of the routed 1.2 top and wires
+three spares of the control corner into it (run r22). The tile is not
+changed, and its 1.2 database, views and GDS serve the ECO top. The hand-off
+is the ECO top's build, build/eco/views, with the tile's views of
+build/tile/views.
+
+1.1 Change
+----------
+
+apb_prdata[12] takes the OR of its old next state and a local read of INFO.
+The read is the AND of three nets of the 1.2 layout: the register block out
+of reset, the read qualifier and the decode of apb_paddr == 0x004. The RTL
+and testbench changes stand as patches in eco/, which make applies to a
+copy under build/eco/source. The following table gives the spares used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Place (um)
+   * - NAND2 of the qualifier and the decode
+     - spare_0_nand2x1
+     - 18.14, 15.66
+   * - its inverse
+     - spare_0_invx1
+     - 18.79, 15.66
+   * - OR into the old next state (AO22, both A inputs on it)
+     - spare_0_ao22x1
+     - 18.95, 15.39
+
+Group 0 (south of the control corner) keeps its NOR2, XOR2 and flop, and
+groups 1 to 8 are whole, so 51 of the top's 54 spares are left: 8 each of
+NAND2, INV and AO22 and 9 each of NOR2, XOR2 and flop.
+
+1.2 Masks
+---------
+
+The new and rerouted wires lie on M1, M2 and M3, so five masks change: M1,
+V1, M2, V2 and M3. The base layers, the cells and their places, and every
+layer from V3 up are those of release 1.2, which sign-off's frozen check
+shows against the 1.2 DEF. Eight nets change: three new ones from the
+spares, the old next-state net of apb_prdata[12], the group's tie net, and
+the three source nets that gain a pin. Every other net of the top was held
+in place while the router ran.
+
+1.3 Before and after
+--------------------
+
+The release 1.2 figures are those of run r19, and the release 1.3 figures
+those of the ECO top's sign-off in run r22. The tile is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - top cell area, spares included
+     - 933.0 um2
+     - 932.97 um2 (0 cells added, removed, moved or resized)
+   * - nets rerouted
+     - none
+     - 8 (goal at most 8)
+   * - top setup at SS
+     - +70.7 ps
+     - +70.7 ps
+   * - top hold at FF
+     - +9.3 ps
+     - +9.3 ps
+   * - flat timing, func SS / FF hold
+     - +32.3 / +8.0 ps
+     - +32.3 / +8.0 ps
+   * - top drop VDD / VSS
+     - 0.96% / 1.44%
+     - 0.96% / 1.44%
+   * - block power at the workload
+     - 65.85 mW
+     - 65.85 mW
+
+The ECO top's own checks (make eco-checks) all passed in run r22: flat
+utilization 69.82% of the routed DEF, flat timing in func and shift at SS
+and FF (func +32.3 ps setup at SS, +8.0 ps hold at FF, shift +195.7 ps and
++9.3 ps), the gating checks, the loop-slack table at +36.5 ps or more,
+level skew of 5.9 ps at SS and 9.6 ps at FF at the worst tile, and the block
+drop at the tile cells of 1.10% on VDD and 1.12% on VSS, all as in release
+1.2.
+
+1.4 Sign-off verdicts
+---------------------
+
+The verdicts are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - signoff run --release
+   * - bcjr_tile
+     - SIGNOFF PASS, 27 passed (r22)
+     - not run for release 1.3
+   * - bcjr_top (release 1.2)
+     - SIGNOFF PASS, 29 passed (r19)
+     - SIGNOFF PASS, 30 passed (r19)
+   * - bcjr_top_eco
+     - SIGNOFF PASS, 30 passed (r22)
+     - not run
+
+1.5 Open items
+--------------
+
+- A whole make signoff from a clean checkout with --record, followed by
+  signoff run --release at the three configurations, has not been run for
+  release 1.3. The figures above come from a build of the ECO's commit in
+  a working tree, so release 1.3 is not yet recorded as released.
+- The views trial was not run on the ECO top's views. Their port budgets
+  were timed (integration notes, section 9.3).
+- A disabled engine draws 1.00 mW at TT against 5.99 mW for an enabled
+  one (run r21). It still clocks its 77 clock gates at their clock pins,
+  its two pin registers and its twelve spare flops, through 29 of the
+  tile's 153 clock buffers, and the broadcast sample data still reaches
+  its sample-buffer flops and the seg_data repeaters. Sign-off's block
+  figure still counts every tile at its workload power.
+- The open items of release 1.2 (section 2.3) stand, but for the power of
+  a disabled engine, which is now measured.
+
+2 Release 1.2
 =============
 
 Release 1.2 is the block as built by make signoff from a clean checkout of
@@ -17,7 +152,7 @@ drew 66.09 mW (run r17, commit e55ad06), where the flat utilization fell to
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-1.1 Changes since release 1.1
+2.1 Changes since release 1.1
 -----------------------------
 
 The changes are given in the following table.
@@ -69,7 +204,7 @@ The changes are given in the following table.
        catches top mutant 110, and make port-budgets for the port slacks of
        the integration notes.
 
-1.2 Sign-off verdicts
+2.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole run r19 and of the release runs on the same
@@ -88,7 +223,7 @@ build are given in the following table.
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - Mutant survivors: tile 96 shows only from a power-up state that the
@@ -105,7 +240,7 @@ build are given in the following table.
 - The outline differs from release 1.1's, so a chip floorplan made for
   release 1.1 must take the new outline, pins and bumps.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is the block as built by make signoff from a clean checkout of
@@ -115,7 +250,7 @@ bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-2.1 Changes since release 1.0
+3.1 Changes since release 1.0
 -----------------------------
 
 The changes are given in the following table.
@@ -159,7 +294,7 @@ The changes are given in the following table.
      - The annotation check resolves ports as well as pins, which removes
        the twelve "NULL not found" warnings.
 
-2.2 Sign-off verdicts
+3.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r13 and of the release runs on the same
@@ -181,7 +316,7 @@ build are given in the following table.
 The release runs add the record check, which compared each level's figures
 with runs/signoff.csv as the whole run recorded them, and passed.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - Mutant survivors: tile 101 shows only from a random power-up state, which
@@ -196,14 +331,14 @@ with runs/signoff.csv as the whole run recorded them, and passed.
 - The views must be timed with at least the block's 5% derates (integration
   notes, section 8).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
 commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
 signed off: both levels passed every sign-off check but the static IR drop.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the sources from which make rebuilds every view. None of
@@ -223,7 +358,7 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-3.2 Sign-off verdicts
+4.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
@@ -246,7 +381,7 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%

@@ -283,6 +283,26 @@ used.
      - 0
      - 0
      - 933.0
+   * - r22
+     - tile
+     - 13343ba
+     - sign-off, whole, in a working tree, release 1.2's tile under release 1.3
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r22
+     - top (ECO)
+     - 13343ba
+     - metal revision ECO on the routed 1.2 top, sign-off, whole, with --record
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
 
 2 Records
 =========
@@ -306,6 +326,9 @@ The records of the runs that decided something are the following.
 * r17 Whole sign-off of release 1.2
 * r18 Release 1.2 in an outline at 68% flat
 * r19 Whole sign-off of release 1.2 in its own outline
+* r20 Unit comparison bench, release 1.1 and the ECO against release 1.2
+* r21 Power of a disabled engine
+* r22 Metal revision ECO of the top
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)

@@ -6,12 +6,17 @@ module. It takes 16 six-bit samples per cycle of a 1.418 GHz core clock and
 returns two bit LLRs for each of 8 symbols per cycle. The block is twelve
 identical engine tiles (`bcjr_tile`) under a control top (`bcjr_top`) in ASAP7,
 hardened at both levels, 115,604 cells in all by sign-off's count (run r19).
+Release 1.3 is release 1.2 with one metal-only ECO: three spares of the
+control corner give INFO a metal revision field (INFO[15:12] reads 1), on M1
+to M3 alone (run r22).
 
 ![Routed top: two rows of six tiles, the street between them, the control
 corner at the south-west and the keep-out at the north-east](doc/images/bcjr_top.png)
 
 The pictures are the routed top and tile of run r19 (doc/images/bcjr_top.png
-and doc/images/bcjr_tile.png), drawn by `make picture`.
+and doc/images/bcjr_tile.png), drawn by `make picture`, and the ECO's region
+of the control corner with its rewired spares and nets highlighted
+(doc/images/eco_region.png, flow/eco/save_image.tcl).
 
 ## Targets and results
 
@@ -43,8 +48,27 @@ in brackets where release 1.2 changed it. Sign-off means the machine's
 | Timing views | no port more optimistic than the layout | every port at least 0.43 ps less slack than the layout at SS and FF | make views-trial |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS (26 passed), top PASS (29 passed) | whole runs |
 | Release | signoff run --release | tile PASS (27 passed), top PASS (30 passed), record checks passing | release runs |
+| Release 1.3 ECO | SIGNOFF PASS, nothing changed but the ECO's | ECO top PASS (30 passed), frozen 21 of 21 items, goals 8 of 8 (0 cells added, removed, moved or resized, 8 nets rerouted), masks M1, V1, M2, V2, M3 | ECO top sign-off, run r22 |
 
 ## Status
+
+Release 1.3, the metal revision ECO, ends SIGNOFF PASS (30 passed) in the
+whole sign-off of the ECO top, with setup +70.7 ps at SS, hold +9.3 ps at
+FF, drop 0.96% / 1.44% and 65.85 mW, the figures of release 1.2. Its
+figures come from run r22 on commit 13343ba, built in a working tree: the
+tile's whole sign-off (SIGNOFF PASS, 27 passed, the figures of run r19
+again) and the ECO top's whole sign-off with --record. The frozen check
+shows every cell, place and connection but the three spares' and
+apb_prdata[12]'s D pin, and every layer from V3 up, unchanged from release
+1.2's routed top; its goals hold (0 cells added, removed, moved or resized,
+8 nets rerouted, at most 8). Not yet run for release 1.3: one make signoff
+from a clean checkout with --record, signoff run --release at the three
+configurations, the whole sign-off of the 1.2 top in that same build, and
+the views trial on the ECO top's views. Release 1.3 is therefore not yet
+released. The notes are in doc/release_notes.rst, section 1.
+
+The rest of this section is release 1.2's.
+
 
 Release 1.2 **is signed off at both levels**. Both levels end SIGNOFF PASS
 in the whole sign-off of commit `9caffb6` and in `signoff run --release`,
@@ -73,10 +97,16 @@ and mutants checks at both levels, the layout flow at full size through GDS
 with a gate on the last stage, sign-off's early checks on each placed layout,
 the project's own checks and simulations, and the equivalence of the last
 netlists with the RTL (10 minutes 34 seconds in a clean clone of commit
-`0b2b18a`, with an empty HOME). `make signoff` rebuilds every level to GDS
-and runs the whole sign-off at both levels, the own checks, flat timing and
-the block's static drop at every tile cell (checks/README.rst), in 42
-minutes. `make power-breakdown` splits each level's sign-off power by unit
+`0b2b18a`, with an empty HOME). It also runs the ECO on the routed top, the
+ECO configuration's lock, design and bench checks and early checks, and the
+ECO netlist's equivalence with the patched RTL. `make signoff` rebuilds
+every level to GDS, then the ECO top, and runs the whole sign-off of the
+tile, the 1.2 top and the ECO top, the own checks, flat timing and the
+block's static drop at every tile cell (checks/README.rst), and the same
+own checks and port budgets on the ECO top (`make eco-checks`); release 1.2
+alone took 42 minutes. `make eco` builds the ECO top, its views and its
+equivalence, and `make compare` and `make compare-eco` run the unit
+comparison bench against release 1.1 and against the ECO copy. `make power-breakdown` splits each level's sign-off power by unit
 and cell group. `make views` builds
 the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/, and
 `make views-trial` reads them as a user would, and `make port-budgets`
@@ -96,9 +126,10 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | rtl/ | SystemVerilog of the tile, the top and the common wrappers |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and its check |
-| tests/ | golden segments and their generator, power tables for the breakdown's failure cases (cases/), a second top-level bench (benches/) |
+| tests/ | golden segments and their generator, power tables for the breakdown's failure cases (cases/), a second top-level bench and the unit comparison bench (benches/) |
+| eco/ | the metal revision ECO's RTL and testbench patches, which make applies to a copy |
 | constraints/ | SDC of each level, by mode |
-| flow/ | layout stages of each level and the shared scripts |
+| flow/ | layout stages of each level, the shared scripts and the ECO's script (flow/eco) |
 | tools/ | everything that names a tool: synthesis script, tool commands, hooks, equivalence job |
 | checks/ | the project's own checks, simulations, flat timing, drop breakdown, block drop, clock cells, power breakdown and views trial |
 | signoff/ | sign-off configurations, locked limits and open items |
