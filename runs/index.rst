@@ -347,4 +347,7 @@ bounded views, it took 11 minutes 56 seconds and exited 0. On commit e55ad06,
 release 1.2's first build in release 1.1's outline, .ci/run took 10 minutes 17 seconds in a clean clone
 with an empty HOME and exited 0, and on commit fc3df5d, with release 1.2's
 records, 10 minutes 45 seconds. On commit 0b2b18a, release 1.2 in its own
-outline with its records, it took 10 minutes 34 seconds and exited 0.
+outline with its records, it took 10 minutes 34 seconds and exited 0. On commit 38b7b60, with the
+metal revision ECO, its early checks, bench and equivalence added, it took 11
+minutes 24 seconds and exited 0, and the ECO's DEF in that clean clone was
+byte for byte the one of run r22.
