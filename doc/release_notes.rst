@@ -111,21 +111,22 @@ The verdicts are given in the following table.
      - signoff run --release
    * - bcjr_tile
      - SIGNOFF PASS, 27 passed (r22)
-     - not run for release 1.3
+     - SIGNOFF PASS, 27 passed, record 20 of 20 (r22)
    * - bcjr_top (release 1.2)
      - SIGNOFF PASS, 29 passed (r19)
      - SIGNOFF PASS, 30 passed (r19)
    * - bcjr_top_eco
      - SIGNOFF PASS, 30 passed (r22)
-     - not run
+     - SIGNOFF PASS, 31 passed, record 21 of 21 (r22)
 
 1.5 Open items
 --------------
 
-- A whole make signoff from a clean checkout with --record, followed by
-  signoff run --release at the three configurations, has not been run for
-  release 1.3. The figures above come from a build of the ECO's commit in
-  a working tree, so release 1.3 is not yet recorded as released.
+- A whole make signoff from a clean checkout, with --record, has not been
+  run for release 1.3. The figures above come from a build of commit
+  13343ba in a working tree, whose tile and ECO top also passed signoff
+  run --release on commit 3277c2a. The 1.2 top was not signed off again in
+  that build. Release 1.3 is therefore not yet released.
 - The views trial was not run on the ECO top's views. Their port budgets
   were timed (integration notes, section 9.3).
 - A disabled engine draws 1.00 mW at TT against 5.99 mW for an enabled

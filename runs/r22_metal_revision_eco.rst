@@ -191,6 +191,15 @@ mutants in the collector's beat count and the snapshot crossing, and two
 tile mutants (a clock gate enable held high and an inverted backward index
 bit). They were not worked through for this record.
 
+signoff run --release then ran on the same build, on commit 3277c2a with
+the record committed, each with its own --out:
+
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bcjr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 7 Own checks
 ============
 

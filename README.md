@@ -61,11 +61,12 @@ again) and the ECO top's whole sign-off with --record. The frozen check
 shows every cell, place and connection but the three spares' and
 apb_prdata[12]'s D pin, and every layer from V3 up, unchanged from release
 1.2's routed top; its goals hold (0 cells added, removed, moved or resized,
-8 nets rerouted, at most 8). Not yet run for release 1.3: one make signoff
-from a clean checkout with --record, signoff run --release at the three
-configurations, the whole sign-off of the 1.2 top in that same build, and
-the views trial on the ECO top's views. Release 1.3 is therefore not yet
-released. The notes are in doc/release_notes.rst, section 1.
+8 nets rerouted, at most 8). signoff run --release then passed on the same
+build at the tile (27 passed) and the ECO top (31 passed), with the record
+checks passing. Not yet run for release 1.3: one make signoff from a clean
+checkout with --record, the 1.2 top's whole and release runs in that same
+build, and the views trial on the ECO top's views. Release 1.3 is therefore
+not yet released. The notes are in doc/release_notes.rst, section 1.
 
 The rest of this section is release 1.2's.
 
