@@ -322,7 +322,7 @@ signoff: views equiv eco
 	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top_eco.toml) $(SIGNOFF_ARGS)
 	$(MAKE) test-checks
-	$(MAKE) -k timing-checks block-drop
+	$(MAKE) -k timing-checks block-drop views-trial
 	$(MAKE) eco-checks
 
 # The test command of CI: model, function, the flow at full size as far as it
@@ -482,3 +482,4 @@ eco-checks:
 	    TIMING_TOP_SPEF='$$(ECO_SIGNOFF)/parasitics/$$(1).spef' DROP_TOP_RUN=$(ECO_SIGNOFF) \
 	    LOOP_TABLE=$(BUILD)/checks/eco_timing/loop_slack.rst
 	$(MAKE) port-budgets BUDGET_VIEWS=$(ECO_BUILD)/views TRIAL_BUILD=$(BUILD)/checks/eco_views
+	$(MAKE) views-trial-eco

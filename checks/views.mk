@@ -15,14 +15,32 @@ trial_signoff_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(2)/layout/fina
 
 VIEWS_TILE_SIGNOFF_NETLIST ?= $(call trial_signoff_netlist,tile,bcjr_tile)
 VIEWS_TOP_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,top,bcjr_top)
+VIEWS_ECO_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,eco,bcjr_top_eco)
 
 trial_design.tile  := bcjr_tile
 trial_design.top   := bcjr_top
+trial_design.eco   := bcjr_top
+trial_level.tile   := tile
+trial_level.top    := top
+trial_level.eco    := top
+trial_work.tile    := $(TRIAL_BUILD)
+trial_work.top     := $(TRIAL_BUILD)
+trial_work.eco     := $(TRIAL_BUILD)/eco
 trial_signoff.tile  = $(VIEWS_TILE_SIGNOFF_NETLIST)
 trial_signoff.top   = $(VIEWS_TOP_SIGNOFF_NETLIST)
+trial_signoff.eco   = $(VIEWS_ECO_SIGNOFF_NETLIST)
 trial_lefs.tile    :=
 trial_lefs.top     := $(BUILD)/tile/views/bcjr_tile.lef
+trial_lefs.eco     := $(trial_lefs.top)
 trial_bumps.top    := signoff/bcjr_top.bumps.toml
+trial_bumps.eco    := $(trial_bumps.top)
+
+# The whole sign-off run of each level, whose netlist and parasitics the
+# timing views are held against. The ECO top is the top's design under a
+# sign-off configuration of its own.
+trial_run.tile     := $(BUILD)/signoff/bcjr_tile
+trial_run.top      := $(BUILD)/signoff/bcjr_top
+trial_run.eco      := $(BUILD)/signoff/bcjr_top_eco
 
 # ===============================================================
 # Runs
@@ -40,7 +58,7 @@ define trial_rules
 
 views-trial-$(1)-lef:
 	@echo "abstract of $(1), $(BUILD)/$(1)/views/$(trial_design.$(1)).lef"
-	@$$(call trial_run,$(1)_lef,LEVEL=$(1) LEF=$(BUILD)/$(1)/views/$(trial_design.$(1)).lef \
+	@$$(call trial_run,$(1)_lef,LEVEL=$(trial_level.$(1)) LEF=$(BUILD)/$(1)/views/$(trial_design.$(1)).lef \
 	    BUMPS=$(trial_bumps.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -exit -no_init -no_splash checks/views/lef_trial.tcl)
 
@@ -63,8 +81,9 @@ define trial_liberty_rule
 .PHONY: views-trial-$(1)-lib-$(2)
 views-trial-$(1)-lib-$(2):
 	@echo "timing view of $(1) at $(2), $(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib"
-	@$$(call trial_run,$(1)_lib_$(2),LEVEL=$(1) CORNER=$(2) LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib \
-	    WORK_DIR=$(TRIAL_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@mkdir -p $(trial_work.$(1))
+	@$$(call trial_run,$(1)_lib_$(2),LEVEL=$(trial_level.$(1)) CORNER=$(2) LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib \
+	    WORK_DIR=$(trial_work.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    sta -no_init -no_splash -exit checks/views/liberty_trial.tcl)
 endef
 
@@ -75,20 +94,23 @@ endef
 VIEWS_BOUND_PS ?= 2
 VIEWS_TILE_LIB_DIR ?= $(BUILD)/tile/views
 VIEWS_TOP_LIB_DIR  ?= $(BUILD)/top/views
+VIEWS_ECO_LIB_DIR  ?= $(BUILD)/eco/views
 trial_lib_dir.tile  = $(VIEWS_TILE_LIB_DIR)
 trial_lib_dir.top   = $(VIEWS_TOP_LIB_DIR)
+trial_lib_dir.eco   = $(VIEWS_ECO_LIB_DIR)
 trial_tile_env.tile :=
 trial_tile_env.top   = TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib
+trial_tile_env.eco   = $(trial_tile_env.top)
 
 # $(call trial_bound_rule,LEVEL,CORNER)
 define trial_bound_rule
 .PHONY: views-trial-$(1)-bound-$(2)
 views-trial-$(1)-bound-$(2):
-	@echo "timing view of $(1) at $(2), $$(trial_lib_dir.$(1)), against $(BUILD)/signoff/$(trial_design.$(1))"
+	@echo "timing view of $(1) at $(2), $$(trial_lib_dir.$(1)), against $(trial_run.$(1))"
 	@$$(call trial_run,$(1)_bound_$(2),{ rm -f $(TRIAL_BUILD)/$(1)_bound_$(2).*.ports && \
 	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
-	      NETLIST=$(BUILD)/signoff/$(trial_design.$(1))/layout/final.v \
-	      SPEF=$(BUILD)/signoff/$(trial_design.$(1))/parasitics/$(2).spef \
+	      NETLIST=$(trial_run.$(1))/layout/final.v \
+	      SPEF=$(trial_run.$(1))/parasitics/$(2).spef \
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports $$(trial_tile_env.$(1)) \
 	      sta -no_init -no_splash -exit flow/common/layout_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log 2>&1 && \
 	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
@@ -99,19 +121,32 @@ views-trial-$(1)-bound-$(2):
 	      --layout $(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports --view $(TRIAL_BUILD)/$(1)_bound_$(2).view.ports; })
 endef
 
-$(foreach level,tile top,$(eval $(call trial_rules,$(level))) \
+$(foreach level,tile top eco,$(eval $(call trial_rules,$(level))) \
     $(foreach corner,$(CORNERS),$(eval $(call trial_liberty_rule,$(level),$(corner)))) \
     $(foreach corner,SS FF,$(eval $(call trial_bound_rule,$(level),$(corner)))))
 
 # Every trial runs, and the target fails when one of them failed.
-TRIALS := $(foreach level,tile top,views-trial-$(level)-lef \
+trials = $(foreach level,$(1),views-trial-$(level)-lef \
               $(foreach corner,$(CORNERS),views-trial-$(level)-lib-$(corner)) \
               $(foreach corner,SS FF,views-trial-$(level)-bound-$(corner)) \
               views-trial-$(level)-netlist views-trial-$(level)-gds)
+TRIALS := $(call trials,tile top)
 
-.PHONY: views-trial
+.PHONY: views-trial views-trial-eco
 views-trial:
 	@$(MAKE) --no-print-directory -k $(TRIALS)
+
+# The ECO top's views: the same trials, and their boundary against the
+# release 1.2 top's views (abstract byte for byte; every timing view's
+# pins, directions and buses)
+views-trial-eco:
+	@$(MAKE) --no-print-directory -k $(call trials,eco) views-boundary-eco
+
+.PHONY: views-boundary-eco
+views-boundary-eco:
+	@echo "boundary of the ECO top's views, $(BUILD)/eco/views against $(BUILD)/top/views"
+	@$(call trial_run,eco_boundary,python3 checks/views/boundary_compare.py \
+	    --before $(BUILD)/top/views --after $(BUILD)/eco/views --design bcjr_top $(foreach corner,$(CORNERS),--corner $(corner)))
 
 # Worst slack of each port of the top's views at SS and FF, counted from
 # the register nearest the mean clock arrival, for the integration notes
