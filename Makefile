@@ -483,3 +483,4 @@ eco-checks:
 	    LOOP_TABLE=$(BUILD)/checks/eco_timing/loop_slack.rst
 	$(MAKE) port-budgets BUDGET_VIEWS=$(ECO_BUILD)/views TRIAL_BUILD=$(BUILD)/checks/eco_views
 	$(MAKE) views-trial-eco
+	$(MAKE) scan-shift-top four-state-top SIM_TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(BUILD)/checks/eco_sims
