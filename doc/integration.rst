@@ -12,6 +12,14 @@ SIGNOFF PASS in that run and at the release bars. Release 1.2 changes the
 block's outline, the tile's beat timing and the clock insertion, so its tile
 views and top go together (section 9).
 
+Release 1.3 is release 1.2 with the metal revision ECO (section 9.3). Its
+hand-off is the ECO top's views (build/eco/views) with the tile's views of
+release 1.2 (build/tile/views), as make signoff built them in a clean clone
+of commit 0755f48 (run r23), where the tile, the 1.2 top and the ECO top
+end SIGNOFF PASS in the whole run and at the release bars. Every figure of
+this document is the same in release 1.3, but where section 9.3 says
+otherwise.
+
 1 Pins
 ======
 
@@ -469,7 +477,13 @@ release 1.2's on every sample, LLR, reset and clock port. The APB ports move
 by at most 0.85 ps of setup and 11.5 ps of hold at SS (0.33 and 3.9 ps at FF),
 since apb_paddr now also reaches apb_prdata[12] through the spares, and their
 least hold slack is 39.9 ps at SS and 12.6 ps at FF. The scan ports move by
-under 0.4 ps. The views trial was not run on these views.
+under 0.4 ps. The clean build of run r23 gave the same budgets to the last
+digit. The views trial on these views (make views-trial-eco, run r23) passed
+every trial, and found the abstract byte for byte release 1.2's, every
+timing view's pins, directions and bus types equal to release 1.2's, and
+the netlist's ports equal. Nine input pins, apb_clk, apb_paddr[2] and [3],
+apb_pwdata[7], scan_en and scan_in[0] to [3], changed their capacitance by
+at most 0.0025 fF, from the coupling of the rerouted nets near them.
 
 10 Loop-slack table
 ===================

@@ -14,7 +14,9 @@ levels first. The ECO then opens a copy of the routed 1.2 top and wires
 three spares of the control corner into it (run r22). The tile is not
 changed, and its 1.2 database, views and GDS serve the ECO top. The hand-off
 is the ECO top's build, build/eco/views, with the tile's views of
-build/tile/views.
+build/tile/views. Release 1.3 is signed off: one make signoff from a clean
+checkout of commit 0755f48 (run r23) passed at the tile, the 1.2 top and
+the ECO top, and signoff run --release passed at all three (section 1.4).
 
 1.1 Change
 ----------
@@ -60,7 +62,8 @@ in place while the router ran.
 --------------------
 
 The release 1.2 figures are those of run r19, and the release 1.3 figures
-those of the ECO top's sign-off in run r22. The tile is the same in both.
+those of the ECO top's sign-off in run r22, which the clean build of run
+r23 repeated to the last digit. The tile is the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -90,18 +93,26 @@ those of the ECO top's sign-off in run r22. The tile is the same in both.
      - 65.85 mW
      - 65.85 mW
 
-The ECO top's own checks (make eco-checks) all passed in run r22: flat
+The ECO top's own checks (make eco-checks) all passed in runs r22 and r23: flat
 utilization 69.82% of the routed DEF, flat timing in func and shift at SS
 and FF (func +32.3 ps setup at SS, +8.0 ps hold at FF, shift +195.7 ps and
 +9.3 ps), the gating checks, the loop-slack table at +36.5 ps or more,
 level skew of 5.9 ps at SS and 9.6 ps at FF at the worst tile, and the block
 drop at the tile cells of 1.10% on VDD and 1.12% on VSS, all as in release
-1.2.
+1.2. In run r23 the views trial of the ECO top's views passed, and found
+their boundary equal to release 1.2's views (integration notes, section
+9.3), and the scan shift and four-state simulations of the ECO netlist
+passed.
 
 1.4 Sign-off verdicts
 ---------------------
 
-The verdicts are given in the following table.
+One make signoff from a clean checkout of commit 0755f48, with --record
+(run r23), rebuilt release 1.2's levels and the ECO top, ran the whole
+sign-off of all three configurations and the own checks, and exited 0; the
+record changed no figure. signoff run --release then ran on the same build
+at each, with its own --out. signoff/pending is empty. The verdicts are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -110,25 +121,25 @@ The verdicts are given in the following table.
      - Whole run
      - signoff run --release
    * - bcjr_tile
-     - SIGNOFF PASS, 27 passed (r22)
-     - SIGNOFF PASS, 27 passed, record 20 of 20 (r22)
+     - SIGNOFF PASS, 26 passed (r23); 27 passed with the record compared (r22)
+     - SIGNOFF PASS, 27 passed, record 20 of 20 (r23)
    * - bcjr_top (release 1.2)
-     - SIGNOFF PASS, 29 passed (r19)
-     - SIGNOFF PASS, 30 passed (r19)
+     - SIGNOFF PASS, 29 passed (r19, r23)
+     - SIGNOFF PASS, 30 passed, record 21 of 21 (r23)
    * - bcjr_top_eco
-     - SIGNOFF PASS, 30 passed (r22)
-     - SIGNOFF PASS, 31 passed, record 21 of 21 (r22)
+     - SIGNOFF PASS, 30 passed, frozen 21 of 21, goals 8 of 8 (r22, r23)
+     - SIGNOFF PASS, 31 passed, record 21 of 21 (r23)
+
+A whole run with --record writes the figures in place of comparing them,
+so its record check is not applicable; the release runs compare them.
 
 1.5 Open items
 --------------
 
-- A whole make signoff from a clean checkout, with --record, has not been
-  run for release 1.3. The figures above come from a build of commit
-  13343ba in a working tree, whose tile and ECO top also passed signoff
-  run --release on commit 3277c2a. The 1.2 top was not signed off again in
-  that build. Release 1.3 is therefore not yet released.
-- The views trial was not run on the ECO top's views. Their port budgets
-  were timed (integration notes, section 9.3).
+- The mutant survivors of release 1.2's top, 14, 24, 30, 99 and 103, and
+  110 at the release bars, stand in the ECO top under the same numbers,
+  with the outcomes given in Mutant survivors and their tests. None lies in
+  the APB register block that the ECO changes.
 - A disabled engine draws 1.00 mW at TT against 5.99 mW for an enabled
   one (run r21). It still clocks its 77 clock gates at their clock pins,
   its two pin registers and its twelve spare flops, through 29 of the

@@ -303,6 +303,36 @@ used.
      - 0
      - 0
      - 933.0
+   * - r23
+     - tile
+     - 0755f48
+     - sign-off, whole, from a clean checkout, release 1.3
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r23
+     - top
+     - 0755f48
+     - sign-off, whole, from a clean checkout, release 1.2's top
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r23
+     - top (ECO)
+     - 0755f48
+     - sign-off, whole, from a clean checkout, release 1.3
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
 
 2 Records
 =========
@@ -329,6 +359,7 @@ The records of the runs that decided something are the following.
 * r20 Unit comparison bench, release 1.1 and the ECO against release 1.2
 * r21 Power of a disabled engine
 * r22 Metal revision ECO of the top
+* r23 Whole sign-off of release 1.3 from a clean clone
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)

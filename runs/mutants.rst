@@ -51,6 +51,17 @@ r19    9caffb6  tile   build/signoff/bcjr_tile       PASS in the whole run, surv
 r19    9caffb6  top    build/signoff/bcjr_top        PASS in the whole run, survivors 14, 24,
                                                      30, 99 and 103, and at the release bars
                                                      110 as well
+r22    13343ba  ECO    build/signoff/bcjr_top_eco    PASS in the whole run, survivors 14, 24,
+                top                                  30, 99 and 103, and at the release bars
+                                                     (commit 3277c2a) 110 as well
+r23    0755f48  tile   build/signoff/bcjr_tile       PASS in the whole run from a clean clone,
+                                                     survivors 25, 96, 97 and 98
+r23    0755f48  top    build/signoff/bcjr_top        PASS in the whole run, survivors 14, 24,
+                                                     30, 99 and 103, and at the release bars
+                                                     110 as well
+r23    0755f48  ECO    build/signoff/bcjr_top_eco    PASS in the whole run, survivors 14, 24,
+                top                                  30, 99 and 103, and at the release bars
+                                                     110 as well
 =====  =======  =====  ============================  ==========================================
 
 Commit 97fe7fb, after run m4, gated the LLR unit's stages. The whole
@@ -58,6 +69,14 @@ sign-off of release 1.2 (run r17) drew the same mutants on that RTL and left
 the same survivors, and its release run, which leaves the second bench out,
 also left top 110. The whole sign-off of release 1.2 in its own outline
 (run r19) left the same survivors again, on the same RTL.
+
+The ECO top of release 1.3 (run r22) is signed off on a copy of the RTL
+with the metal revision patch, which changes only the INFO read term of the
+APB register block. Its whole run and its release run drew the same
+mutants under the same numbers, with the same lines and changes, and left
+the same survivors as the top of run r19, release bar 110 among them. None
+of them lies in the APB register block, so the outcomes of section 1.3
+stand for the ECO top as they are; no new test was written for it.
 
 The verdict lines of run m4 were these.
 

@@ -189,7 +189,10 @@ The mutants check drew its own mutants over the patched copy and passed at
 90.0% over all modules and 85.0% in control logic. Its survivors were top
 mutants in the collector's beat count and the snapshot crossing, and two
 tile mutants (a clock gate enable held high and an inverted backward index
-bit). They were not worked through for this record.
+bit). They were not worked through for this record. They are release 1.2's
+top survivors 14, 24, 30, 99 and 103 under the same numbers, whose outcomes
+Mutant survivors and their tests gives, and none lies in the APB register
+block that the patch changes.
 
 signoff run --release then ran on the same build, on commit 3277c2a with
 the record committed, each with its own --out:
@@ -226,4 +229,4 @@ The flat utilization is read from the ECO's routed DEF, with the clock tree
 and repair cells, so it stands above release 1.2's 69.58% of the placed top.
 Against make port-budgets on the 1.2 top's views of the same build, only the
 APB and scan ports moved (integration notes, section 9.3). The views trial
-was not run on the ECO top's views.
+was not run on the ECO top's views in this run; run r23 ran it.

@@ -23,9 +23,11 @@ of the control corner with its rewired spares and nets highlighted
 Every figure below comes from run r19, one `make signoff` from a clean
 checkout of commit `9caffb6` (release 1.2, RTL frozen at `97fe7fb`), with
 its sign-off record committed as `8dd1d92`, unless the row names another
-source (Murdochite-BCJR run records, in runs/). Release 1.1's figure follows
-in brackets where release 1.2 changed it. Sign-off means the machine's
-`signoff` command.
+source (Murdochite-BCJR run records, in runs/). Run r23, one `make signoff`
+from a clean checkout of commit `0755f48` (release 1.3), rebuilt the same
+layouts byte for byte and gave every figure of the table again, with the
+record unchanged. Release 1.1's figure follows in brackets where release
+1.2 changed it. Sign-off means the machine's `signoff` command.
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
@@ -46,27 +48,40 @@ in brackets where release 1.2 changed it. Sign-off means the machine's
 | Static IR drop, top | 2.0% per rail (share of 3%) | 0.96% VDD, 1.44% VSS | top sign-off |
 | Static IR drop, block | 3% per rail at every cell | 1.10% VDD, 1.12% VSS at the worst tile cell (0.92% / 0.89% solved as one network) | make block-drop |
 | Timing views | no port more optimistic than the layout | every port at least 0.43 ps less slack than the layout at SS and FF | make views-trial |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (26 passed), top PASS (29 passed) | whole runs |
-| Release | signoff run --release | tile PASS (27 passed), top PASS (30 passed), record checks passing | release runs |
-| Release 1.3 ECO | SIGNOFF PASS, nothing changed but the ECO's | ECO top PASS (30 passed), frozen 21 of 21 items, goals 8 of 8 (0 cells added, removed, moved or resized, 8 nets rerouted), masks M1, V1, M2, V2, M3 | ECO top sign-off, run r22 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (26 passed), top PASS (29 passed); the same in run r23 | whole runs |
+| Release | signoff run --release | tile PASS (27 passed), top PASS (30 passed), record checks passing; the same in run r23 | release runs |
+| Release 1.3 ECO | SIGNOFF PASS, nothing changed but the ECO's | ECO top PASS (30 passed) in the whole run, PASS (31 passed) at --release, frozen 21 of 21 items, goals 8 of 8 (0 cells added, removed, moved or resized, 8 nets rerouted), masks M1, V1, M2, V2, M3 | ECO top sign-off, runs r22 and r23 |
+| Release 1.3 boundary | nothing at the boundary moves but INFO | abstract byte for byte release 1.2's, every pin, direction and bus type equal, 9 pins' capacitance within 0.0025 fF; port budgets as release 1.2's but APB and scan ports (APB hold at least 39.9 ps SS, 12.6 ps FF) | make views-trial-eco and port budgets, run r23 |
 
 ## Status
 
-Release 1.3, the metal revision ECO, ends SIGNOFF PASS (30 passed) in the
-whole sign-off of the ECO top, with setup +70.7 ps at SS, hold +9.3 ps at
-FF, drop 0.96% / 1.44% and 65.85 mW, the figures of release 1.2. Its
-figures come from run r22 on commit 13343ba, built in a working tree: the
-tile's whole sign-off (SIGNOFF PASS, 27 passed, the figures of run r19
-again) and the ECO top's whole sign-off with --record. The frozen check
-shows every cell, place and connection but the three spares' and
-apb_prdata[12]'s D pin, and every layer from V3 up, unchanged from release
-1.2's routed top; its goals hold (0 cells added, removed, moved or resized,
-8 nets rerouted, at most 8). signoff run --release then passed on the same
-build at the tile (27 passed) and the ECO top (31 passed), with the record
-checks passing. Not yet run for release 1.3: one make signoff from a clean
-checkout with --record, the 1.2 top's whole and release runs in that same
-build, and the views trial on the ECO top's views. Release 1.3 is therefore
-not yet released. The notes are in doc/release_notes.rst, section 1.
+Release 1.3 **is signed off**. It is release 1.2 with the metal revision
+ECO: INFO[15:12] reads 1, built from three spares of the control corner on
+M1 to M3 alone. One `make signoff` from a clean checkout of commit
+`0755f48` (run r23, 70 minutes 25 seconds, exit 0) rebuilt release 1.2's
+levels and the ECO top and ended SIGNOFF PASS in the whole sign-off of the
+tile (26 passed), the 1.2 top (29 passed) and the ECO top (30 passed, with
+frozen 21 of 21 and goals 8 of 8 among them), with --record changing no
+figure. `signoff run --release` then passed on the same build at all three
+(tile 27, top 30, ECO top 31 passed), record checks passing, and
+signoff/pending is empty. The project's own checks of both levels and of
+the ECO top passed: flat timing, gating, the loop table, level skew, flat
+utilization, block drop, port budgets, the views trial of all three, and
+the ECO top's boundary against release 1.2's views.
+
+The hand-off of release 1.3 is the ECO top's build: build/eco/views
+(GDS, LEF, Liberty, netlist, SPEF, SDC, written by `make eco` from the ECO's
+database) with the tile's views of release 1.2 in build/tile/views. Its
+figures are the ECO top's sign-off of runs r22 and r23: setup +70.7 ps at
+SS, hold +9.3 ps at FF, drop 0.96% / 1.44%, 65.85 mW, die area 36,892 um2,
+all as in release 1.2; the rest of the table is release 1.2's and holds for
+it unchanged. The notes are in doc/release_notes.rst, section 1. The
+repository carries no release tag.
+
+Open for release 1.3, and listed in its notes: the mutant survivors of
+release 1.2's top stand in the ECO top under the same numbers, and the
+open items of release 1.2 below stand, but for a disabled engine's power,
+which is now measured (run r21: 5.99 mW enabled, 1.00 mW disabled, at TT).
 
 The rest of this section is release 1.2's.
 
@@ -102,10 +117,11 @@ netlists with the RTL (11 minutes 24 seconds in a clean clone of commit
 ECO configuration's lock, design and bench checks and early checks, and the
 ECO netlist's equivalence with the patched RTL. `make signoff` rebuilds
 every level to GDS, then the ECO top, and runs the whole sign-off of the
-tile, the 1.2 top and the ECO top, the own checks, flat timing and the
-block's static drop at every tile cell (checks/README.rst), and the same
-own checks and port budgets on the ECO top (`make eco-checks`); release 1.2
-alone took 42 minutes. `make eco` builds the ECO top, its views and its
+tile, the 1.2 top and the ECO top, the own checks, flat timing, the
+block's static drop at every tile cell and the views trial of both levels
+(checks/README.rst), and the same own checks, port budgets, views trial
+and simulations on the ECO top (`make eco-checks`); it took 70 minutes 25
+seconds in run r23 (release 1.2 alone took 42 minutes). `make eco` builds the ECO top, its views and its
 equivalence, and `make compare` and `make compare-eco` run the unit
 comparison bench against release 1.1 and against the ECO copy. `make power-breakdown` splits each level's sign-off power by unit
 and cell group. `make views` builds
