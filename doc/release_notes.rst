@@ -74,6 +74,12 @@ r23 repeated to the last digit. The tile is the same in both.
    * - top cell area, spares included
      - 933.0 um2
      - 932.97 um2 (0 cells added, removed, moved or resized)
+   * - top components in the routed DEF, fill and taps included
+     - 192,477
+     - 192,477 (run r23)
+   * - top nets in the routed DEF
+     - 7,916
+     - 7,919 (run r23): the three spares' outputs
    * - nets rerouted
      - none
      - 8 (goal at most 8)
