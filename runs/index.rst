@@ -381,4 +381,8 @@ records, 10 minutes 45 seconds. On commit 0b2b18a, release 1.2 in its own
 outline with its records, it took 10 minutes 34 seconds and exited 0. On commit 38b7b60, with the
 metal revision ECO, its early checks, bench and equivalence added, it took 11
 minutes 24 seconds and exited 0, and the ECO's DEF in that clean clone was
-byte for byte the one of run r22.
+byte for byte the one of run r22. On commit 45aafc4, whose make test is
+that of 38b7b60, it took 14 minutes 30 seconds alone on the machine and
+exited 0; its steps each took a quarter or so longer than on 38b7b60 (the
+top's mutants check 365 s against 285 s, the tile's 150 s against 122 s),
+which is the machine's speed on that day, not a change of the test.

@@ -113,7 +113,8 @@ and mutants checks at both levels, the layout flow at full size through GDS
 with a gate on the last stage, sign-off's early checks on each placed layout,
 the project's own checks and simulations, and the equivalence of the last
 netlists with the RTL (11 minutes 24 seconds in a clean clone of commit
-`38b7b60`, with an empty HOME). It also runs the ECO on the routed top, the
+`38b7b60`, with an empty HOME; 14 minutes 30 seconds for the same test on
+commit `45aafc4`, on a machine whose every step ran a quarter slower). It also runs the ECO on the routed top, the
 ECO configuration's lock, design and bench checks and early checks, and the
 ECO netlist's equivalence with the patched RTL. `make signoff` rebuilds
 every level to GDS, then the ECO top, and runs the whole sign-off of the
