@@ -29,8 +29,9 @@ each with its own --out.
 
 A first start of the same command in a clone without the locked limits
 beside it was stopped by hand during the top's sign-off: its tile run
-passed with the lock check not applicable ("there is no lock, so nothing
-was compared"), which leaves the lock unchecked. The run above replaces it.
+passed with the lock check not applicable, since no locked limits lay
+beside the clone, which leaves the lock unchecked. The run above replaces
+it.
 
 The clone's layouts equal those of run r22: the 1.2 top's routed DEF and
 the ECO's DEF are byte for byte those of the working-tree build of commit
