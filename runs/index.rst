@@ -385,4 +385,7 @@ byte for byte the one of run r22. On commit 45aafc4, whose make test is
 that of 38b7b60, it took 14 minutes 30 seconds alone on the machine and
 exited 0; its steps each took a quarter or so longer than on 38b7b60 (the
 top's mutants check 365 s against 285 s, the tile's 150 s against 122 s),
-which is the machine's speed on that day, not a change of the test.
+which is the machine's speed on that day, not a change of the test. On
+commit 479924b, whose make test is again that of 38b7b60, it took 13 minutes
+47 seconds and exited 0, and on commit 215148b, the same test, 11 minutes 13
+seconds alone on the machine, exit 0.

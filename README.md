@@ -112,11 +112,16 @@ It runs the reference model's check, sign-off's lock, design, bench, coverage
 and mutants checks at both levels, the layout flow at full size through GDS
 with a gate on the last stage, sign-off's early checks on each placed layout,
 the project's own checks and simulations, and the equivalence of the last
-netlists with the RTL (11 minutes 24 seconds in a clean clone of commit
-`38b7b60`, with an empty HOME; 14 minutes 30 seconds for the same test on
-commit `45aafc4`, on a machine whose every step ran a quarter slower). It also runs the ECO on the routed top, the
+netlists with the RTL (11 minutes 13 seconds in a clean clone of commit
+`215148b`, with an empty HOME, exit 0; the same test took from 11 minutes
+24 seconds to 14 minutes 30 seconds on earlier commits, with the machine's
+speed of the day). It also runs the ECO on the routed top, the
 ECO configuration's lock, design and bench checks and early checks, and the
-ECO netlist's equivalence with the patched RTL. `make signoff` rebuilds
+ECO netlist's equivalence with the patched RTL. In a clone with no locked
+limits beside it, as in CI, sign-off gives the lock check as not applicable
+at all three configurations, so that check is not made there; the sign-off
+runs of the records were made with the locked limits in place and passed it.
+`make signoff` rebuilds
 every level to GDS, then the ECO top, and runs the whole sign-off of the
 tile, the 1.2 top and the ECO top, the own checks, flat timing, the
 block's static drop at every tile cell and the views trial of both levels
