@@ -17,6 +17,8 @@ is the ECO top's build, build/eco/views, with the tile's views of
 build/tile/views. Release 1.3 is signed off: one make signoff from a clean
 checkout of commit 0755f48 (run r23) passed at the tile, the 1.2 top and
 the ECO top, and signoff run --release passed at all three (section 1.4).
+Run r24 repeated both from a clean checkout of commit f242f05, with the
+same verdicts and figures.
 
 1.1 Change
 ----------
@@ -127,14 +129,14 @@ given in the following table.
      - Whole run
      - signoff run --release
    * - bcjr_tile
-     - SIGNOFF PASS, 26 passed (r23); 27 passed with the record compared (r22)
-     - SIGNOFF PASS, 27 passed, record 20 of 20 (r23)
+     - SIGNOFF PASS, 26 passed (r23, r24); 27 passed with the record compared (r22)
+     - SIGNOFF PASS, 27 passed, record 20 of 20 (r23, r24)
    * - bcjr_top (release 1.2)
-     - SIGNOFF PASS, 29 passed (r19, r23)
-     - SIGNOFF PASS, 30 passed, record 21 of 21 (r23)
+     - SIGNOFF PASS, 29 passed (r19, r23, r24)
+     - SIGNOFF PASS, 30 passed, record 21 of 21 (r23, r24)
    * - bcjr_top_eco
-     - SIGNOFF PASS, 30 passed, frozen 21 of 21, goals 8 of 8 (r22, r23)
-     - SIGNOFF PASS, 31 passed, record 21 of 21 (r23)
+     - SIGNOFF PASS, 30 passed, frozen 21 of 21, goals 8 of 8 (r22, r23, r24)
+     - SIGNOFF PASS, 31 passed, record 21 of 21 (r23, r24)
 
 A whole run with --record writes the figures in place of comparing them,
 so its record check is not applicable; the release runs compare them.

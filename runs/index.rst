@@ -333,6 +333,36 @@ used.
      - 0
      - 0
      - 933.0
+   * - r24
+     - tile
+     - f242f05
+     - sign-off, whole, from a clean checkout, release 1.3 again
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r24
+     - top
+     - f242f05
+     - sign-off, whole, from a clean checkout, release 1.2's top again
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r24
+     - top (ECO)
+     - f242f05
+     - sign-off, whole, from a clean checkout, release 1.3 again
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
 
 2 Records
 =========
@@ -360,6 +390,7 @@ The records of the runs that decided something are the following.
 * r21 Power of a disabled engine
 * r22 Metal revision ECO of the top
 * r23 Whole sign-off of release 1.3 from a clean clone
+* r24 Whole sign-off of release 1.3 again, from a clean clone of f242f05
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
@@ -388,4 +419,5 @@ top's mutants check 365 s against 285 s, the tile's 150 s against 122 s),
 which is the machine's speed on that day, not a change of the test. On
 commit 479924b, whose make test is again that of 38b7b60, it took 13 minutes
 47 seconds and exited 0, and on commit 215148b, the same test, 11 minutes 13
-seconds alone on the machine, exit 0.
+seconds alone on the machine, exit 0. On commit f242f05 it took 14 minutes 34 seconds and
+exited 0, beside the release runs of run r24, so not alone on the machine.

@@ -26,7 +26,8 @@ its sign-off record committed as `8dd1d92`, unless the row names another
 source (Murdochite-BCJR run records, in runs/). Run r23, one `make signoff`
 from a clean checkout of commit `0755f48` (release 1.3), rebuilt the same
 layouts byte for byte and gave every figure of the table again, with the
-record unchanged. Release 1.1's figure follows in brackets where release
+record unchanged, and run r24 did the same from a clean checkout of
+commit `f242f05`. Release 1.1's figure follows in brackets where release
 1.2 changed it. Sign-off means the machine's `signoff` command.
 
 | Target | Requirement | Measured | From |
@@ -48,9 +49,9 @@ record unchanged. Release 1.1's figure follows in brackets where release
 | Static IR drop, top | 2.0% per rail (share of 3%) | 0.96% VDD, 1.44% VSS | top sign-off |
 | Static IR drop, block | 3% per rail at every cell | 1.10% VDD, 1.12% VSS at the worst tile cell (0.92% / 0.89% solved as one network) | make block-drop |
 | Timing views | no port more optimistic than the layout | every port at least 0.43 ps less slack than the layout at SS and FF | make views-trial |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (26 passed), top PASS (29 passed); the same in run r23 | whole runs |
-| Release | signoff run --release | tile PASS (27 passed), top PASS (30 passed), record checks passing; the same in run r23 | release runs |
-| Release 1.3 ECO | SIGNOFF PASS, nothing changed but the ECO's | ECO top PASS (30 passed) in the whole run, PASS (31 passed) at --release, frozen 21 of 21 items, goals 8 of 8 (0 cells added, removed, moved or resized, 8 nets rerouted), masks M1, V1, M2, V2, M3 | ECO top sign-off, runs r22 and r23 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (26 passed), top PASS (29 passed); the same in runs r23 and r24 | whole runs |
+| Release | signoff run --release | tile PASS (27 passed), top PASS (30 passed), record checks passing; the same in runs r23 and r24 | release runs |
+| Release 1.3 ECO | SIGNOFF PASS, nothing changed but the ECO's | ECO top PASS (30 passed) in the whole run, PASS (31 passed) at --release, frozen 21 of 21 items, goals 8 of 8 (0 cells added, removed, moved or resized, 8 nets rerouted), masks M1, V1, M2, V2, M3 | ECO top sign-off, runs r22, r23 and r24 |
 | Release 1.3 boundary | nothing at the boundary moves but INFO | abstract byte for byte release 1.2's, every pin, direction and bus type equal, 9 pins' capacitance within 0.0025 fF; port budgets as release 1.2's but APB and scan ports (APB hold at least 39.9 ps SS, 12.6 ps FF) | make views-trial-eco and port budgets, run r23 |
 
 ## Status
@@ -69,10 +70,16 @@ the ECO top passed: flat timing, gating, the loop table, level skew, flat
 utilization, block drop, port budgets, the views trial of all three, and
 the ECO top's boundary against release 1.2's views.
 
+Run r24 repeated all of it from a clean checkout of commit `f242f05`, whose
+make eco-checks also runs the scan shift and four-state simulations of the
+ECO netlist (69 minutes 30 seconds, exit 0): the same verdicts and passed
+counts in the whole run and at --release, every figure and routed DEF
+equal to run r23's, the record unchanged, and no own check failing.
+
 The hand-off of release 1.3 is the ECO top's build: build/eco/views
 (GDS, LEF, Liberty, netlist, SPEF, SDC, written by `make eco` from the ECO's
 database) with the tile's views of release 1.2 in build/tile/views. Its
-figures are the ECO top's sign-off of runs r22 and r23: setup +70.7 ps at
+figures are the ECO top's sign-off of runs r22, r23 and r24: setup +70.7 ps at
 SS, hold +9.3 ps at FF, drop 0.96% / 1.44%, 65.85 mW, die area 36,892 um2,
 all as in release 1.2; the rest of the table is release 1.2's and holds for
 it unchanged. The notes are in doc/release_notes.rst, section 1. The
@@ -127,7 +134,7 @@ tile, the 1.2 top and the ECO top, the own checks, flat timing, the
 block's static drop at every tile cell and the views trial of both levels
 (checks/README.rst), and the same own checks, port budgets, views trial
 and simulations on the ECO top (`make eco-checks`); it took 70 minutes 25
-seconds in run r23 (release 1.2 alone took 42 minutes). `make eco` builds the ECO top, its views and its
+seconds in run r23 and 69 minutes 30 seconds in run r24 (release 1.2 alone took 42 minutes). `make eco` builds the ECO top, its views and its
 equivalence, and `make compare` and `make compare-eco` run the unit
 comparison bench against release 1.1 and against the ECO copy. `make power-breakdown` splits each level's sign-off power by unit
 and cell group. `make views` builds
