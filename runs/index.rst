@@ -420,4 +420,7 @@ which is the machine's speed on that day, not a change of the test. On
 commit 479924b, whose make test is again that of 38b7b60, it took 13 minutes
 47 seconds and exited 0, and on commit 215148b, the same test, 11 minutes 13
 seconds alone on the machine, exit 0. On commit f242f05 it took 14 minutes 34 seconds and
-exited 0, beside the release runs of run r24, so not alone on the machine.
+exited 0, beside the release runs of run r24, so not alone on the machine,
+and on commit bb6cfb2, the same test, 14 minutes 14 seconds alone on the
+machine, exit 0 (the same test that took 11 minutes 13 seconds on
+215148b; the machine's speed varies from day to day, as on 45aafc4).
