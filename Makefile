@@ -16,6 +16,18 @@ EQUIV_BUDGET_S  ?= 3600
 # The tile is a black box in the top's synthesis unless its slow view is named.
 TILE_LIB        ?=
 
+# The functional core period in ps: 705 for release 1.2 and its ECO at
+# 1.418 GHz, 666 for speed grade 1500 (make g1500). The constraints, the flow
+# and the own checks read it from the environment, and every step's signature
+# holds it.
+CORE_PERIOD_PS  ?= 705
+export CORE_PERIOD_PS
+
+# Sign-off writes its runs under build/signoff whatever BUILD is. A grade's
+# runs carry its suffix (bcjr_tile_g1500), and its own checks read those.
+SIGNOFF_DIR     := $(CURDIR)/build/signoff
+GRADE_SUFFIX    ?=
+
 BUILD      := $(CURDIR)/build
 REAL_BUILD := $(or $(realpath $(BUILD)),$(BUILD))
 STAGES     := 2_floorplan 3_pdn 4_scan_swap 5_gpl 6_scan_stitch 7_dpl 8_cts 9_grt 10_drt 11_eco 12_final
@@ -27,6 +39,9 @@ SHELL := /bin/sh
 unexport SIGNOFF_MODE
 
 include tools/tools.mk
+
+# Settings that every step's signature holds beside its own
+STEP_SET := $(TOOL_VERSIONS) core period $(CORE_PERIOD_PS) ps
 include checks/sims.mk
 include checks/timing.mk
 include checks/views.mk
@@ -121,7 +136,7 @@ endef
 define synth_step
 synth-$(1).out = $(BUILD)/$(1)/1_synth.v
 synth-$(1).in  = $(rtl.$(1)) tools/synth.tcl $(sdc.$(1)) /opt/signoff/sdc.tcl $(2)
-synth-$(1).set = $(TOOL_VERSIONS) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
+synth-$(1).set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
 synth-$(1).env = BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(sdc.$(1)) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB="$(2)" \
                  NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
 synth-$(1).cmd = $(call synthesize,$(1),$(BUILD)/$(1)/1_synth.log,$$(synth-$(1).env)) && \
@@ -155,7 +170,7 @@ $(1)-$(2).input := $(BUILD)/$(1)/$(if $(filter 1_synth,$(3)),1_synth.v,$(3).odb)
 $(1)-$(2).out    = $(BUILD)/$(1)/$(2).odb
 $(1)-$(2).in     = flow/$(1)/$(2).tcl $(call flow_helpers,$(1)) $(sdc.$(1)) /opt/signoff/sdc.tcl \
                    $$($(1)-$(2).input) $(tile_views.$(1)) $(layout_hooks.$(1))
-$(1)-$(2).set    = $(TOOL_VERSIONS) $$(call stage_env,$(1),$(2))
+$(1)-$(2).set    = $(STEP_SET) $$(call stage_env,$(1),$(2))
 $(1)-$(2).cmd    = $(call layout_step,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log,$$(call stage_env,$(1),$(2)))
 $(call step_rule,$(1)-$(2),$(if $(filter 1_synth,$(3)),synth-$(1) $(4),$(1)-$(3)))
 endef
@@ -190,7 +205,7 @@ define view_steps
 views-$(1)-abstract.out = $(BUILD)/$(1)/views/$(design.$(1)).lef
 views-$(1)-abstract.in  = $(call flow_helpers,$(1)) $(sdc.$(1)) $(BUILD)/$(1)/$(view_stage.$(1)).odb \
                           $(BUILD)/$(1)/$(view_stage.$(1)).def $(tile_views.$(1))
-views-$(1)-abstract.set = $(TOOL_VERSIONS)
+views-$(1)-abstract.set = $(STEP_SET)
 views-$(1)-abstract.cmd = $(call layout_step,flow/common/write_views.tcl,$(BUILD)/$(1)/views/write_views.log,$(call view_env,$(1))) && \
                           { DESIGN=$(design.$(1)) VIEW_DIR=$(BUILD)/$(1)/views VIEW_DEF=$(BUILD)/$(1)/$(view_stage.$(1)).def \
                             BLOCK_LEFS="$(tile_lefs.$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -202,14 +217,14 @@ $(foreach corner,$(CORNERS),$(call liberty_step,$(1),$(corner))$(newline))
 
 views-$(1)-gds.out = $(BUILD)/$(1)/views/$(design.$(1)).gds
 views-$(1)-gds.in  = $(BUILD)/$(1)/$(view_stage.$(1)).def $(CELL_LEFS) $(CELL_GDS) $(tile_lefs.$(1)) $(tile_gds.$(1))
-views-$(1)-gds.set = $(TOOL_VERSIONS)
+views-$(1)-gds.set = $(STEP_SET)
 views-$(1)-gds.cmd = $(call klayout_tech,$(CELL_LEFS) $(tile_lefs.$(1)),$(BUILD)/$(1),$(BUILD)/$(1)/views/klayout.lyt) && \
                      $(call gds_merge,$(design.$(1)),$(BUILD)/$(1)/$(view_stage.$(1)).def,$(CELL_GDS) $(tile_gds.$(1)),$$(views-$(1)-gds.out),$(BUILD)/$(1)/views/klayout.lyt,$(BUILD)/$(1)/views/gds_merge.log)
 $(call step_rule,views-$(1)-gds,$(1)-$(view_stage.$(1)))
 
 .PHONY: views-$(1)
 views-$(1): views-$(1)-abstract $(foreach corner,$(CORNERS),views-$(1)-lib-$(corner)) views-$(1)-gds
-	cp $(sdc.$(1)) $(BUILD)/$(1)/views/$(design.$(1)).sdc
+	python3 flow/common/fixed_period_sdc.py $(sdc.$(1)) $(CORE_PERIOD_PS) $(BUILD)/$(1)/views/$(design.$(1)).sdc
 endef
 
 # The model's arcs are moved until no port has more slack in the view than
@@ -246,7 +261,7 @@ define liberty_step
 views-$(1)-lib-$(2).out = $(BUILD)/$(1)/views/$(design.$(1))_$(2).lib
 views-$(1)-lib-$(2).in  = $(call flow_helpers,$(1)) flow/common/bound_liberty.py $(sdc.$(1)) /opt/signoff/sdc.tcl $(BUILD)/$(1)/$(view_stage.$(1)).odb \
                           $(BUILD)/$(1)/views/$(design.$(1)).spef $(tile_views.$(1))
-views-$(1)-lib-$(2).set = $(TOOL_VERSIONS) $(call corner_libs,$(2)) $(VIEW_GUARD_PS)
+views-$(1)-lib-$(2).set = $(STEP_SET) $(call corner_libs,$(2)) $(VIEW_GUARD_PS)
 views-$(1)-lib-$(2).cmd = $(call layout_step,flow/common/write_liberty.tcl,$(BUILD)/$(1)/views/write_liberty_$(2).log, \
                               $(call view_env,$(1)) CORNER=$(2) SDC_NO_DRIVERS=1) && \
                           $(call view_bound,$(1),$(2))
@@ -275,7 +290,7 @@ views: views-tile views-top
 define layout_netlist_step
 equiv-$(1)-netlist.out = $(BUILD)/$(1)/$(EQUIV_STAGE)_netlist.v
 equiv-$(1)-netlist.in  = $(BUILD)/$(1)/$(EQUIV_STAGE).odb
-equiv-$(1)-netlist.set = $(TOOL_VERSIONS)
+equiv-$(1)-netlist.set = $(STEP_SET)
 equiv-$(1)-netlist.cmd = $(call layout_netlist,$(BUILD)/$(1)/$(EQUIV_STAGE).odb,$(BUILD)/$(1)/$(EQUIV_STAGE)_netlist.v,$(BUILD)/$(1)/$(EQUIV_STAGE)_netlist.v.log)
 $(call step_rule,equiv-$(1)-netlist,$(1)-$(EQUIV_STAGE))
 endef
@@ -290,7 +305,7 @@ equiv-$(1).dir = $(REAL_BUILD)/$(1)/equiv
 equiv-$(1).out = $(BUILD)/$(1)/equiv.pass
 equiv-$(1).in  = $(call equiv_netlist,$(1)) $(BUILD)/$(1)/reference.v $(BUILD)/$(1)/1_synth.v \
                  $(EQUIVALENCE_FILES)
-equiv-$(1).set = $(TOOL_VERSIONS) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
+equiv-$(1).set = $(STEP_SET) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
 equiv-$(1).cmd = rm -rf $$(equiv-$(1).dir) && mkdir -p $$(equiv-$(1).dir)/in && \
                  cp $(BUILD)/$(1)/reference.v $(BUILD)/$(1)/reference.v.boxes $$(equiv-$(1).dir)/in/ && \
                  cp -r $(BUILD)/$(1)/synth_stages $$(equiv-$(1).dir)/in/stages && \
@@ -411,7 +426,7 @@ $(eval $(call step_rule,eco-source,))
 
 synth-eco.out = $(ECO_BUILD)/1_synth.v
 synth-eco.in  = $(ECO_BUILD)/source.patched $(eco_rtl) tools/synth.tcl $(sdc.top) /opt/signoff/sdc.tcl
-synth-eco.set = $(TOOL_VERSIONS) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
+synth-eco.set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
 synth-eco.env = BUILD_DIR=$(REAL_BUILD)/eco SDC_FILE=$(CURDIR)/$(sdc.top) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB= \
                 NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
 synth-eco.cmd = $(call synthesize_copy,$(ECO_SOURCE),top,$(REAL_BUILD)/eco/1_synth.log,$(synth-eco.env)) && \
@@ -426,7 +441,7 @@ eco_env = LEVEL=top DESIGN=bcjr_top BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFO
 eco-layout.out = $(ECO_BUILD)/layout.odb
 eco-layout.in  = $(sort $(wildcard flow/eco/*.tcl)) $(call flow_helpers,top) $(sdc.top) /opt/signoff/sdc.tcl \
                  $(BUILD)/top/12_final.odb $(tile_views.top) $(layout_hooks.top)
-eco-layout.set = $(TOOL_VERSIONS) $(eco_env)
+eco-layout.set = $(STEP_SET) $(eco_env)
 eco-layout.cmd = mkdir -p $(ECO_BUILD) && cp $(BUILD)/top/12_final.odb $(ECO_BUILD)/start.odb && \
                  $(call layout_step,flow/eco/metal_revision.tcl,$(ECO_BUILD)/layout.log,$(eco_env))
 $(eval $(call step_rule,eco-layout,top-12_final))
@@ -445,14 +460,14 @@ $(eval $(call view_steps,eco))
 # Equivalence of the ECO netlist with the patched RTL
 equiv-eco-netlist.out = $(ECO_BUILD)/layout_netlist.v
 equiv-eco-netlist.in  = $(ECO_BUILD)/layout.odb
-equiv-eco-netlist.set = $(TOOL_VERSIONS)
+equiv-eco-netlist.set = $(STEP_SET)
 equiv-eco-netlist.cmd = $(call layout_netlist,$(ECO_BUILD)/layout.odb,$(ECO_BUILD)/layout_netlist.v,$(ECO_BUILD)/layout_netlist.v.log)
 $(eval $(call step_rule,equiv-eco-netlist,eco-layout))
 
 equiv-eco.dir = $(REAL_BUILD)/eco/equiv
 equiv-eco.out = $(ECO_BUILD)/equiv.pass
 equiv-eco.in  = $(ECO_BUILD)/layout_netlist.v $(ECO_BUILD)/reference.v $(ECO_BUILD)/1_synth.v $(EQUIVALENCE_FILES)
-equiv-eco.set = $(TOOL_VERSIONS) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
+equiv-eco.set = $(STEP_SET) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
 equiv-eco.cmd = rm -rf $(equiv-eco.dir) && mkdir -p $(equiv-eco.dir)/in && \
                 cp $(ECO_BUILD)/reference.v $(ECO_BUILD)/reference.v.boxes $(equiv-eco.dir)/in/ && \
                 cp -r $(ECO_BUILD)/synth_stages $(equiv-eco.dir)/in/stages && \
@@ -484,3 +499,28 @@ eco-checks:
 	$(MAKE) port-budgets BUDGET_VIEWS=$(ECO_BUILD)/views TRIAL_BUILD=$(BUILD)/checks/eco_views
 	$(MAKE) views-trial-eco
 	$(MAKE) scan-shift-top four-state-top SIM_TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(BUILD)/checks/eco_sims
+
+# ===============================================================
+# Speed grade 1500
+# ===============================================================
+
+# The grade is release 1.2's RTL and bench built again at a functional core
+# period of 666 ps (1.5 GHz), by the same steps into build/g1500, where the
+# grade's tile and top lie in tile/ and top/. The sub-make's own checks take
+# the grade's period from CORE_PERIOD_PS and its sign-off runs by the suffix.
+# make g1500 builds the grade alone for working runs.
+G1500_BUILD := $(CURDIR)/build/g1500
+g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
+
+.PHONY: g1500 g1500-signoff g1500-checks
+g1500:
+	$(g1500_make) views equiv
+
+g1500-signoff: g1500
+	$(call signoff_run,signoff/bcjr_tile_g1500.toml) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/bcjr_top_g1500.toml) $(SIGNOFF_ARGS)
+	$(MAKE) g1500-checks
+
+g1500-checks:
+	$(g1500_make) test-checks
+	$(g1500_make) -k timing-checks block-drop views-trial

@@ -27,7 +27,15 @@ set drivers [expr {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVER
 # Clock
 # ===============================================================
 
-set core_period [dict get {func 705 shift 10000} $mode]
+# The functional core period in ps is the grade's: 705 in release 1.2 at
+# 1.418 GHz, 666 in speed grade 1500. Each configuration's modes and the flow
+# give it as CORE_PERIOD_PS, 705 when none is given; make writes each grade's
+# hand-off SDC with the period fixed in the next line. Shift mode sets 10 ns.
+set func_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 705}]
+if {$func_period ni {705 666}} {
+    error "CORE_PERIOD_PS must be 705 or 666, not $func_period"
+}
+set core_period [dict get [list func $func_period shift 10000] $mode]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -80,20 +88,30 @@ set scan_inputs    [get_ports scan_in*]
 set scan_outputs   [get_ports scan_out*]
 set scan_enable    [get_ports scan_en]
 
+# The pin budgets of each grade, in ps after the clock: inputs arrive at the
+# pin by the first figure and outputs are taken at the second (specification,
+# section 8, and for the grade its derivation at 0.666 ns).
+#                                 input     output
+set pin_budgets [dict get {
+                      705       {450       555}
+                      666       {450       555}
+} $func_period]
+lassign $pin_budgets input_budget output_budget
+
 # The minimum delays are 0, so hold at the tile's pin registers is repaired
 # inside the tile and the top owes none on its way in.
 if {$mode eq "func"} {
     # Segment, configuration and LLR ports
-    set_input_delay  {*}$core -max 450 $segment_inputs
-    set_input_delay  {*}$core -min   0 $segment_inputs
-    set_output_delay {*}$core -max 555 $llr_outputs
-    set_output_delay {*}$core -min   0 $llr_outputs
+    set_input_delay  {*}$core -max $input_budget  $segment_inputs
+    set_input_delay  {*}$core -min 0              $segment_inputs
+    set_output_delay {*}$core -max $output_budget $llr_outputs
+    set_output_delay {*}$core -min 0              $llr_outputs
 
     # Scan chains, which cross to the neighbouring tile as the LLR ports do
-    set_input_delay  {*}$core -max 450 $scan_inputs
-    set_input_delay  {*}$core -min   0 $scan_inputs
-    set_output_delay {*}$core -max 555 $scan_outputs
-    set_output_delay {*}$core -min   0 $scan_outputs
+    set_input_delay  {*}$core -max $input_budget  $scan_inputs
+    set_input_delay  {*}$core -min 0              $scan_inputs
+    set_output_delay {*}$core -max $output_budget $scan_outputs
+    set_output_delay {*}$core -min 0              $scan_outputs
 
     # scan_en is static here; the flow times its tree from the clock edge.
     set_input_delay  {*}$core -max   0 $scan_enable

@@ -27,7 +27,17 @@ set drivers [expr {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVER
 # Clocks
 # ===============================================================
 
-set core_period [dict get {func 705 shift 10000} $mode]
+# The functional core period in ps is the grade's: 705 in release 1.2 at
+# 1.418 GHz, 666 in speed grade 1500. Each configuration's modes and the flow
+# give it as CORE_PERIOD_PS, 705 when none is given; make writes each grade's
+# hand-off SDC with the period fixed in the next line. Shift mode sets 10 ns
+# for the clock, and the reset and crossing bounds below take the functional
+# period in both modes.
+set func_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 705}]
+if {$func_period ni {705 666}} {
+    error "CORE_PERIOD_PS must be 705 or 666, not $func_period"
+}
+set core_period [dict get [list func $func_period shift 10000] $mode]
 set apb_period  10000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -144,14 +154,15 @@ set core_reset_stage [get_cells u_core_reset_tree.u_sync.first_stage*]
 set apb_reset_stage  [get_cells u_apb_reset_sync.first_stage*]
 
 # core_rst_n is asynchronous at the pin and enters only the first stage of its
-# two-flop synchronizer. The bound keeps the pin's wire within one core cycle,
-# and hold is cut because the second stage absorbs any arrival.
-set_max_delay 705 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
+# two-flop synchronizer. The bound keeps the pin's wire within one functional
+# core cycle in both modes, and hold is cut because the second stage absorbs
+# any arrival.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
 set_false_path -hold                    -from [get_ports core_rst_n] -to $core_reset_stage
 
 # apb_rst_n likewise enters only the first stage of its synchronizer, bounded
 # and with hold cut for the same reason.
-set_max_delay 705 -ignore_clock_latency -from [get_ports apb_rst_n]  -to $apb_reset_stage
+set_max_delay $func_period -ignore_clock_latency -from [get_ports apb_rst_n]  -to $apb_reset_stage
 set_false_path -hold                    -from [get_ports apb_rst_n]  -to $apb_reset_stage
 
 # ===============================================================
@@ -161,15 +172,17 @@ set_false_path -hold                    -from [get_ports apb_rst_n]  -to $apb_re
 # APB to core: the commit and snapshot requests enter two-flop synchronizers,
 # and the commit holding register is read by the core copy only after its
 # synchronized request rose, with the holder frozen until the handshake is
-# idle again. The clocks are asynchronous, so the bound of one core cycle
-# replaces the cycle check and keeps the holder's bits within one core edge of
-# each other; hold is cut because the handshake keeps the data still.
-set_max_delay 705 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+# idle again. The clocks are asynchronous, so the bound of one functional core
+# cycle, in both modes, replaces the cycle check and keeps the holder's bits
+# within one core edge of each other; hold is cut because the handshake keeps
+# the data still.
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 set_false_path -hold                    -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
 # Core to APB: the acknowledges, the configuration request level and the
 # core-alive flag enter two-flop synchronizers, and the counter snapshot and
 # its fail flag are read only once the synchronized acknowledge is high, after
-# they stopped changing. Bounded to one core cycle and hold cut as above.
-set_max_delay 705 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# they stopped changing. Bounded to one functional core cycle and hold cut as
+# above.
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_clocks apb_clk]
