@@ -480,6 +480,14 @@ $(eval $(call step_rule,equiv-eco,equiv-eco-netlist synth-eco))
 .PHONY: eco
 eco: eco-layout views-eco equiv-eco
 
+# The ECO region's picture for the documents, drawn from the ECO build
+# against the 1.2 top's DEF, as make picture draws from the last build
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) START_DEF=$(BUILD)/top/final.def \
+	    TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) klayout -z -nc -rx -r flow/eco/save_image.py
+	cp $(ECO_BUILD)/eco_region.png doc/images/eco_region.png
+
 # Sign-off of the ECO top and the own checks that apply to it, on its
 # sign-off run
 ECO_SIGNOFF := $(BUILD)/signoff/bcjr_top_eco

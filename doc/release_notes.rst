@@ -60,6 +60,20 @@ spares, the old next-state net of apb_prdata[12], the group's tie net, and
 the three source nets that gain a pin. Every other net of the top was held
 in place while the router ran.
 
+The following picture shows the region of the routed top that the ECO
+changed. Each of the eight nets is drawn in its own colour and named as
+the ECO's report names it, with wire that the ECO added drawn solid, wire
+kept from release 1.2 faint and removed wire as a dashed outline. The three
+spares are framed in white and the rest of group 0 is dashed. Group 0 is
+shown enlarged below the region, where every cell of the group is named
+with its master. make eco-picture draws the picture from the ECO build and
+the 1.2 top's DEF, so it is never edited by hand.
+
+.. figure:: images/eco_region.png
+   :width: 100%
+
+   Spares of group 0 and the nets changed by the metal revision ECO
+
 1.3 Before and after
 --------------------
 

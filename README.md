@@ -15,8 +15,9 @@ corner at the south-west and the keep-out at the north-east](doc/images/bcjr_top
 
 The pictures are the routed top and tile of run r19 (doc/images/bcjr_top.png
 and doc/images/bcjr_tile.png), drawn by `make picture`, and the ECO's region
-of the control corner with its rewired spares and nets highlighted
-(doc/images/eco_region.png, flow/eco/save_image.tcl).
+of the control corner (doc/images/eco_region.png), drawn by
+`make eco-picture` from the ECO build, with the three rewired spares and the
+eight changed nets named.
 
 ## Targets and results
 
