@@ -332,20 +332,23 @@ equiv: equiv-tile equiv-top
 # One sign-off run at a time: each takes most of the machine's memory.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: views equiv eco
+signoff: views equiv eco g1500
 	$(call signoff_run,signoff/bcjr_tile.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top_eco.toml) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/bcjr_tile_g1500.toml) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/bcjr_top_g1500.toml) $(SIGNOFF_ARGS)
 	$(MAKE) test-checks
 	$(MAKE) -k timing-checks block-drop views-trial
 	$(MAKE) eco-checks
+	$(MAKE) g1500-checks
 
 # The test command of CI: model, function, the flow at full size as far as it
 # goes, early sign-off on each placed layout, the own checks, equivalence.
 CI_OUT      := $(BUILD)/ci
 LAST_STAGES := 7_dpl 8_cts 9_grt 10_drt 11_eco 12_final
 
-test: test-model test-function test-flow test-early test-checks test-equiv
+test: test-model test-function test-flow test-early test-checks test-equiv test-g1500
 
 .PHONY: test-model test-function test-flow test-early test-checks test-equiv
 test-model:
@@ -359,9 +362,15 @@ test-function:
 	signoff run signoff/bcjr_top_eco.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/eco_function
 
 # A stage that fails stops the flow there; the gate then judges the last
-# stage reached, and fails the test.
+# stage reached, and fails the test. The grade's flow runs beside release
+# 1.2's, each on half the threads, with its log shown after both end.
+FLOW_THREADS := $(shell echo $$(( ($(NUM_THREADS) + 1) / 2 )))
+
 test-flow:
-	-$(MAKE) tile top
+	mkdir -p $(CI_OUT)
+	{ $(g1500_make) tile top NUM_THREADS=$(FLOW_THREADS) > $(CI_OUT)/flow_g1500.log 2>&1 || true; } & \
+	$(MAKE) tile top NUM_THREADS=$(FLOW_THREADS) || true; wait
+	@echo "speed grade 1500 flow, $(CI_OUT)/flow_g1500.log:"; tail -n 20 $(CI_OUT)/flow_g1500.log
 	python3 checks/flow_gate.py --level tile --stages $(LAST_STAGES)
 	python3 checks/flow_gate.py --level top --stages $(LAST_STAGES)
 	$(MAKE) eco-layout
@@ -382,14 +391,23 @@ test-checks: scan-shift four-state
 
 test-equiv: equiv equiv-eco
 
+# Speed grade 1500: the gate on its flow, early sign-off on each placed
+# level and the equivalence of its last netlists with the RTL
+test-g1500:
+	python3 checks/flow_gate.py --level tile --build build/g1500 --stages $(LAST_STAGES)
+	python3 checks/flow_gate.py --level top --build build/g1500 --stages $(LAST_STAGES)
+	signoff run signoff/bcjr_tile_g1500.toml --early $(G1500_BUILD)/tile/7_dpl.def --out $(CI_OUT)/tile_g1500_early
+	signoff run signoff/bcjr_top_g1500.toml --early $(G1500_BUILD)/top/7_dpl.def --out $(CI_OUT)/top_g1500_early
+	$(g1500_make) equiv
+
 # The pictures of the top and the tile, from the last stage that wrote a DEF
 picture:
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/top STAGE=$(PICTURE_STAGE) TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/top/save_image.tcl
-	convert $(BUILD)/top/$(PICTURE_STAGE).png -resize 900x doc/images/bcjr_top.png
+	convert $(BUILD)/top/$(PICTURE_STAGE).png -resize 900x doc/images/bcjr_top$(GRADE_SUFFIX).png
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/tile STAGE=$(PICTURE_STAGE) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/common/save_image.tcl
-	convert $(BUILD)/tile/$(PICTURE_STAGE).png -resize 600x doc/images/bcjr_tile.png
+	convert $(BUILD)/tile/$(PICTURE_STAGE).png -resize 600x doc/images/bcjr_tile$(GRADE_SUFFIX).png
 
 PICTURE_STAGE ?= final
 
@@ -402,7 +420,7 @@ bumps:
 	  tclsh flow/top/bump_sources.tcl; } > signoff/bcjr_top.bumps.toml
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(ECO_BUILD) $(CI_OUT)
+	rm -rf $(BUILD)/tile $(BUILD)/top $(ECO_BUILD) $(CI_OUT) $(BUILD)/g1500
 
 # ===============================================================
 # Metal revision ECO of the top
@@ -520,14 +538,23 @@ eco-checks:
 G1500_BUILD := $(CURDIR)/build/g1500
 g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
 
-.PHONY: g1500 g1500-signoff g1500-checks
-g1500:
+.PHONY: g1500 g1500-bench g1500-signoff g1500-checks g1500-picture
+g1500: g1500-bench
 	$(g1500_make) views equiv
+
+# The bench with its clock phase search widened, for the grade's
+# configurations (tests/benches/phase_bench.py says why)
+g1500-bench:
+	mkdir -p $(G1500_BUILD)/bench
+	python3 tests/benches/phase_bench.py tb/bcjr_tb.sv $(G1500_BUILD)/bench/bcjr_phase_tb.sv
 
 g1500-signoff: g1500
 	$(call signoff_run,signoff/bcjr_tile_g1500.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top_g1500.toml) $(SIGNOFF_ARGS)
 	$(MAKE) g1500-checks
+
+g1500-picture:
+	$(g1500_make) picture
 
 g1500-checks:
 	$(g1500_make) test-checks

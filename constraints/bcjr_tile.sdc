@@ -88,13 +88,14 @@ set scan_inputs    [get_ports scan_in*]
 set scan_outputs   [get_ports scan_out*]
 set scan_enable    [get_ports scan_en]
 
-# The pin budgets of each grade, in ps after the clock: inputs arrive at the
-# pin by the first figure and outputs are taken at the second (specification,
-# section 8, and for the grade its derivation at 0.666 ns).
-#                                 input     output
+# Pin budgets by grade, in ps after the clock: inputs arrive at the pin by
+# the first figure, and the second is the output delay. The split at 666 ps
+# was derived again from the grade's first placed top (specification,
+# section 8), and it keeps release 1.2's figures.
+#                     period    input     output
 set pin_budgets [dict get {
-                      705       {450       555}
-                      666       {450       555}
+                      705       {450      555}
+                      666       {450      555}
 } $func_period]
 lassign $pin_budgets input_budget output_budget
 

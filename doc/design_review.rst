@@ -10,7 +10,8 @@ shares and of the top's clock tree added R14 to R18. The units that release
 1.2 changed for power were reviewed against the specification before their
 layout, for resets, scan shift and an engine disabled in mid-segment, which
 added R19 to R23, and the outline derived again from that RTL added R24 and
-R25. The testbench runs named
+R25. The plan of speed grade 1500, release 1.2's RTL at 0.666 ns in release
+1.2's outline, added R26 to R29. The testbench runs named
 below are entries of the bench's plusargs list, and the layout runs are
 recorded under runs/.
 
@@ -153,6 +154,26 @@ The findings are given in the following table.
      - low
      - Each trunk takes the count of slowed stages that brings its own registers nearest the tiles' at the worse of SS and FF.
      - trunk trim report and level skew check on sign-off parasitics, integration notes' insertion table (runs r18 and r19)
+   * - R26
+     - The top's constraints bound core_rst_n, apb_rst_n and both clock crossings by a literal set_max_delay of 705 ps, and the grade's limits allow at most 0.666 ns, so the grade's sdc check fails. A bound taken from the period of each mode would be 10 ns in shift and fail again.
+     - high
+     - The constraints read the functional core period (CORE_PERIOD_PS, 705 ps when none is given, 666 ps in the grade's configurations and flow), and the four bounds take it in func and shift alike.
+     - sign-off sdc and constrained checks of bcjr_top_g1500 with 0.666 ns as the longest set_max_delay, and release 1.2's routed DEFs byte for byte those of run r24 (runs r27 and r28)
+   * - R27
+     - make copied the constraints into the hand-off views as they are, and the views trial timed core_clk at a literal 705 ps, so the grade's views would be timed 39 ps too easily and nothing would fail.
+     - medium
+     - make writes each grade's view SDC with its period fixed in it (flow/common/fixed_period_sdc.py), and every own check that times the block takes the period of the grade that it checks from CORE_PERIOD_PS.
+     - the grade's views trial at 666 ps, seen to fail on a view written at 705 ps (views trial notes), and make g1500-checks (run r28)
+   * - R28
+     - The tile has about 3% of area headroom in its fixed outline, while synthesis at a tighter period commonly adds 8% or more of cell area.
+     - medium
+     - Synthesis at 666 ps added 2.1% (1,650.6 against 1,616.1 um2), and the routed tile holds 2,031.4 um2 of cells (87.6% of its core) with 18.1% SLVT. No Vt, flop or placement change was needed.
+     - the grade's tile routed alone with no overflow and no router violation (run r25), and its sign-off (run r27)
+   * - R29
+     - The tile's pin budgets are absolute, so at 666 ps the tile's pin paths take the whole 39 ps while the street keeps its spare.
+     - medium
+     - The split was derived again from the grade's first placed top, where both sides of every boundary group were non-negative with release 1.2's budgets and the street kept +34 ps on the segment inputs and +59 ps on the LLR return. A split that gave the tile 10 and 19 ps more grew the top's hold repair and left global-route overflow in the street, so the grade keeps inputs at 450 ps and an output delay of 555 ps, written into the tile's constraints by period.
+     - flat timing of the grade at SS with each boundary group's tile and top sides (runs r25, r26 and r28)
    * - S1
      - A core reset shorter than an apb_clk period, or one at power-up while the APB request flop is still random, lets the core take an unstable holding register or reload the snapshot while the APB side samples it.
      - high

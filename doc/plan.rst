@@ -741,3 +741,118 @@ The changes took a sixth of the tile's cell area out, so release 1.2 takes
 a smaller outline, derived again from the frozen RTL at 68% flat (section
 8.2). The power target holds in both outlines: 66.09 mW in release 1.1's
 (run r17) and 65.85 mW in release 1.2's (run r19).
+
+12 Speed grade 1500
+===================
+
+12.1 Grade
+----------
+
+Speed grade 1500 is release 1.2's RTL and testbench, unchanged, built again
+for a lane of 120 GBd at 80 symbols per cycle, a core clock of 1.5 GHz. Its
+functional core period is 666 ps. Every cycle figure holds as in release
+1.2: 8 symbols per cycle, a segment latency of 92 cycles against 97, the
+tile's 48-cycle schedule and one trellis step per cycle, with no multicycle
+or false path on any loop. INFO reads as in release 1.2, with metal revision
+0, because the grade is a build of its own base layers. The grade takes the
+place of release 1.2 in the module's floorplan: the top's outline
+(270.864 x 136.2 um), pins, keep-out, bumps and layer use are release 1.2's,
+so the top's abstract is the same and only its timing views differ. The
+tile's outline is 38.448 x 62.1 um. Release 1.2 and release 1.3 stay the
+1.418 GHz hand-off and are built as before.
+
+The grade has two configurations of its own, which the following table
+gives. The clocks, modes and port prefixes keep their names.
+
+=====  ==================================  ==================
+Level  Configuration                       Build
+=====  ==================================  ==================
+tile   signoff/bcjr_tile_g1500.toml        build/g1500/tile
+top    signoff/bcjr_top_g1500.toml         build/g1500/top
+=====  ==================================  ==================
+
+12.2 Constraints
+----------------
+
+One set of constraints serves both grades. The functional core period is
+read from CORE_PERIOD_PS, which each configuration's modes and the flow
+give, and is 705 ps when none is given. Shift mode still sets core_clk to
+10 ns. The reset and crossing bounds of the top (set_max_delay on
+core_rst_n, apb_rst_n and both directions between core_clk and apb_clk)
+take the functional period in func and shift alike, 666 ps in the grade
+and 705 ps in release 1.2 (review finding R26). The port delays keep their
+absolute values (280 ps on the samples, 320 ps on the LLRs, 5 ns on APB),
+because the feeder, the channel to the decoder and the APB master are
+unchanged. make writes each grade's hand-off SDC with the period fixed in
+it, and every own check that times the block takes the period of the grade
+that it checks (R27).
+
+The following table gives the clocks of the grade.
+
+=========  ======================  =========  ====================
+Clock      func                    shift      Uncertainty (setup,
+                                              hold)
+=========  ======================  =========  ====================
+core_clk   666 ps                  10 ns      21 ps, 8 ps
+apb_clk    10 ns, asynchronous     10 ns      21 ps, 8 ps
+=========  ======================  =========  ====================
+
+A 10 ns apb_clk cycle is 15.0 core cycles at 1.5 GHz against 14.2 at
+1.418 GHz. The crossings keep their handshakes, and their latency in
+apb_clk cycles is unchanged.
+
+12.3 Budgets
+------------
+
+Run r19's figures at 705 ps, less the 39 ps that the period loses, gave the
+plan's budget: the loops at -2.5 ps, the tile at -9.2 ps and flat timing at
+-6.7 ps on release 1.2's layout. Release 1.2's tile slack of +29.8 ps is
+set by an input pin path (seg_data[87] into a beat register of the sample
+buffer), and +34.9 ps by an output pin path, so both would take the whole
+39 ps. The grade was therefore first synthesized at 666 ps and laid out with
+release 1.2's settings. Synthesis added 2.1% of cell area, and the routed
+tile holds 2,031.4 um2 of cells, 87.6% of its core of 2,319.7 um2, inside
+the routed band that ends near 88% (review finding R28). The loops then
+have +14.5 ps and flat timing +14.5 ps, so no Vt swap, flop master or
+placement change was needed (run r25).
+
+The split of the pin budgets between the tile and the street was derived
+again from the grade's first placed top (R29). With release 1.2's budgets
+(inputs at the pin by 450 ps, an output delay of 555 ps) the worst path
+through each group of tile pins has the following sides at SS (run r25).
+
+===================  ==========  ==============  ==============
+Boundary             Flat slack  Tile side       Top side
+===================  ==========  ==============  ==============
+segment inputs       +43.2 ps    about +9 ps     about +34 ps
+configuration        +78.2 ps    about +9 ps     about +69 ps
+LLR outputs          +63.7 ps    about +5 ps     about +59 ps
+===================  ==========  ==============  ==============
+
+The tile's output path is a flop and one output buffer, about 73 ps from
+the clock to the pin, and a tighter budget buys only the tile's own slack.
+A split of 440 ps and 536 ps, which gave the tile 10 and 19 ps more, grew
+the top's hold repair by about 40 to 160 buffers and left global-route
+overflow in the west street (run r26). The grade therefore keeps inputs at
+450 ps and an output delay of 555 ps, both sides of every group
+non-negative, and the tile's constraints give the split by period.
+
+Power rises with the clock, and with it the static drop. Their figures at
+the grade and the skew between levels are given in the release notes from
+the grade's sign-off runs.
+
+12.4 Bench at 666 ps
+--------------------
+
+The bench's reset_phase test repeats a minimum core reset in the same
+phase of apb_clk. It needs the count of core cycles after which the two
+clocks return to the same phase, and searches at most 4,000. At 705 ps that
+count is 2,000, and at 666 ps against 10 ns it is 5,000, so the bench stops
+itself at 666 ps with "bench cannot predict", a fault of the test and not
+of the design. The bench is locked and stays unchanged, so reset_phase
+stays a listed miss in the grade's sign-off, with the coverage and mutant
+checks that need every run of the bench to pass. A copy of the bench with
+the search widened to 10,000 cycles (tests/benches/phase_bench.py, written
+by make g1500) runs the same test at 666 ps as an extra bench of both grade
+configurations. Release 1.2's sign-off measures coverage and mutants on the
+same RTL and bench.

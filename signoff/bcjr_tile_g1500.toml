@@ -1,0 +1,75 @@
+include = "signoff/bcjr_tile_g1500.limits.toml"
+design  = "designs/bcjr_tile_g1500.json"
+
+[files]
+synth = "build/g1500/tile/1_synth.v"
+def   = "build/g1500/tile/final.def"
+gds   = "build/g1500/tile/views/bcjr_tile.gds"
+
+# ===============================================================
+# Modes
+# ===============================================================
+
+# The constraints take the grade's functional core period in every mode.
+[[mode]]
+name = "func"
+sdc  = ["constraints/bcjr_tile.sdc"]
+vars = { CORE_PERIOD_PS = "666" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bcjr_tile.sdc"]
+vars = { CORE_PERIOD_PS = "666" }
+
+# ===============================================================
+# Port budgets
+# ===============================================================
+
+# Inputs at the pin by 450 ps and an output delay of 555 ps, as derived
+# again at 0.666 ns (specification, section 8). The driver is a street
+# repeater, the load about 30 um of M4 and one gate of the collector.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ===============================================================
+# Scan
+# ===============================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitched in layout"
+
+# ===============================================================
+# Benches
+# ===============================================================
+
+# The bench's reset_phase test searches 4000 core cycles for the clocks'
+# common phase, which recurs after 5000 at 666 ps, so it stops itself there
+# and stays a listed miss. This copy of the bench, written by make g1500,
+# searches 10000 and runs the same test.
+[[extra_bench]]
+top      = "bcjr_phase_tb"
+files    = ["tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_phase_tb.sv"]
+plusargs = ["+test=reset_phase"]
+
+# ===============================================================
+# Power
+# ===============================================================
+
+[power]
+workload = "test=workload"
