@@ -132,13 +132,20 @@ endef
 # Synthesis
 # ===============================================================
 
+# The floorplan assigns the top's pins from its synthesized netlist, so the
+# top is synthesized at release 1.2's period in every grade. Its netlist,
+# and with it the abstract, then stays release 1.2's, and the layout's
+# repair works to the grade's period.
+synth_period.tile := $(CORE_PERIOD_PS)
+synth_period.top  := 705
+
 # $(call synth_step,LEVEL,TILE_LIB)
 define synth_step
 synth-$(1).out = $(BUILD)/$(1)/1_synth.v
 synth-$(1).in  = $(rtl.$(1)) tools/synth.tcl $(sdc.$(1)) /opt/signoff/sdc.tcl $(2)
-synth-$(1).set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
+synth-$(1).set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT) synthesis period $(synth_period.$(1)) ps
 synth-$(1).env = BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(sdc.$(1)) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB="$(2)" \
-                 NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
+                 NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT) CORE_PERIOD_PS=$(synth_period.$(1))
 synth-$(1).cmd = $(call synthesize,$(1),$(BUILD)/$(1)/1_synth.log,$$(synth-$(1).env)) && \
                  $(call synth_reference,$(design.$(1)),$(rtl.$(1)),$(boxes.$(1)),$(BUILD)/$(1)/reference.v,$(BUILD)/$(1)/reference.log)
 $(call step_rule,synth-$(1),)
@@ -508,7 +515,7 @@ eco-picture:
 
 # Sign-off of the ECO top and the own checks that apply to it, on its
 # sign-off run
-ECO_SIGNOFF := $(BUILD)/signoff/bcjr_top_eco
+ECO_SIGNOFF := $(SIGNOFF_DIR)/bcjr_top_eco
 
 .PHONY: eco-signoff eco-checks
 eco-signoff: eco
@@ -558,4 +565,5 @@ g1500-picture:
 
 g1500-checks:
 	$(g1500_make) test-checks
-	$(g1500_make) -k timing-checks block-drop views-trial
+	$(g1500_make) -k timing-checks block-drop views-trial port-budgets
+	$(MAKE) g1500-boundary

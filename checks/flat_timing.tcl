@@ -236,6 +236,30 @@ if {!$constraints_ok} {
   finish
 }
 
+# The grade's functional period. Shift mode clocks core_clk at 10 ns, and
+# the constraints take the functional period there for the reset and
+# crossing bounds alone.
+set period_ok [check period {
+  set period [setting CORE_PERIOD_PS]
+  if {![string is double -strict $period] || $period <= 0} {
+    error "CORE_PERIOD_PS is $period, not a period in ps"
+  }
+  set core_clock [get_clocks -quiet core_clk]
+  if {$core_clock eq ""} {
+    error "no clock core_clk in [relative $sdc_file]"
+  }
+  set clock_period [get_property $core_clock period]
+  if {$mode eq "func"} {
+    list [expr {abs($clock_period - $period) < 0.001}] \
+      [format "core_clk %g ps in func mode, CORE_PERIOD_PS %g ps" $clock_period $period]
+  } else {
+    list 1 [format "core_clk %g ps in shift mode, CORE_PERIOD_PS %g ps for the bounds" $clock_period $period]
+  }
+}]
+if {!$period_ok} {
+  finish
+}
+
 if {[info exists flat_load_only]} {
   return
 }
@@ -327,4 +351,353 @@ if {[info exists llr_slack(max)]} {
   puts [format "FIGURE flat_llr_return_slack_ns_%s_%s %.4f" $mode $corner [expr {$llr_slack(max) / 1000.0}]]
 }
 report_checks -through $llr_pins -to $east_registers -path_delay max -fields {slew capacitance fanout} -digits 1
+
+# ===============================================================
+# Tile pin budgets
+# ===============================================================
+
+# The tile's constraints run in an interpreter of their own, in which every
+# timing command but the port delays and the uncertainty does nothing, so
+# that their budgets and the ports under each are read at this period.
+set budgets_ok [check {tile budgets} {
+  set tile_sdc [setting TILE_SDC constraints/$tile_design.sdc]
+  if {![file readable $tile_sdc]} {
+    error "cannot read $tile_sdc"
+  }
+  set reader [interp create]
+  $reader eval {
+    proc unknown {args} {}
+    proc get_ports {patterns} {
+      return $patterns
+    }
+    proc set_clock_uncertainty {args} {
+      if {[lindex $args 0] eq "-setup"} {
+        set ::setup_uncertainty [lindex $args 1]
+      }
+    }
+    set port_delays {}
+    proc port_delay {direction words} {
+      set side ""
+      set values {}
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-max -min}} {
+          set side $word
+        } elseif {$word in {-clock -reference_pin}} {
+          incr index
+        } elseif {![string match -* $word] || [string is double -strict $word]} {
+          lappend values $word
+        }
+      }
+      if {$side eq "-max"} {
+        lappend ::port_delays [list $direction {*}$values]
+      }
+    }
+    proc set_input_delay {args} {
+      port_delay input $args
+    }
+    proc set_output_delay {args} {
+      port_delay output $args
+    }
+  }
+  set read_failed [catch {$reader eval [list source $tile_sdc]} message]
+  set settings {}
+  foreach name {func_period input_budget output_budget setup_uncertainty port_delays} {
+    if {!$read_failed && [$reader eval [list info exists ::$name]]} {
+      dict set settings $name [$reader eval [list set ::$name]]
+    }
+  }
+  interp delete $reader
+  if {$read_failed} {
+    error "[relative $tile_sdc]: $message"
+  }
+  foreach name {func_period input_budget output_budget setup_uncertainty} {
+    if {![dict exists $settings $name]} {
+      error "[relative $tile_sdc] sets no $name"
+    }
+  }
+  dict with settings {}
+  if {abs($func_period - $period) >= 0.001} {
+    error "[relative $tile_sdc] runs at $func_period ps, not at CORE_PERIOD_PS $period ps"
+  }
+
+  # Ports under each budget, the others (scan_en) left out
+  set budget_ports {inputs {} outputs {}}
+  foreach delay $port_delays {
+    lassign $delay direction value patterns
+    if {$direction eq "input" && $value == $input_budget} {
+      dict lappend budget_ports inputs {*}$patterns
+    } elseif {$direction eq "output" && $value == $output_budget} {
+      dict lappend budget_ports outputs {*}$patterns
+    }
+  }
+  if {[dict get $budget_ports inputs] eq {} || [dict get $budget_ports outputs] eq {}} {
+    error "no port under input_budget $input_budget or output_budget $output_budget in [relative $tile_sdc]"
+  }
+  list 1 [format "%s at %g ps: input_budget %g ps, output_budget %g ps, setup uncertainty %g ps" \
+    [relative $tile_sdc] $func_period $input_budget $output_budget $setup_uncertainty]
+}]
+if {!$budgets_ok} {
+  finish
+}
+
+# ===============================================================
+# Tile boundary
+# ===============================================================
+
+# Every core_clk path across a tile pin is cut at the time that the tile's
+# budget gives the pin, counted from the mean clock arrival at that tile's
+# own registers: an input is due input_budget after it, and an output must
+# leave output_budget and the setup uncertainty before the next edge. The
+# tile side is the slack that the tile's own constraints see, and the top
+# side is the rest of the flat slack. The pin is taken at its first cell
+# inside the tile, so the tile's short wire to the pin falls to the top.
+
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set clock_arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set level [lindex [split [get_full_name $pin] /] 0]
+  if {$level in $tile_names} {
+    dict lappend clock_arrivals $level \
+      [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# The tile whose output drives a tile input, straight or through the top's
+# buffers and inverters; empty for any other driver
+proc feeding_tile {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] ne "output"} {
+        continue
+      }
+      if {[get_property $other is_hierarchical]} {
+        return [lindex [split [get_full_name $other] /] 0]
+      }
+      set driver $other
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+# Cells inside the tile at each budgeted pin: an input's loads and an
+# output's driver. An input fed by another tile is a scan chain crossing,
+# which that tile's output covers.
+set boundary_ok [check {tile pins} {
+  set boundary {inputs {} outputs {}}
+  set crossings 0
+  set without {}
+  foreach tile $tile_names {
+    if {![dict exists $clock_arrivals $tile]} {
+      error "no register of $tile on core_clk"
+    }
+    foreach pin [get_pins -of_objects [get_cells [escaped $tile]]] {
+      set port [get_name $pin]
+      foreach group {inputs outputs} direction {input output} {
+        if {[get_property $pin direction] ne $direction} {
+          continue
+        }
+        set matched 0
+        foreach pattern [dict get $budget_ports $group] {
+          if {[string match $pattern $port]} {
+            set matched 1
+          }
+        }
+        if {!$matched} {
+          continue
+        }
+        if {$group eq "inputs" && [feeding_tile $pin] ne ""} {
+          incr crossings
+          continue
+        }
+        set cells {}
+        foreach inner [get_pins -quiet -of_objects [get_nets -quiet [escaped $tile]/$port]] {
+          if {![get_property $inner is_hierarchical] && [get_property $inner direction] eq $direction} {
+            lappend cells $inner
+          }
+        }
+        if {$cells eq {}} {
+          lappend without [get_full_name $pin]
+        }
+        foreach inner $cells {
+          dict lappend boundary $group [list $tile [get_full_name $pin] $inner]
+        }
+      }
+    }
+  }
+  if {$without ne {}} {
+    error "[llength $without] tile pins without a cell inside: [some $without]"
+  }
+  list 1 [format "%d input and %d output cell pins in %d tiles, %d scan inputs fed by another tile left to its outputs" \
+    [llength [dict get $boundary inputs]] [llength [dict get $boundary outputs]] [llength $tile_names] $crossings]
+}]
+if {!$boundary_ok} {
+  finish
+}
+
+# Half the spread between late and early clock arrival at a pin
+proc clock_spread {pin} {
+  expr {([get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# The clock path to a pin, from the clock port on, by pin names
+proc clock_pins {pin} {
+  set name [get_full_name $pin]
+  if {![info exists ::clock_paths($name)]} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL"} {
+      error "no clock arrival at $name"
+    }
+    set ::clock_paths($name) [lreverse [lmap step [$path pins] {get_full_name $step}]]
+  }
+  return $::clock_paths($name)
+}
+
+# Pessimism that the flat timing removes between a launching register in
+# the top and a tile's clock entry: the spread at their last common pin
+proc common_credit {launch entry} {
+  set key "$launch $entry"
+  if {![info exists ::common_credits($key)]} {
+    set launch_pin [get_pins -quiet $launch]
+    if {$launch_pin eq ""} {
+      error "no clock pin $launch"
+    }
+    set common ""
+    foreach first [clock_pins $launch_pin] second [clock_pins $entry] {
+      if {$first ne $second} {
+        break
+      }
+      set common $first
+    }
+    set common_pin [get_pins -quiet [escaped $common]]
+    set ::common_credits($key) [expr {$common_pin eq "" ? 0.0 : 2 * [clock_spread $common_pin]}]
+  }
+  return $::common_credits($key)
+}
+
+# Clock arrivals above a tile's clock pin count at their midway, as the
+# budgets' mean does, and those inside the tile as the flat timing has
+# them, as the tile's own sign-off sees them. A launching tile register's
+# arrival is taken less the spread at the tile's clock entry. A capturing
+# tile register's required time is taken with its early clock above the
+# entry moved to the midway and less the pessimism that the flat timing
+# removed above the entry. Each side's other part goes to the top.
+sta::find_requireds
+set boundary_file [file join $report_dir boundary_paths.rpt]
+file delete $boundary_file
+foreach tile $tile_names {
+  set values [dict get $clock_arrivals $tile]
+  set tile_mean($tile) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set tile_entry($tile) ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [escaped $tile]/core_clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      set tile_entry($tile) $pin
+    }
+  }
+}
+
+# Every core_clk arrival at the cell pins, launched by a rising edge;
+# other clocks have no budget at the tile.
+foreach group {inputs outputs} budget [list $input_budget $output_budget] {
+  set named {}
+  check "boundary $group" {
+    set worst [dict create tile {} top {}]
+    set untimed {}
+    foreach entry [dict get $boundary $group] {
+      lassign $entry tile tile_pin inner
+      if {$group eq "inputs"} {
+        set due [expr {$tile_mean($tile) + $budget}]
+      } else {
+        set due [expr {$period + $tile_mean($tile) - $budget - $setup_uncertainty}]
+      }
+      set timed 0
+      foreach vertex [$inner vertices] {
+        foreach transition {rise fall} {
+          set arrivals [$vertex path_iterator $transition max]
+          while {[$arrivals has_next]} {
+            set path [$arrivals next]
+            set tag [$path tag]
+            if {![regexp {^\S+ \S+ [v^]max core_clk \^ } $tag]} {
+              continue
+            }
+            set arrival [sta::time_sta_ui [$path arrival]]
+            set required [sta::time_sta_ui [$path required]]
+            if {abs($required) > 1e6} {
+              continue
+            }
+            set timed 1
+            if {$tile_entry($tile) eq ""} {
+              error "no clock entry inside $tile"
+            }
+            set shift [clock_spread $tile_entry($tile)]
+            if {$group eq "inputs"} {
+              if {[regexp { crpr_pin (\S+)} $tag -> launch] && $launch ne "null"} {
+                set shift [expr {$shift - [common_credit $launch $tile_entry($tile)]}]
+              }
+              set tile_slack [expr {$required + $shift - $due}]
+              set sides [list tile $tile_slack top [expr {$required - $arrival - $tile_slack}]]
+            } else {
+              set tile_slack [expr {$due - $arrival + $shift}]
+              set sides [list tile $tile_slack top [expr {$required - $arrival - $tile_slack}]]
+            }
+            dict for {side slack} $sides {
+              set last [dict get $worst $side]
+              if {$last eq {} || $slack < [lindex $last 0]} {
+                dict set worst $side [list $slack $tile_pin $inner]
+              }
+            }
+          }
+          $arrivals finish
+        }
+      }
+      if {!$timed} {
+        lappend untimed $tile_pin
+      }
+    }
+    if {[dict get $worst tile] eq {}} {
+      error "no core_clk path across [llength [dict get $boundary $group]] cell pins"
+    }
+
+    # The worst path through each side's worst cell pin, by name
+    dict for {side found} $worst {
+      lassign $found slack tile_pin inner
+      set path [lindex [find_timing_paths -through $inner -path_delay max] 0]
+      if {$path eq ""} {
+        error "no path through $tile_pin"
+      }
+      dict set named $side [format "%-9s %6.1f ps at %s, from %s to %s" "$side side" $slack $tile_pin \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -through $inner -path_delay max -fields {slew capacitance fanout} -digits 1 >> $boundary_file
+    }
+
+    set tile_slack [lindex [dict get $worst tile] 0]
+    set top_slack  [lindex [dict get $worst top] 0]
+    puts [format "FIGURE flat_boundary_tile_side_ns_%s_%s %.4f" $group $corner [expr {$tile_slack / 1000.0}]]
+    puts [format "FIGURE flat_boundary_top_side_ns_%s_%s %.4f" $group $corner [expr {$top_slack / 1000.0}]]
+    set detail [format "tile side %.1f ps, top side %.1f ps, budget %g ps" $tile_slack $top_slack $budget]
+    if {$untimed ne {}} {
+      append detail ", [llength $untimed] pins without a core_clk path ([some $untimed])"
+    }
+    list [expr {$tile_slack >= 0 && $top_slack >= 0}] $detail
+  }
+  dict for {side line} $named {
+    puts "      $line"
+  }
+}
+puts "paths in [relative $boundary_file]"
 finish

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------
 
 DROP_BUILD    := $(BUILD)/checks/block_drop
-DROP_TILE_RUN ?= $(BUILD)/signoff/bcjr_tile
-DROP_TOP_RUN  ?= $(BUILD)/signoff/bcjr_top
+DROP_TILE_RUN ?= $(SIGNOFF_DIR)/bcjr_tile$(GRADE_SUFFIX)
+DROP_TOP_RUN  ?= $(SIGNOFF_DIR)/bcjr_top$(GRADE_SUFFIX)
 DROP_THREADS  ?= 4
 DROP_ARGS     ?=
 
@@ -13,7 +13,8 @@ DROP_ARGS     ?=
 # ===============================================================
 
 # $(call drop_shapes,RUN_DIR,NAME)
-drop_shapes = ODB=$(1)/layout/final.odb SHAPES=$(DROP_BUILD)/$(2).shapes \
+drop_shapes = test -r $(1)/layout/final.odb || { echo "cannot read $(1)/layout/final.odb"; exit 1; }; \
+    ODB=$(1)/layout/final.odb SHAPES=$(DROP_BUILD)/$(2).shapes \
     openroad -exit -no_init -no_splash -threads $(DROP_THREADS) checks/ir/grid_shapes.tcl \
         > $(DROP_BUILD)/$(2).shapes.log 2>&1 || { cat $(DROP_BUILD)/$(2).shapes.log; exit 1; }
 

@@ -5,14 +5,14 @@
 # Both levels count their port budgets from the mean clock arrival at
 # their own registers, so a tile whose mean lies off the top's moves every
 # path across its pins by that much. The offset is held to the port
-# register rule of sign-off on ASAP7, the smaller of 5% of the 705 ps
-# period (35 ps) and 30 ps.
-set offset_limit_ps 30.0
-
+# register rule of sign-off on ASAP7, the smaller of 5% of the grade's
+# functional period and 30 ps.
 set clock_name      core_clk
 set mode            func
 set flat_load_only  1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
+
+set offset_limit_ps [expr {min(0.05 * $period, 30.0)}]
 
 # ===============================================================
 # Arrivals

@@ -111,10 +111,10 @@ puts $out $title
 puts $out [string repeat = [string length $title]]
 puts $out ""
 puts $out "The worst setup slack of each engine's forward and backward recursion"
-puts $out "loop comes from flat timing at $corner in $mode mode, with every tile's"
-puts $out "netlist and extracted parasitics linked into the top. A loop is the set"
-puts $out "of paths that start and end on one state register. The inputs are given"
-puts $out "in the following table[expr {$run_name eq "" ? "" : ", from run $run_name"}]."
+puts $out "loop comes from flat timing at $corner in $mode mode, with core_clk at"
+puts $out "$period ps and every tile's netlist and extracted parasitics linked into"
+puts $out "the top. A loop is the set of paths that start and end on one state"
+puts $out "register. The inputs are given in the following table[expr {$run_name eq "" ? "" : ", from run $run_name"}]."
 puts $out ""
 puts $out [rst_table $inputs]
 puts $out ""

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------
 
 POWER_BUILD     := $(BUILD)/power
-POWER_TILE_RUN  ?= $(BUILD)/signoff/bcjr_tile
-POWER_TOP_RUN   ?= $(BUILD)/signoff/bcjr_top
+POWER_TILE_RUN  ?= $(SIGNOFF_DIR)/bcjr_tile$(GRADE_SUFFIX)
+POWER_TOP_RUN   ?= $(SIGNOFF_DIR)/bcjr_top$(GRADE_SUFFIX)
 POWER_CASES     := tests/cases/power
 POWER_SCRIPT    := checks/power/breakdown.py
 

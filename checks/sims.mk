@@ -74,11 +74,12 @@ scan-shift: scan-shift-tile scan-shift-top
 # ===============================================================
 
 # The RTL instantiates the LVT clock gate, so its runs take the model in
-# checks/four_state. Netlist runs take the renamed kit cell.
+# checks/four_state. Netlist runs take the renamed kit cell. core_clk runs
+# at the grade's period.
 # $(call four_state,RUN_DIR,BENCH,SOURCES)
 four_state = rm -rf $(1) && mkdir -p $(1) && \
     printf '%s\n' checks/four_state/$(2).sv $(3) > $(1)/files.f && \
-    { $(call four_state_sim,$(1)/files.f,$(2),$(SIM_SEED)) > $(1)/sim.log 2>&1; \
+    { $(call four_state_sim,$(1)/files.f,$(2),$(SIM_SEED)) +core_period_ps=$(CORE_PERIOD_PS) > $(1)/sim.log 2>&1; \
       status=$$?; $(call sim_verdict,$(1)/sim.log,$$status); }
 
 RTL_CLOCK_GATE := checks/four_state/ICGx1_ASAP7_75t_L.v

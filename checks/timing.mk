@@ -2,20 +2,22 @@
 # timing.mk  flat timing, loop slack and level skew runs
 # ---------------------------------------------------------------
 
-TIMING_BUILD   := $(BUILD)/checks/timing
-TIMING_THREADS ?= 4
-TIMING_SDC     ?= constraints/bcjr_top.sdc
-LOOP_TABLE     ?= $(TIMING_BUILD)/loop_slack.rst
-LOOP_RUN       ?=
+TIMING_BUILD    := $(BUILD)/checks/timing
+TIMING_THREADS  ?= 4
+TIMING_SDC      ?= constraints/bcjr_top.sdc
+TIMING_TILE_SDC ?= constraints/bcjr_tile.sdc
+LOOP_TABLE      ?= $(TIMING_BUILD)/loop_slack.rst
+LOOP_RUN        ?=
 
 # ===============================================================
 # Inputs
 # ===============================================================
 
 # A level that sign-off has run whole is read from that run's netlist and
-# parasitics, and any other from its own flow.
+# parasitics, and any other from its own flow. A grade's runs carry its
+# suffix.
 # $(call timing_level,NAME,SIGNOFF_FILE,FLOW_FILE)
-timing_level = $(if $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(BUILD)/signoff/$(1)/$(2),$(3))
+timing_level = $(if $(wildcard $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/layout/final.v),$(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/$(2),$(3))
 
 TIMING_TOP_NETLIST  ?= $(call timing_level,bcjr_top,layout/final.v,$(BUILD)/top/final.v)
 TIMING_TILE_NETLIST ?= $(call timing_level,bcjr_tile,layout/final.v,$(BUILD)/tile/final.v)
@@ -32,10 +34,10 @@ timing_tile_spef = $(or $(TIMING_TILE_SPEF),$(call timing_level,bcjr_tile,parasi
 # ends, and the session's status is the target's.
 # $(call timing_run,SCRIPT,MODE,CORNER,NAME)
 timing_run = mkdir -p $(TIMING_BUILD) && \
-    { MODE=$(2) CORNER=$(3) NUM_THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+    { MODE=$(2) CORNER=$(3) CORE_PERIOD_PS=$(CORE_PERIOD_PS) NUM_THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
       TOP_NETLIST=$(TIMING_TOP_NETLIST) TILE_NETLIST=$(TIMING_TILE_NETLIST) \
       TOP_SPEF=$(call timing_top_spef,$(3)) TILE_SPEF=$(call timing_tile_spef,$(3)) \
-      SDC_FILE=$(TIMING_SDC) REPORT_DIR=$(TIMING_BUILD)/$(4) LOOP_TABLE=$(LOOP_TABLE) LOOP_RUN=$(LOOP_RUN) \
+      SDC_FILE=$(TIMING_SDC) TILE_SDC=$(TIMING_TILE_SDC) REPORT_DIR=$(TIMING_BUILD)/$(4) LOOP_TABLE=$(LOOP_TABLE) LOOP_RUN=$(LOOP_RUN) \
       sta -no_init -no_splash -exit $(1) > $(TIMING_BUILD)/$(4).log 2>&1; \
       status=$$?; cat $(TIMING_BUILD)/$(4).log; exit $$status; }
 

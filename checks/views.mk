@@ -10,11 +10,11 @@ PYTHON_EXE  ?= python3
 # ===============================================================
 
 # The netlist of a level's whole sign-off run, or else its flow's own
-# $(call trial_signoff_netlist,LEVEL,DESIGN)
-trial_signoff_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(2)/layout/final.v) $(BUILD)/$(1)/final.v)
+# $(call trial_signoff_netlist,LEVEL,RUN)
+trial_signoff_netlist = $(firstword $(wildcard $(SIGNOFF_DIR)/$(2)/layout/final.v) $(BUILD)/$(1)/final.v)
 
-VIEWS_TILE_SIGNOFF_NETLIST ?= $(call trial_signoff_netlist,tile,bcjr_tile)
-VIEWS_TOP_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,top,bcjr_top)
+VIEWS_TILE_SIGNOFF_NETLIST ?= $(call trial_signoff_netlist,tile,bcjr_tile$(GRADE_SUFFIX))
+VIEWS_TOP_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,top,bcjr_top$(GRADE_SUFFIX))
 VIEWS_ECO_SIGNOFF_NETLIST  ?= $(call trial_signoff_netlist,eco,bcjr_top_eco)
 
 trial_design.tile  := bcjr_tile
@@ -36,11 +36,11 @@ trial_bumps.top    := signoff/bcjr_top.bumps.toml
 trial_bumps.eco    := $(trial_bumps.top)
 
 # The whole sign-off run of each level, whose netlist and parasitics the
-# timing views are held against. The ECO top is the top's design under a
-# sign-off configuration of its own.
-trial_run.tile     := $(BUILD)/signoff/bcjr_tile
-trial_run.top      := $(BUILD)/signoff/bcjr_top
-trial_run.eco      := $(BUILD)/signoff/bcjr_top_eco
+# timing views are held against. A grade's runs carry its suffix. The ECO
+# top is the top's design under a sign-off configuration of its own.
+trial_run.tile     := $(SIGNOFF_DIR)/bcjr_tile$(GRADE_SUFFIX)
+trial_run.top      := $(SIGNOFF_DIR)/bcjr_top$(GRADE_SUFFIX)
+trial_run.eco      := $(SIGNOFF_DIR)/bcjr_top_eco
 
 # ===============================================================
 # Runs
@@ -54,7 +54,7 @@ trial_run = mkdir -p $(TRIAL_BUILD) && \
 
 # $(call trial_rules,LEVEL)
 define trial_rules
-.PHONY: views-trial-$(1)-lef views-trial-$(1)-netlist views-trial-$(1)-gds
+.PHONY: views-trial-$(1)-lef views-trial-$(1)-netlist views-trial-$(1)-gds views-trial-$(1)-sdc
 
 views-trial-$(1)-lef:
 	@echo "abstract of $(1), $(BUILD)/$(1)/views/$(trial_design.$(1)).lef"
@@ -74,6 +74,12 @@ views-trial-$(1)-gds:
 	@$$(call trial_run,$(1)_gds,$(PYTHON_EXE) checks/views/gds_trial.py --design $(trial_design.$(1)) \
 	    --gds $(BUILD)/$(1)/views/$(trial_design.$(1)).gds --lef $(BUILD)/$(1)/views/$(trial_design.$(1)).lef \
 	    --reference $(BUILD)/$(1)/final.gds)
+
+views-trial-$(1)-sdc:
+	@echo "constraints of $(1), $$(trial_sdc_dir.$(1))/$(trial_design.$(1)).sdc at $(CORE_PERIOD_PS) ps"
+	@$$(call trial_run,$(1)_sdc,LEVEL=$(trial_level.$(1)) SDC=$$(trial_sdc_dir.$(1))/$(trial_design.$(1)).sdc \
+	    NETLIST=$(BUILD)/$(1)/views/$(trial_design.$(1)).v $$(trial_tile_env.$(1)) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -no_splash -exit checks/views/sdc_trial.tcl)
 endef
 
 # $(call trial_liberty_rule,LEVEL,CORNER)
@@ -83,7 +89,7 @@ views-trial-$(1)-lib-$(2):
 	@echo "timing view of $(1) at $(2), $(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib"
 	@mkdir -p $(trial_work.$(1))
 	@$$(call trial_run,$(1)_lib_$(2),LEVEL=$(trial_level.$(1)) CORNER=$(2) LIB=$(BUILD)/$(1)/views/$(trial_design.$(1))_$(2).lib \
-	    WORK_DIR=$(trial_work.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CORE_PERIOD_PS=$(CORE_PERIOD_PS) WORK_DIR=$(trial_work.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    sta -no_init -no_splash -exit checks/views/liberty_trial.tcl)
 endef
 
@@ -102,21 +108,31 @@ trial_tile_env.tile :=
 trial_tile_env.top   = TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib
 trial_tile_env.eco   = $(trial_tile_env.top)
 
+# The hand-off constraints, read as a user reads them, without CORE_PERIOD_PS
+VIEWS_TILE_SDC_DIR ?= $(BUILD)/tile/views
+VIEWS_TOP_SDC_DIR  ?= $(BUILD)/top/views
+VIEWS_ECO_SDC_DIR  ?= $(BUILD)/eco/views
+trial_sdc_dir.tile  = $(VIEWS_TILE_SDC_DIR)
+trial_sdc_dir.top   = $(VIEWS_TOP_SDC_DIR)
+trial_sdc_dir.eco   = $(VIEWS_ECO_SDC_DIR)
+
 # $(call trial_bound_rule,LEVEL,CORNER)
 define trial_bound_rule
 .PHONY: views-trial-$(1)-bound-$(2)
 views-trial-$(1)-bound-$(2):
 	@echo "timing view of $(1) at $(2), $$(trial_lib_dir.$(1)), against $(trial_run.$(1))"
 	@$$(call trial_run,$(1)_bound_$(2),{ rm -f $(TRIAL_BUILD)/$(1)_bound_$(2).*.ports && \
-	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
-	      NETLIST=$(trial_run.$(1))/layout/final.v \
+	    { DESIGN=$(trial_design.$(1)) CORNER=$(2) CORE_PERIOD_PS=$(CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SDC_FILE=constraints/$(trial_design.$(1)).sdc NETLIST=$(trial_run.$(1))/layout/final.v \
 	      SPEF=$(trial_run.$(1))/parasitics/$(2).spef \
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports $$(trial_tile_env.$(1)) \
-	      sta -no_init -no_splash -exit flow/common/layout_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log 2>&1 && \
-	    DESIGN=$(trial_design.$(1)) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(trial_design.$(1)).sdc \
-	      VIEW_LIB=$$(trial_lib_dir.$(1))/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
+	      sta -no_init -no_splash -exit flow/common/layout_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log 2>&1 || \
+	      { tail -3 $(TRIAL_BUILD)/$(1)_bound_$(2).layout.log; false; }; } && \
+	    { DESIGN=$(trial_design.$(1)) CORNER=$(2) CORE_PERIOD_PS=$(CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SDC_FILE=constraints/$(trial_design.$(1)).sdc VIEW_LIB=$$(trial_lib_dir.$(1))/$(trial_design.$(1))_$(2).lib WORK_DIR=$(TRIAL_BUILD)/$(1)_bound \
 	      PORTS=$(TRIAL_BUILD)/$(1)_bound_$(2).view.ports \
-	      sta -no_init -no_splash -exit flow/common/view_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).view.log 2>&1 && \
+	      sta -no_init -no_splash -exit flow/common/view_ports.tcl > $(TRIAL_BUILD)/$(1)_bound_$(2).view.log 2>&1 || \
+	      { tail -3 $(TRIAL_BUILD)/$(1)_bound_$(2).view.log; false; }; } && \
 	    python3 flow/common/bound_liberty.py --check --guard $(VIEWS_BOUND_PS) $$(foreach port,$$(unmodelled.$(1)),--unmodelled $$(port)) \
 	      --layout $(TRIAL_BUILD)/$(1)_bound_$(2).layout.ports --view $(TRIAL_BUILD)/$(1)_bound_$(2).view.ports; })
 endef
@@ -129,7 +145,7 @@ $(foreach level,tile top eco,$(eval $(call trial_rules,$(level))) \
 trials = $(foreach level,$(1),views-trial-$(level)-lef \
               $(foreach corner,$(CORNERS),views-trial-$(level)-lib-$(corner)) \
               $(foreach corner,SS FF,views-trial-$(level)-bound-$(corner)) \
-              views-trial-$(level)-netlist views-trial-$(level)-gds)
+              views-trial-$(level)-netlist views-trial-$(level)-gds views-trial-$(level)-sdc)
 TRIALS := $(call trials,tile top)
 
 .PHONY: views-trial views-trial-eco
@@ -148,6 +164,20 @@ views-boundary-eco:
 	@$(call trial_run,eco_boundary,python3 checks/views/boundary_compare.py \
 	    --before $(BUILD)/top/views --after $(BUILD)/eco/views --design bcjr_top $(foreach corner,$(CORNERS),--corner $(corner)))
 
+# The grade's top against release 1.2's: the abstract byte for byte and
+# pin by pin, every timing view's bus types and pin directions, and the
+# netlist's ports. Capacitance is left out, because each layout sets its
+# own. Run from the release's make, not the grade's.
+RELEASE_TOP_VIEWS ?= $(CURDIR)/build/top/views
+GRADE_TOP_VIEWS   ?= $(CURDIR)/build/g1500/top/views
+
+.PHONY: g1500-boundary
+g1500-boundary:
+	@echo "boundary of the grade's top, $(GRADE_TOP_VIEWS) against $(RELEASE_TOP_VIEWS)"
+	@$(call trial_run,g1500_boundary,python3 checks/views/boundary_compare.py \
+	    --before $(RELEASE_TOP_VIEWS) --after $(GRADE_TOP_VIEWS) --design bcjr_top --no-capacitance --lef-pins \
+	    $(foreach corner,$(CORNERS),--corner $(corner)))
+
 # Worst slack of each port of the top's views at SS and FF, counted from
 # the register nearest the mean clock arrival, for the integration notes
 BUDGET_VIEWS ?= $(BUILD)/top/views
@@ -156,7 +186,8 @@ BUDGET_VIEWS ?= $(BUILD)/top/views
 port-budgets:
 	@mkdir -p $(TRIAL_BUILD)
 	@for corner in SS FF; do \
-	    DESIGN=bcjr_top CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/bcjr_top.sdc \
+	    DESIGN=bcjr_top CORNER=$$corner CORE_PERIOD_PS=$(CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SDC_FILE=$(CURDIR)/constraints/bcjr_top.sdc \
 	      TILE_LIB=$(BUILD)/tile/views/bcjr_tile_SS.lib NETLIST=$(BUDGET_VIEWS)/bcjr_top.v \
 	      SPEF=$(BUDGET_VIEWS)/bcjr_top.spef PORTS=$(TRIAL_BUILD)/budgets_$$corner.ports \
 	      sta -no_init -no_splash -exit checks/views/port_budgets.tcl > $(TRIAL_BUILD)/budgets_$$corner.log 2>&1 \

@@ -6,7 +6,6 @@
 
 module four_state_tile_tb;
 
-  localparam real CORE_PERIOD_PS = 705.0;
   localparam int  RESET_CYCLES   = 4;
   localparam int  DRAIN_CYCLES   = 160;
 
@@ -36,7 +35,14 @@ module four_state_tile_tb;
   wire  [7:0]  llr_tag;
   wire  [3:0]  scan_out;
 
-  always #(CORE_PERIOD_PS / 2.0) core_clk = ~core_clk;
+  // core_clk at the grade's period, from +core_period_ps=N
+  real core_period_ps;
+
+  initial begin
+    if (!$value$plusargs("core_period_ps=%f", core_period_ps) || core_period_ps <= 0.0)
+      $fatal(1, "no +core_period_ps=N, the core_clk period in ps");
+    forever #(core_period_ps / 2.0) core_clk = ~core_clk;
+  end
 
   bcjr_tile dut (
     .core_clk   (core_clk),
@@ -159,6 +165,7 @@ module four_state_tile_tb;
   endtask
 
   task automatic report();
+    $display("tile: core_clk at %0.1f ps", core_period_ps);
     $display("tile: core_rst_n low for %0d core_clk cycles from an unknown state, checks from cycle %0d on",
              RESET_CYCLES, CHECK_FROM);
     result("llr_valid known", bad_valid, first_bad_valid);

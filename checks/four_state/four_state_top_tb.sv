@@ -6,7 +6,6 @@
 
 module four_state_top_tb;
 
-  localparam real CORE_PERIOD_PS = 705.0;
   localparam real APB_PERIOD_PS  = 10000.0;
   localparam real APB_OFFSET_PS  = 3100.0;
   localparam int  RESET_CYCLES   = 4;
@@ -48,7 +47,14 @@ module four_state_top_tb;
   wire         apb_pslverr;
   wire  [5:0]  scan_out;
 
-  always #(CORE_PERIOD_PS / 2.0) core_clk = ~core_clk;
+  // core_clk at the grade's period, from +core_period_ps=N
+  real core_period_ps;
+
+  initial begin
+    if (!$value$plusargs("core_period_ps=%f", core_period_ps) || core_period_ps <= 0.0)
+      $fatal(1, "no +core_period_ps=N, the core_clk period in ps");
+    forever #(core_period_ps / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(APB_OFFSET_PS);
@@ -269,6 +275,7 @@ module four_state_top_tb;
   endtask
 
   task automatic report();
+    $display("top: core_clk at %0.1f ps, apb_clk at %0.1f ps", core_period_ps, APB_PERIOD_PS);
     $display("top: both resets low for %0d cycles of their own clocks from an unknown state", RESET_CYCLES);
     $display("checks from core_clk cycle %0d and apb_clk cycle %0d after the reset pins fall", CORE_CHECK_FROM, APB_CHECK_FROM);
     result("llr_valid known", "core_clk", core_cycles, bad_valid, first_bad_valid);

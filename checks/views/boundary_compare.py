@@ -11,6 +11,10 @@
 #     --cap-tolerance fF, since a rerouted net near a port changes its
 #     extracted coupling by a few aF; the changes within it are listed);
 #   - the netlist's port declarations of the design's module.
+# With --no-capacitance the timing views' pins are compared by direction
+# alone, and with --lef-pins each pin of the abstract is also compared
+# shape by shape, the supply pins (where the bumps land) apart from the
+# signal pins, so that a changed abstract shows what moved.
 # A file that is missing, or a view in which no pin is found, fails.
 # Each item prints PASS or FAIL; the script exits 1 on any FAIL.
 
@@ -53,6 +57,59 @@ def liberty_boundary(path):
             direction.group(1) if direction else None,
             capacitance.group(1) if capacitance else None)
     return types, pins
+
+
+def lef_pins(path):
+    """Direction, use and shapes (layer and rectangle) of each pin of an abstract."""
+    with open(path) as handle:
+        text = handle.read()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        body = match.group(2)
+        direction = re.search(r"\bDIRECTION\s+(\w+)", body)
+        use = re.search(r"\bUSE\s+(\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(.*?)\s*;", line)
+            if found:
+                shapes.append((layer, " ".join(found.group(1).split())))
+        pins[match.group(1)] = (direction.group(1) if direction else None,
+                                use.group(1) if use else "SIGNAL", tuple(sorted(shapes)))
+    return pins
+
+
+def compare_lef_pins(name, before, after):
+    """Pins of one kind, each with its direction and every shape."""
+    removed = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    moved = sorted(pin for pin in set(before) & set(after) if before[pin] != after[pin])
+    ok = not removed and not added and not moved and len(before) > 0
+    detail = f"{len(before)} before, {len(after)} after"
+    if removed:
+        detail += f"; removed {removed[:3]}"
+    if added:
+        detail += f"; added {added[:3]}"
+    if moved:
+        first = moved[0]
+        gone = sorted(set(before[first][2]) - set(after[first][2]))
+        new = sorted(set(after[first][2]) - set(before[first][2]))
+        if gone or new:
+            change = (" ".join(gone[0]) if gone else "nothing") + " -> " + (" ".join(new[0]) if new else "nothing")
+        else:
+            change = f"{before[first][:2]} -> {after[first][:2]}"
+        detail += f"; {len(moved)} moved, first {first}: {change}"
+    if not before:
+        detail += "; nothing found"
+    check(name, ok, detail)
+    if moved:
+        groups = {}
+        for pin in moved:
+            groups.setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(pin)
+        print("      moved: " + ", ".join(f"{bus} {len(pins)}" for bus, pins in sorted(groups.items())))
 
 
 def netlist_ports(path, design):
@@ -108,6 +165,10 @@ def main():
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--cap-tolerance", type=float, default=0.01,
                         help="largest change of a pin's capacitance, fF (default 0.01)")
+    parser.add_argument("--no-capacitance", action="store_true",
+                        help="compare the timing views' pins by direction alone")
+    parser.add_argument("--lef-pins", action="store_true",
+                        help="also compare every pin of the abstract shape by shape")
     args = parser.parse_args()
 
     def pair(suffix):
@@ -123,6 +184,13 @@ def main():
     if paths:
         check("abstract", digest(paths[0]) == digest(paths[1]),
               "LEF byte for byte (sha256)")
+        if args.lef_pins:
+            before, after = lef_pins(paths[0]), lef_pins(paths[1])
+            for kind, uses in (("supply pins", ("POWER", "GROUND")), ("signal pins", None)):
+                def chosen(pins):
+                    return {pin: value for pin, value in pins.items()
+                            if (value[1] in uses if uses else value[1] not in ("POWER", "GROUND"))}
+                compare_lef_pins(kind, chosen(before), chosen(after))
 
     for corner in args.corner:
         paths = pair(f"_{corner}.lib")
@@ -131,7 +199,11 @@ def main():
         before_types, before_pins = liberty_boundary(paths[0])
         after_types, after_pins = liberty_boundary(paths[1])
         compare_sets(f"bus types {corner}", before_types, after_types)
-        compare_pins(f"pins {corner}", before_pins, after_pins, args.cap_tolerance)
+        if args.no_capacitance:
+            compare_sets(f"pins {corner}", {key: value[0] for key, value in before_pins.items()},
+                         {key: value[0] for key, value in after_pins.items()})
+        else:
+            compare_pins(f"pins {corner}", before_pins, after_pins, args.cap_tolerance)
 
     paths = pair(".v")
     if paths:

@@ -29,10 +29,11 @@ set budgets {
   }
 }
 
-# Clocks and uncertainties
+# Clocks and uncertainties. core_clk takes the grade's functional period
+# from CORE_PERIOD_PS.
 #                 period   setup   hold
 set clock_figures {
-  core_clk        {705     21      8}
+  core_clk        {grade   21      8}
   apb_clk         {10000   21      8}
 }
 
@@ -53,6 +54,11 @@ set inputs_ok [check inputs {
   set level $::env(LEVEL)
   set corner $::env(CORNER)
   set lib_file $::env(LIB)
+  set core_period $::env(CORE_PERIOD_PS)
+  if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD_PS is $core_period, not a period in ps"
+  }
+  dict set clock_figures core_clk [lreplace [dict get $clock_figures core_clk] 0 0 $core_period]
   if {![dict exists $budgets $level]} {
     error "LEVEL is $level, not tile or top"
   }
@@ -73,7 +79,7 @@ set inputs_ok [check inputs {
   if {$library ne "${design}_$corner"} {
     error "library $library, not ${design}_$corner"
   }
-  list 1 "$library from [file tail $lib_file]"
+  list 1 "$library from [file tail $lib_file], core_clk at $core_period ps"
 }]
 if {!$inputs_ok} {
   finish

@@ -6,7 +6,7 @@ set root_dir [file dirname [file dirname [file dirname [file normalize [info scr
 source $root_dir/flow/common/kit.tcl
 source $root_dir/flow/common/port_slacks.tcl
 
-foreach name {DESIGN CORNER NETLIST SPEF SDC_FILE PORTS} {
+foreach name {DESIGN CORNER NETLIST SPEF SDC_FILE PORTS CORE_PERIOD_PS} {
   if {![info exists ::env($name)]} {
     puts "FAIL  port budgets  $name is not set"
     exit 1
@@ -29,6 +29,13 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The constraints must run at the grade's period.
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $::env(CORE_PERIOD_PS)) >= 0.001} {
+  puts [format "FAIL  port budgets  core_clk at %g ps, not at CORE_PERIOD_PS %g ps" $core_period $::env(CORE_PERIOD_PS)]
+  exit 1
+}
 
 write_port_slacks $::env(PORTS)
 puts "PASS  port budgets  $corner slacks in $::env(PORTS)"

@@ -239,6 +239,16 @@ set grt_margins       {10       10}
 # over (run r08), so the top holds back 0.15.
 set grt_adjustment    0.15
 
+# At 666 ps the top's timing-driven placement and repair left up to 16 edges
+# one track over at the M7 straps' via stacks in the street, whatever the
+# layer plan, placement target or repair margins (runs r26 and r27). Those
+# stacks already take their tracks from the global router's capacity, so
+# the grade holds back 0.10, and the detailed router still closes without
+# violations.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) == 666} {
+  set grt_adjustment  0.10
+}
+
 # Rounds of the final global route
 set grt_final_iterations 200
 
