@@ -130,8 +130,9 @@ set listed 0
 set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
+  # A row's reason is free text, so only its first word is read.
   foreach line [split [read $channel] "\n"] {
-    if {[lindex $line 0] eq "flat_utilization"} {
+    if {[regexp {^\s*(\S+)} $line -> key] && $key eq "flat_utilization"} {
       set listed 1
     }
   }
