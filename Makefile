@@ -545,7 +545,7 @@ eco-checks:
 G1500_BUILD := $(CURDIR)/build/g1500
 g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
 
-.PHONY: g1500 g1500-bench g1500-signoff g1500-checks g1500-picture
+.PHONY: g1500 g1500-bench g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
 g1500: g1500-bench
 	$(g1500_make) views equiv
 
@@ -562,6 +562,9 @@ g1500-signoff: g1500
 
 g1500-picture:
 	$(g1500_make) picture
+
+g1500-power-breakdown:
+	$(g1500_make) power-breakdown
 
 g1500-checks:
 	$(g1500_make) test-checks

@@ -12,6 +12,9 @@ SIGNOFF PASS in that run and at the release bars. Release 1.2 changes the
 block's outline, the tile's beat timing and the clock insertion, so its tile
 views and top go together (section 9).
 
+Speed grade 1500 (release 1.4) is the same block at a core clock of 1.5 GHz,
+with the same abstract, in build/g1500 (section 12).
+
 Release 1.3 is release 1.2 with the metal revision ECO (section 9.3). Its
 hand-off is the ECO top's views (build/eco/views) with the tile's views of
 release 1.2 (build/tile/views), as make signoff built them in a clean clone
@@ -144,7 +147,8 @@ reset the block commits the defaults by itself, and segments whose first beat
 is sampled more than 6 apb_clk cycles after apb_rst_n rises use them. Either
 reset may be asserted at any time, alone or with the other. Neither has a port
 budget, because the constraints bound each pin's path to the first stage of
-its synchronizer to 705 ps inside the block.
+its synchronizer to one functional core period inside the block (705 ps,
+or 666 ps in speed grade 1500, in func and shift alike).
 
 4 Scan
 ======
@@ -372,7 +376,8 @@ netlist      bcjr_top.v                                     in the same session
 parasitics   bcjr_top.spef                                  in the same session
 timing       bcjr_top_SS.lib, bcjr_top_TT.lib,              each corner in a session of its own,
              bcjr_top_FF.lib                                from the SDC without input drivers
-constraints  bcjr_top.sdc                                   as a copy of the top's constraints
+constraints  bcjr_top.sdc                                   from the top's constraints, with the
+                                                            grade's core period fixed in them
 layout       bcjr_top.gds                                   by merging the final DEF with the
                                                             cell and tile GDS
 ===========  =============================================  ====================================
@@ -395,7 +400,8 @@ at least the block's 5% derates, which apply to their delay arcs as to every
 cell, and the tile's views inside the top are derated so. The SPEF view is
 extracted as sign-off extracts, with the platform's via resistances. The
 top's reset inputs have no arc in the view: the SDC times them with a
-max-delay exception of 705 ps to their synchronizers (section 3).
+max-delay exception of one functional core period to their synchronizers
+(section 3).
 
 make views-trial reads the views as a user of the block would (checks/views).
 It ran on the views of run r19 itself. Every trial passes: both levels'
@@ -517,3 +523,61 @@ The following figures rest on an estimate or a model.
   the SS, TT and FF parasitics are one file (sign-off of run r19).
 * The timing views were compared with the layout in the functional mode at
   SS and FF only (section 8).
+
+12 Speed grade 1500
+===================
+
+Speed grade 1500 is release 1.2's RTL built again at a functional core
+period of 666 ps (1.5 GHz). Its top's outline, pins, keep-out, bumps and
+layer use are release 1.2's, and make g1500-boundary finds its LEF byte for
+byte release 1.2's, with every pin, direction and bus type equal, so a
+chip places it where release 1.2 stands and reads new timing views only.
+Its views are build/g1500/top/views and build/g1500/tile/views, written as
+section 8 gives, and its figures below come from run r28.
+
+12.1 Clocks and bounds
+----------------------
+
+core_clk runs at 666 ps in func and 10 ns in shift, apb_clk at 10 ns, with
+the uncertainties of section 2. The hand-off SDC has 666 ps fixed in it and
+needs no variable. The reset pins and both clock crossings are bounded by
+one functional core period, 666 ps, in func and shift alike (705 ps in
+release 1.2 and 1.3). The crossings keep their handshakes and their latency
+in apb_clk cycles.
+
+The following table gives sign-off's mean insertion from each clock pin to
+the registers at the ports of each level, in ps.
+
+=========  =========  =====  =====  =====
+Level      Clock      SS     TT     FF
+=========  =========  =====  =====  =====
+bcjr_top   core_clk   315.7  226.8  177.4
+bcjr_top   apb_clk     95.7   68.0   52.7
+bcjr_tile  core_clk   159.4  118.1   94.9
+=========  =========  =====  =====  =====
+
+The tiles' registers lie within 4.5 ps of the top's at SS and 7.7 ps at FF
+(level skew), against the limit of 30 ps.
+
+12.2 Port budgets
+-----------------
+
+The port budgets keep their absolute values, because the feeder, the
+channel to the decoder and the APB master are unchanged. make port-budgets
+timed them on the grade's netlist and SPEF views with 666 ps, and the
+following table gives the worst slack of each group in ps.
+
+==============  ======  =========  ========
+Ports           Budget  Setup, SS  Hold, FF
+==============  ======  =========  ========
+smp_*           280 ps  109.5      21.2
+llr_*           320 ps  138.0      61.2
+apb_p* inputs   5 ns    4061.8     11.7
+apb_p* outputs  5 ns    4674.9     61.9
+==============  ======  =========  ========
+
+Inside the block the tile keeps release 1.2's pin budgets, inputs at the pin
+by 450 ps and an output delay of 555 ps, derived again at 0.666 ns
+(Murdochite-BCJR specification, section 12.3). The loop-slack table of the
+grade is runs/loop_slack_g1500.rst, with every loop at least +21.0 ps.
+

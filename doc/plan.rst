@@ -837,6 +837,14 @@ overflow in the west street (run r26). The grade therefore keeps inputs at
 450 ps and an output delay of 555 ps, both sides of every group
 non-negative, and the tile's constraints give the split by period.
 
+The floorplan assigns the top's pins from its synthesized netlist, so the
+top is synthesized at release 1.2's period in both grades. Its netlist,
+pins and abstract are then release 1.2's, and the layout's repair works to
+666 ps. On the grade's tile views the top's repair left gcell edges one
+track over at the M7 straps' via stacks in the street, whose tracks those
+stacks already take from the global router's capacity, so the grade's top
+holds back 0.10 of the tracks at global route instead of 0.15 (run r27).
+
 Power rises with the clock, and with it the static drop. Their figures at
 the grade and the skew between levels are given in the release notes from
 the grade's sign-off runs.

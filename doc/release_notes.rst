@@ -2,7 +2,132 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is speed grade 1500: release 1.2's RTL and testbench, unchanged,
+built again at a functional core period of 666 ps (1.5 GHz) for a lane of
+120 GBd at 80 symbols per cycle (Murdochite-BCJR specification, section 12).
+Every cycle figure is release 1.2's: 8 symbols per cycle, 92 cycles of
+latency against 97, one trellis step per cycle with no exception on any
+loop. INFO reads as in release 1.2, with metal revision 0. The top's
+outline, pins, keep-out, bumps and layer use are release 1.2's, and its
+abstract is byte for byte release 1.2's, so the grade drops into the
+module's floorplan in place of release 1.2 and only its timing views
+differ. Release 1.2 and release 1.3 stay the 1.418 GHz hand-off and build
+as before, with routed DEFs byte for byte those of run r24 (run r28).
+
+The grade is closed in layout at 0.666 ns and every timing, layout and
+power check of its configurations passes, but it is not signed off: the
+locked testbench's reset_phase test cannot run at 666 ps (section 1.4).
+
+1.1 Changes
+-----------
+
+The constraints read the functional core period from CORE_PERIOD_PS, 705 ps
+when none is given, and the top's reset and crossing bounds take it in
+func and shift alike (review finding R26). make writes each grade's
+hand-off SDC with its period fixed in it, and every own check that times the
+block takes the grade's period (R27). The grade's layouts use release 1.2's
+settings with two exceptions, both read from the period. The top is
+synthesized at 705 ps in both grades, so its netlist and pins are release
+1.2's, and the grade's top holds back 0.10 of the tracks at global route
+instead of 0.15, which cleared one-track overflow at the M7 straps' via
+stacks in the street (run r27). The tile was synthesized at 666 ps and
+needed no Vt, flop or placement change (R28, run r25). The tile's pin
+budgets were derived again from the grade's first placed top and kept at
+450 ps and 555 ps (R29, runs r25 and r26).
+
+1.2 Before and after
+--------------------
+
+The following table gives the grade beside release 1.2, both from run r28
+(release 1.2's figures equal run r19's).
+
+=============================  ========================  ========================
+Figure                         Release 1.2, 705 ps       Grade 1500, 666 ps
+=============================  ========================  ========================
+tile cells, placed             10,649                    11,179
+tile cell area, density        1,975.6 um2, 85.2%        2,031.4 um2, 87.6%
+top cells, placed              6,698                     6,804
+top cell area                  933.0 um2                 945.5 um2
+cells in all                   115,604                   120,464
+SLVT share, tile and top       17.94%, 17.76%            18.07%, 20.42%
+tile setup SS, hold FF         +29.8 ps, +8.0 ps         +15.4 ps, +7.8 ps
+top setup SS, hold FF          +70.7 ps, +9.3 ps         +55.5 ps, +9.0 ps
+flat func setup SS, hold FF    +32.3 ps, +8.0 ps         +19.0 ps, +9.0 ps
+flat shift setup SS, hold FF   +195.6 ps, +9.3 ps        +222.7 ps, +9.0 ps
+loops, worst of 24             +36.5 ps                  +21.0 ps
+LLR return at SS               +71.0 ps                  +55.1 ps
+boundary, inputs (tile, top)   +27.5 ps, +14.8 ps        +16.9 ps, +40.2 ps
+boundary, outputs (tile, top)  +20.9 ps, +36.2 ps        +2.7 ps, +47.9 ps
+gate enables, setup SS         +173.5 ps                 +133.9 ps
+power at the workload          65.85 mW                  73.13 mW
+tile power                     4.98 mW                   5.55 mW
+drop, tile VDD and VSS         0.53%, 0.47%              0.54%, 0.41%
+drop, top VDD and VSS          0.96%, 1.44%              1.16%, 1.90%
+drop, block VDD and VSS        1.10%, 1.12%              1.19%, 1.20%
+level skew, worst tile SS, FF  +5.9 ps, +9.6 ps          -4.5 ps, +7.7 ps
+flat utilization               69.58%                    71.48%
+=============================  ========================  ========================
+
+make g1500-power-breakdown splits the grade's power by unit. It ran on the
+sign-off runs of the working build, whose routed DEFs run r28 rebuilt byte
+for byte, and gives the same totals as run r28. Each tile draws 5.551 mW (release 1.2: 4.983 mW), 0.722 mW of it in its
+clock tree, and the top's own cells 6.517 mW (6.06 mW), 1.293 mW of it in
+the top's clock tree, so the block draws about 11% more than at 705 ps,
+where the plan expected 6%. It stays 21 mW under the 94 mW target.
+
+The grade's flow takes about 1 minute for the tile and 1 minute for the top
+through GDS on 8 threads, and its whole sign-off runs took 8 minutes 42
+seconds for the tile and 16 minutes 37 seconds for the top in run r27's
+working build, beside other runs.
+
+1.3 Hand-off
+------------
+
+The grade's views are build/g1500/tile/views and build/g1500/top/views
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC with 666 ps
+fixed in it), written by make g1500 from the grade's final databases. The
+top's LEF equals release 1.2's byte for byte. The integration notes give
+the grade's clocks, bounds, insertion and budgets (Murdochite-BCJR
+integration notes, section 12).
+
+1.4 Sign-off verdicts
+---------------------
+
+Run r28 (one make signoff from a clean checkout) gave SIGNOFF PASS at
+bcjr_tile, bcjr_top and bcjr_top_eco, and SIGNOFF OPEN at bcjr_tile_g1500
+and bcjr_top_g1500, whose failures all lie under the rows of
+signoff/pending. The grade tile's whole run and release run were made again
+at commit cdc97c4, whose extra bench carries the RTL that it needs at the
+tile, with the same verdicts. The run records give the report lines.
+
+The open rows have one cause. The bench's reset_phase test repeats a
+minimum core reset in the same phase of apb_clk, and searches at most 4,000
+core cycles for the count after which the two clocks return to the same
+phase. That count is 2,000 at 705 ps and 5,000 at 666 ps, so the bench
+stops itself ("bench cannot predict", a fault of the test). The bench is
+locked, so that run, the coverage and mutant checks, which need every run
+of the bench to pass, and the gate-level runs of that test stand open. The
+extra bench bcjr_phase_tb, the bench with the search widened to 10,000
+cycles, runs reset_phase at 666 ps and passes in the coverage check. At
+the release bars nothing may be open, so signoff run --release fails at
+both grade configurations. Widening that bound in the locked bench would
+close the grade.
+
+1.5 Open items
+--------------
+
+- The locked bench's reset_phase test at 666 ps, with coverage, mutants and
+  the gate-level runs of that test (section 1.4).
+- In flat timing the tile's output pins keep only +2.7 ps on their own
+  side, because in the top each output drives about 12 fF against the 10 fF
+  of the tile's budget. The street keeps +47.9 ps on the same paths.
+- The top's VSS drop is 1.90% against its 2.0% share.
+- The open items of release 1.3 (section 2.5) stand for the grade too.
+
+2 Release 1.3
 =============
 
 Release 1.3 is release 1.2 with one metal-only change: INFO[15:12] holds a
@@ -16,11 +141,11 @@ changed, and its 1.2 database, views and GDS serve the ECO top. The hand-off
 is the ECO top's build, build/eco/views, with the tile's views of
 build/tile/views. Release 1.3 is signed off: one make signoff from a clean
 checkout of commit 0755f48 (run r23) passed at the tile, the 1.2 top and
-the ECO top, and signoff run --release passed at all three (section 1.4).
+the ECO top, and signoff run --release passed at all three (section 2.4).
 Run r24 repeated both from a clean checkout of commit f242f05, with the
 same verdicts and figures.
 
-1.1 Change
+2.1 Change
 ----------
 
 apb_prdata[12] takes the OR of its old next state and a local read of INFO.
@@ -49,7 +174,7 @@ Group 0 (south of the control corner) keeps its NOR2, XOR2 and flop, and
 groups 1 to 8 are whole, so 51 of the top's 54 spares are left: 8 each of
 NAND2, INV and AO22 and 9 each of NOR2, XOR2 and flop.
 
-1.2 Masks
+2.2 Masks
 ---------
 
 The new and rerouted wires lie on M1, M2 and M3, so five masks change: M1,
@@ -74,7 +199,7 @@ the 1.2 top's DEF, so it is never edited by hand.
 
    Spares of group 0 and the nets changed by the metal revision ECO
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The release 1.2 figures are those of run r19, and the release 1.3 figures
@@ -126,7 +251,7 @@ their boundary equal to release 1.2's views (integration notes, section
 9.3), and the scan shift and four-state simulations of the ECO netlist
 passed.
 
-1.4 Sign-off verdicts
+2.4 Sign-off verdicts
 ---------------------
 
 One make signoff from a clean checkout of commit 0755f48, with --record
@@ -155,7 +280,7 @@ given in the following table.
 A whole run with --record writes the figures in place of comparing them,
 so its record check is not applicable; the release runs compare them.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 - The mutant survivors of release 1.2's top, 14, 24, 30, 99 and 103, and
@@ -168,10 +293,10 @@ so its record check is not applicable; the release runs compare them.
   tile's 153 clock buffers, and the broadcast sample data still reaches
   its sample-buffer flops and the seg_data repeaters. Sign-off's block
   figure still counts every tile at its workload power.
-- The open items of release 1.2 (section 2.3) stand, but for the power of
+- The open items of release 1.2 (section 3.3) stand, but for the power of
   a disabled engine, which is now measured.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is the block as built by make signoff from a clean checkout of
@@ -186,7 +311,7 @@ drew 66.09 mW (run r17, commit e55ad06), where the flat utilization fell to
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-2.1 Changes since release 1.1
+3.1 Changes since release 1.1
 -----------------------------
 
 The changes are given in the following table.
@@ -238,7 +363,7 @@ The changes are given in the following table.
        catches top mutant 110, and make port-budgets for the port slacks of
        the integration notes.
 
-2.2 Sign-off verdicts
+3.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole run r19 and of the release runs on the same
@@ -257,7 +382,7 @@ build are given in the following table.
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - Mutant survivors: tile 96 shows only from a power-up state that the
@@ -274,7 +399,7 @@ build are given in the following table.
 - The outline differs from release 1.1's, so a chip floorplan made for
   release 1.1 must take the new outline, pins and bumps.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the block as built by make signoff from a clean checkout of
@@ -284,7 +409,7 @@ bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-3.1 Changes since release 1.0
+4.1 Changes since release 1.0
 -----------------------------
 
 The changes are given in the following table.
@@ -328,7 +453,7 @@ The changes are given in the following table.
      - The annotation check resolves ports as well as pins, which removes
        the twelve "NULL not found" warnings.
 
-3.2 Sign-off verdicts
+4.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r13 and of the release runs on the same
@@ -350,7 +475,7 @@ build are given in the following table.
 The release runs add the record check, which compared each level's figures
 with runs/signoff.csv as the whole run recorded them, and passed.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - Mutant survivors: tile 101 shows only from a random power-up state, which
@@ -365,14 +490,14 @@ with runs/signoff.csv as the whole run recorded them, and passed.
 - The views must be timed with at least the block's 5% derates (integration
   notes, section 8).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
 commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
 signed off: both levels passed every sign-off check but the static IR drop.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the sources from which make rebuilds every view. None of
@@ -392,7 +517,7 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-4.2 Sign-off verdicts
+5.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
@@ -415,7 +540,7 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%

@@ -363,6 +363,106 @@ used.
      - 0
      - 0
      - 933.0
+   * - r25
+     - tile, grade 1500
+     - 93fcb87
+     - GDS, routed alone at 666 ps
+     - +7.2 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 2,031.4
+   * - r25
+     - top, grade 1500
+     - 93fcb87
+     - GDS at 666 ps
+     - +46.0 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - 953.5
+   * - r26
+     - top, grade 1500
+     - 93fcb87 and trials
+     - global route, tile split 440 and 536 ps
+     - +56.2 (flow)
+     - 0
+     - +10.0 (flow)
+     - 4 to 16 edges
+     - not run
+     - 902.6
+   * - r27
+     - tile, grade 1500
+     - 6737784
+     - sign-off, whole, working build
+     - +15.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,031.4
+   * - r27
+     - top, grade 1500
+     - 23216c1
+     - GDS, top synthesized at 705 ps, 0.10 held back
+     - +44.2 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - 0
+     - 945.5
+   * - r28
+     - tile
+     - 23216c1
+     - sign-off, whole, from a clean checkout
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r28
+     - top
+     - 23216c1
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r28
+     - ECO top
+     - 23216c1
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r28
+     - tile, grade 1500
+     - 23216c1, cdc97c4
+     - sign-off, whole, from a clean checkout, OPEN
+     - +15.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,031.4
+   * - r28
+     - top, grade 1500
+     - 23216c1
+     - sign-off, whole, from a clean checkout, OPEN
+     - +55.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 945.5
 
 2 Records
 =========
@@ -391,6 +491,10 @@ The records of the runs that decided something are the following.
 * r22 Metal revision ECO of the top
 * r23 Whole sign-off of release 1.3 from a clean clone
 * r24 Whole sign-off of release 1.3 again, from a clean clone of f242f05
+* r25 Speed grade 1500, first build at 666 ps
+* r26 Speed grade 1500, a new tile budget split
+* r27 Speed grade 1500, first sign-off and the abstract
+* r28 Whole sign-off of both grades, release 1.4
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
@@ -423,4 +527,8 @@ seconds alone on the machine, exit 0. On commit f242f05 it took 14 minutes 34 se
 exited 0, beside the release runs of run r24, so not alone on the machine,
 and on commit bb6cfb2, the same test, 14 minutes 14 seconds alone on the
 machine, exit 0 (the same test that took 11 minutes 13 seconds on
-215148b; the machine's speed varies from day to day, as on 45aafc4).
+215148b; the machine's speed varies from day to day, as on 45aafc4). On commit 23216c1, with the
+grade's flow beside release 1.2's, .ci/run failed at the flat utilization
+check, which could not parse the pending list's new rows, and on commit
+059032f, which mended it, it exited 0 in 23 minutes 34 seconds beside two
+sign-off runs.

@@ -17,6 +17,24 @@ bcjr_tile,setup_slack_ns,0.029783
 bcjr_tile,synth_cells,9322
 bcjr_tile,timed_endpoints,11988
 bcjr_tile,wire_length_um,48665.3
+bcjr_tile_g1500,bench_segment_latency_cycles,92
+bcjr_tile_g1500,bench_symbols_per_cycle,8
+bcjr_tile_g1500,bench_symbols_per_cycle_11_engines,7.333
+bcjr_tile_g1500,bench_symbols_per_cycle_12_engines,8
+bcjr_tile_g1500,bench_symbols_per_cycle_8_engines,5.333
+bcjr_tile_g1500,bench_symbols_per_cycle_reenabled,8
+bcjr_tile_g1500,cell_area_um2,2031.37
+bcjr_tile_g1500,core_area_um2,2319.74
+bcjr_tile_g1500,die_area_um2,2387.62
+bcjr_tile_g1500,excepted_endpoints,0
+bcjr_tile_g1500,exceptions,1
+bcjr_tile_g1500,hold_slack_ns,0.007767
+bcjr_tile_g1500,period_ns,0.666
+bcjr_tile_g1500,power_mw,5.55078
+bcjr_tile_g1500,setup_slack_ns,0.015379
+bcjr_tile_g1500,synth_cells,9727
+bcjr_tile_g1500,timed_endpoints,11988
+bcjr_tile_g1500,wire_length_um,51335.9
 bcjr_top,bench_segment_latency_cycles,92
 bcjr_top,bench_symbols_per_cycle,8
 bcjr_top,bench_symbols_per_cycle_11_engines,7.333
@@ -55,3 +73,22 @@ bcjr_top_eco,setup_slack_ns,0.070684
 bcjr_top_eco,synth_cells,3813
 bcjr_top_eco,timed_endpoints,8366
 bcjr_top_eco,wire_length_um,113392
+bcjr_top_g1500,bench_segment_latency_cycles,92
+bcjr_top_g1500,bench_symbols_per_cycle,8
+bcjr_top_g1500,bench_symbols_per_cycle_11_engines,7.333
+bcjr_top_g1500,bench_symbols_per_cycle_12_engines,8
+bcjr_top_g1500,bench_symbols_per_cycle_8_engines,5.333
+bcjr_top_g1500,bench_symbols_per_cycle_reenabled,8
+bcjr_top_g1500,cell_area_um2,945.513
+bcjr_top_g1500,core_area_um2,25889.2
+bcjr_top_g1500,die_area_um2,36891.7
+bcjr_top_g1500,excepted_endpoints,388
+bcjr_top_g1500,exceptions,9
+bcjr_top_g1500,hold_slack_ns,0.009034
+bcjr_top_g1500,max_delays_ns,0.666
+bcjr_top_g1500,period_ns,0.666
+bcjr_top_g1500,power_mw,73.1259
+bcjr_top_g1500,setup_slack_ns,0.055539
+bcjr_top_g1500,synth_cells,3803
+bcjr_top_g1500,timed_endpoints,8366
+bcjr_top_g1500,wire_length_um,119819
