@@ -38,27 +38,27 @@ whole 39 ps (-9.2 ps and -4.1 ps). The loops, inside the tile, kept +36.5 ps.
 The following table gives the grade's first build beside release 1.2's
 flow figures (run r24's build).
 
-=============================  ===================  ===================
-Figure                         Release 1.2, 705 ps  Grade, 666 ps
-=============================  ===================  ===================
-tile synthesis                 9,322 cells,         9,727 cells,
-                               1,616.1 um2          1,650.6 um2
-tile setup at SS, global route +15.1 ps             +5.2 ps
-tile setup at SS, final        +13.8 ps             +7.2 ps
-tile hold at FF, final         +7.8 ps              +7.8 ps
-tile cell area, routed         1,975.6 um2 (85.2%)  2,031.4 um2 (87.6%)
-tile SLVT share                17.9%                18.1%
-tile overflow, router faults   0, 0                 0, 0
-top setup at SS, final         +58.6 ps             +46.0 ps
-top hold at FF, final          +9.6 ps              +9.5 ps
-top overflow                   0                    0
-flat func setup at SS          +32.3 ps             +14.5 ps
-flat func hold at FF           +8.0 ps              +9.6 ps
-loops, worst of 24             +36.5 ps             +14.5 ps
-LLR return at SS               +71.0 ps             +63.7 ps
-gate enables at SS             +173.5 ps            +127.5 ps
-level skew, SS and FF          5.9 and 9.6 ps       -8.7 and 5.4 ps
-=============================  ===================  ===================
+==============================  ===================  ===================
+Figure                          Release 1.2, 705 ps  Grade, 666 ps
+==============================  ===================  ===================
+tile synthesis                  9,322 cells,         9,727 cells,
+                                1,616.1 um2          1,650.6 um2
+tile setup at SS, global route  +15.1 ps             +5.2 ps
+tile setup at SS, final         +13.8 ps             +7.2 ps
+tile hold at FF, final          +7.8 ps              +7.8 ps
+tile cell area, routed          1,975.6 um2 (85.2%)  2,031.4 um2 (87.6%)
+tile SLVT share                 17.9%                18.1%
+tile overflow, router faults    0, 0                 0, 0
+top setup at SS, final          +58.6 ps             +46.0 ps
+top hold at FF, final           +9.6 ps              +9.5 ps
+top overflow                    0                    0
+flat func setup at SS           +32.3 ps             +14.5 ps
+flat func hold at FF            +8.0 ps              +9.6 ps
+loops, worst of 24              +36.5 ps             +14.5 ps
+LLR return at SS                +71.0 ps             +63.7 ps
+gate enables at SS              +173.5 ps            +127.5 ps
+level skew, SS and FF           5.9 and 9.6 ps       -8.7 and 5.4 ps
+==============================  ===================  ===================
 
 Synthesis at the grade's period added 2.1% of cell area and held the tile
 at 2,031 um2 once routed, inside the routed band of about 2,040 um2, with no
