@@ -531,4 +531,6 @@ machine, exit 0 (the same test that took 11 minutes 13 seconds on
 grade's flow beside release 1.2's, .ci/run failed at the flat utilization
 check, which could not parse the pending list's new rows, and on commit
 059032f, which mended it, it exited 0 in 23 minutes 34 seconds beside two
-sign-off runs.
+sign-off runs. On commit
+271f44b, the same test, it exited 0 in 19 minutes 44 seconds alone on the
+machine.

@@ -146,7 +146,9 @@ there on the rows of signoff/pending, and on nothing else.
 in 23 minutes 34 seconds while two sign-off runs used the machine. It ran
 the grade's flow through GDS at both levels beside release 1.2's, the
 grade's flow gate, early checks and equivalence. On commit 23216c1 it had
-failed at the flat utilization check (section 1).
+failed at the flat utilization check (section 1). On commit 271f44b, which
+adds this run's records, it exited 0 in 19 minutes 44 seconds alone on the
+machine.
 
 6 What was not run
 ==================

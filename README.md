@@ -116,9 +116,10 @@ of the last netlists of both grades with the RTL. It also runs the ECO on
 the routed top, the ECO configuration's lock, design and bench checks and
 early checks, and the ECO netlist's equivalence with the patched RTL.
 `.ci/run` installs the Debian packages that the scripts call and runs
-`make test NUM_THREADS=8` with an empty HOME. On commit `059032f` it exited 0
-in 23 minutes 34 seconds in a clean clone, while two sign-off runs used the
-machine (11 to 15 minutes on earlier commits, before the grade's flow). In
+`make test NUM_THREADS=8` with an empty HOME. On commit `271f44b` it exited
+0 in 19 minutes 44 seconds in a clean clone, alone on the machine, and on
+`059032f` in 23 minutes 34 seconds beside two sign-off runs (11 to 15
+minutes on earlier commits, before the grade's flow). In
 a clone with no locked limits beside it sign-off gives the lock check as not
 applicable, so CI makes no lock check. The lock check was made, and passed,
 in the sign-off runs of the records, whose clones had the locked limits
