@@ -545,15 +545,9 @@ eco-checks:
 G1500_BUILD := $(CURDIR)/build/g1500
 g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
 
-.PHONY: g1500 g1500-bench g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
-g1500: g1500-bench
+.PHONY: g1500 g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
+g1500:
 	$(g1500_make) views equiv
-
-# The bench with its clock phase search widened, for the grade's
-# configurations (tests/benches/phase_bench.py says why)
-g1500-bench:
-	mkdir -p $(G1500_BUILD)/bench
-	python3 tests/benches/phase_bench.py tb/bcjr_tb.sv $(G1500_BUILD)/bench/bcjr_phase_tb.sv
 
 g1500-signoff: g1500
 	$(call signoff_run,signoff/bcjr_tile_g1500.toml) $(SIGNOFF_ARGS)

@@ -55,23 +55,6 @@ stage  = "layout"
 reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitched in layout"
 
 # ===============================================================
-# Benches
-# ===============================================================
-
-# The bench's reset_phase test searches 4000 core cycles for the clocks'
-# common phase, which recurs after 5000 at 666 ps, so it stops itself there
-# and stays a listed miss. This copy of the bench, written by make g1500,
-# searches 10000 and runs the same test.
-# The tile is tested where it stands, so the rest of the RTL comes with it.
-[[extra_bench]]
-top      = "bcjr_phase_tb"
-files    = ["rtl/common/bcjr_sync2.sv", "rtl/top/bcjr_apb_regs.sv", "rtl/top/bcjr_collector.sv",
-            "rtl/top/bcjr_commit_cdc.sv", "rtl/top/bcjr_core_reset_tree.sv", "rtl/top/bcjr_distributor.sv",
-            "rtl/top/bcjr_input_stage.sv", "rtl/top/bcjr_snapshot_cdc.sv", "rtl/top/bcjr_status_counters.sv",
-            "rtl/top/bcjr_top.sv", "tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_phase_tb.sv"]
-plusargs = ["+test=reset_phase"]
-
-# ===============================================================
 # Power
 # ===============================================================
 

@@ -112,15 +112,6 @@ top      = "bcjr_reset_read_tb"
 files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# The bench's reset_phase test searches 4000 core cycles for the clocks'
-# common phase, which recurs after 5000 at 666 ps, so it stops itself there
-# and stays a listed miss. This copy of the bench, written by make g1500,
-# searches 10000 and runs the same test.
-[[extra_bench]]
-top      = "bcjr_phase_tb"
-files    = ["tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_phase_tb.sv"]
-plusargs = ["+test=reset_phase"]
-
 # ===============================================================
 # Power
 # ===============================================================

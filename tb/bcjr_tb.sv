@@ -1987,7 +1987,7 @@ module bcjr_tb;
 
     // cycles in which the two clocks return to the same phase
     super_period = 0;
-    for (int k = 1; k <= 4000 && super_period == 0; k++)
+    for (int k = 1; k <= 10000 && super_period == 0; k++)
       if ((k * core_period_ps) % $rtoi(APB_PERIOD * 1000.0) == 0)
         super_period = k;
     if (super_period == 0) begin
