@@ -562,5 +562,5 @@ g1500-power-breakdown:
 
 g1500-checks:
 	$(g1500_make) test-checks
-	$(g1500_make) -k timing-checks block-drop views-trial port-budgets
+	$(g1500_make) -k timing-checks block-drop views-trial port-budgets tile-load
 	$(MAKE) g1500-boundary

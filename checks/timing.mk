@@ -71,3 +71,23 @@ loop-slack:
 level-skew: level-skew-SS level-skew-FF
 
 timing-checks: flat-timing loop-slack level-skew
+
+# ===============================================================
+# Tile output load
+# ===============================================================
+
+# The worst net that a tile output drives in the top, from the top's
+# parasitics as above, against the output load of the tile's configuration
+# of this grade (its functional port budget's load_ff).
+TILE_LOAD_CONFIG ?= signoff/bcjr_tile$(GRADE_SUFFIX).toml
+TILE_LOAD_LIB    ?= $(BUILD)/tile/views/bcjr_tile_SS.lib
+tile_load_ff      = $(shell python3 -c 'import sys, tomllib; ports = tomllib.load(open(sys.argv[1], "rb"))["timing"]["port"]; print(*[p["load_ff"] for p in ports if p["name"] == "*" and "func" in p["modes"]])' $(TILE_LOAD_CONFIG))
+
+.PHONY: tile-load
+tile-load:
+	@echo "tile output load against $(TILE_LOAD_CONFIG)"
+	@mkdir -p $(TIMING_BUILD)
+	@LOAD_FF='$(tile_load_ff)' PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TIMING_TOP_NETLIST) \
+	  TOP_SPEF=$(call timing_top_spef,SS) TILE_LIB=$(TILE_LOAD_LIB) \
+	  sta -no_init -no_splash -exit checks/tile_load.tcl > $(TIMING_BUILD)/tile_load.log 2>&1; \
+	  status=$$?; cat $(TIMING_BUILD)/tile_load.log; exit $$status

@@ -71,9 +71,19 @@ if {$drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
-# An output drives up to 30 um of M4 in the street and one OR gate of the
-# collector chain, about 7 fF, rounded up.
-set_load 10 [all_outputs]
+# Output load by grade, in fF. Release 1.2 keeps its first estimate: up to
+# 30 um of M4 in the street and one OR gate of the collector chain, about
+# 7 fF, rounded up to 10. The grade takes the worst net that a tile output
+# drives in the grade top's sign-off parasitics, 21.3 fF in run r28 (tile 0's
+# LLR outputs, whose street wires reach the collector chain), rounded up to
+# the next 5 fF (specification, section 12). make tile-load checks it
+# against the top's parasitics.
+#                     period    load
+set output_load [dict get {
+                      705       10
+                      666       25
+} $func_period]
+set_load $output_load [all_outputs]
 
 # ===============================================================
 # core_clk interfaces
@@ -90,12 +100,13 @@ set scan_enable    [get_ports scan_en]
 
 # Pin budgets by grade, in ps after the clock: inputs arrive at the pin by
 # the first figure, and the second is the output delay. The split at 666 ps
-# was derived again from the grade's first placed top (specification,
-# section 8), and it keeps release 1.2's figures.
+# was derived again from the grade's first placed top, and its output delay
+# is 20 ps shorter than release 1.2's, since the grade's outputs drive the
+# heavier load above (specification, sections 12.3 and 12.5).
 #                     period    input     output
 set pin_budgets [dict get {
                       705       {450      555}
-                      666       {450      555}
+                      666       {450      535}
 } $func_period]
 lassign $pin_budgets input_budget output_budget
 

@@ -25,16 +25,18 @@ vars = { CORE_PERIOD_PS = "666" }
 # Port budgets
 # ===============================================================
 
-# Inputs at the pin by 450 ps and an output delay of 555 ps, as derived
-# again at 0.666 ns (specification, section 8). The driver is a street
-# repeater, the load about 30 um of M4 and one gate of the collector.
+# Inputs at the pin by 450 ps and an output delay of 535 ps, as the
+# constraints give them at 0.666 ns (specification, sections 12.3 and 12.5).
+# The driver is a street repeater. The load is the worst net that a tile
+# output drives in the grade top's sign-off parasitics, 21.3 fF in run r28,
+# rounded up to 25 fF.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.535]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 25
 
 [[timing.port]]
 name      = "*"
@@ -42,7 +44,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 25
 
 # ===============================================================
 # Scan

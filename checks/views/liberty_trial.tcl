@@ -8,7 +8,8 @@ source [file join $views_dir trial.tcl]
 
 # Port budgets of the specification in ps, as the constraints give them
 # in the functional mode. The scan chains carry no data there and take the
-# budgets of the ports beside them.
+# budgets of the ports beside them. A budget given as a list is by functional
+# core period in ps, as the tile's constraints give its output delay.
 #                 group          clock     max    min   ports
 set budgets {
   top {
@@ -23,9 +24,9 @@ set budgets {
   }
   tile {
                   {segment       core_clk  450    0     {core_rst_n eng_en seg_sel seg_beat* seg_abort seg_data* seg_tag* cfg_ref* cfg_shift*}}
-                  {llr           core_clk  555    0     {llr_data* llr_valid llr_tag*}}
+                  {llr           core_clk  {705 555 666 535} 0 {llr_data* llr_valid llr_tag*}}
                   {scan_in       core_clk  450    0     {scan_in*}}
-                  {scan_out      core_clk  555    0     {scan_out*}}
+                  {scan_out      core_clk  {705 555 666 535} 0 {scan_out*}}
   }
 }
 
@@ -42,9 +43,10 @@ set clock_figures {
 # fails.
 set unread        {top {apb_pwdata[30] apb_pwdata[31]} tile {}}
 
-# The drivers and load that the constraints put on the ports
+# The drivers and loads that the constraints put on the ports. The tile's
+# output load is the grade's, by functional core period in ps.
 set drivers       {top BUFx2_ASAP7_75t_R tile BUFx4_ASAP7_75t_R}
-set load_ff       10
+set loads         {top {705 10 666 10} tile {705 10 666 25}}
 
 # ===============================================================
 # Inputs
@@ -62,6 +64,10 @@ set inputs_ok [check inputs {
   if {![dict exists $budgets $level]} {
     error "LEVEL is $level, not tile or top"
   }
+  if {![dict exists $loads $level $core_period]} {
+    error "no output load of the $level at $core_period ps"
+  }
+  set load_ff [dict get $loads $level $core_period]
   set design [dict get {tile bcjr_tile top bcjr_top} $level]
   if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) [file join $::env(FLOW_HOME) platforms asap7]
@@ -79,7 +85,7 @@ set inputs_ok [check inputs {
   if {$library ne "${design}_$corner"} {
     error "library $library, not ${design}_$corner"
   }
-  list 1 "$library from [file tail $lib_file], core_clk at $core_period ps"
+  list 1 "$library from [file tail $lib_file], core_clk at $core_period ps, outputs at $load_ff fF"
 }]
 if {!$inputs_ok} {
   finish
@@ -134,8 +140,20 @@ foreach {clock figures} $clock_figures {
 set_driving_cell -lib_cell [dict get $drivers $level] -pin Y [all_inputs]
 set_load $load_ff [all_outputs]
 
+# The budget of a group at the grade's period
+proc budget_at {max} {
+  if {[llength $max] == 1} {
+    return $max
+  }
+  if {![dict exists $max $::core_period]} {
+    error "no budget at $::core_period ps in {$max}"
+  }
+  return [dict get $max $::core_period]
+}
+
 foreach group [dict get $budgets $level] {
   lassign $group name clock max min patterns
+  set max [budget_at $max]
   set ports [get_ports $patterns]
   if {[get_property [lindex $ports 0] direction] eq "input"} {
     set_input_delay -clock $clock -max $max $ports
@@ -156,6 +174,7 @@ foreach group [dict get $budgets $level] {
 set budgeted {}
 foreach group [dict get $budgets $level] {
   lassign $group name clock max min patterns
+  set max [budget_at $max]
   check "$name" {
     set ports [get_ports $patterns]
     set setup_slack INF
