@@ -545,9 +545,15 @@ eco-checks:
 G1500_BUILD := $(CURDIR)/build/g1500
 g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
 
-.PHONY: g1500 g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
-g1500:
+.PHONY: g1500 g1500-offset-bench g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
+g1500: g1500-offset-bench
 	$(g1500_make) views equiv
+
+# The bench with a sixteenth reset offset, for the grade's configurations
+# (tests/benches/offset_bench.py says why)
+g1500-offset-bench:
+	mkdir -p $(G1500_BUILD)/bench
+	python3 tests/benches/offset_bench.py tb/bcjr_tb.sv $(G1500_BUILD)/bench/bcjr_offset_tb.sv
 
 g1500-signoff: g1500
 	$(call signoff_run,signoff/bcjr_tile_g1500.toml) $(SIGNOFF_ARGS)

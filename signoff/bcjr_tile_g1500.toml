@@ -57,6 +57,22 @@ stage  = "layout"
 reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitched in layout"
 
 # ===============================================================
+# Benches
+# ===============================================================
+
+# The bench with a sixteenth reset offset in reset_phase, which only a
+# period below 10 ns / 15 gives (tests/benches/offset_bench.py, written by
+# make g1500). The tile is tested where it stands, so the rest of the RTL
+# comes with it, as with the tile's own bench.
+[[extra_bench]]
+top      = "bcjr_offset_tb"
+files    = ["rtl/common/bcjr_sync2.sv", "rtl/top/bcjr_apb_regs.sv", "rtl/top/bcjr_collector.sv",
+            "rtl/top/bcjr_commit_cdc.sv", "rtl/top/bcjr_core_reset_tree.sv", "rtl/top/bcjr_distributor.sv",
+            "rtl/top/bcjr_input_stage.sv", "rtl/top/bcjr_snapshot_cdc.sv", "rtl/top/bcjr_status_counters.sv",
+            "rtl/top/bcjr_top.sv", "tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_offset_tb.sv"]
+plusargs = ["+test=reset_phase"]
+
+# ===============================================================
 # Power
 # ===============================================================
 

@@ -112,6 +112,14 @@ top      = "bcjr_reset_read_tb"
 files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# The bench with a sixteenth reset offset in reset_phase, which only a
+# period below 10 ns / 15 gives (tests/benches/offset_bench.py, written by
+# make g1500).
+[[extra_bench]]
+top      = "bcjr_offset_tb"
+files    = ["tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_offset_tb.sv"]
+plusargs = ["+test=reset_phase"]
+
 # ===============================================================
 # Power
 # ===============================================================
