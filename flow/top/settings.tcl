@@ -158,6 +158,16 @@ set collector_cells   {OR2x2_ASAP7_75t_R      OR3x1_ASAP7_75t_R}
 # the tile pins.
 set place_density     0.55
 
+# On the grade's tile views of 25 fF outputs the top's placement left 7
+# gcell edges one track over in the street's pin rows, where the ends of
+# tiles 1 and 2 above and 11 and 10 below meet within 1.7 um (x 77 to 106
+# um), and holding back fewer tracks still left 4 (run r29's working
+# builds). The grade spreads the street's cells to 0.50 there: at 0.45 the
+# hold repair left 2 edges over at the same place, at 0.50 none.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) == 666} {
+  set place_density   0.50
+}
+
 # Legalization moves a cell at most 20 um along its row and 5 um across,
 # unless no legal site lies nearer.
 set max_displacement  {20 5}
