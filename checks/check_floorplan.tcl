@@ -115,11 +115,14 @@ proc output_net {inst pins} {
 
 # Scan inputs and ports that a net reaches through repeaters. A sink is a
 # flop's SI or a tile's scan_in[k], with the pins that carry the chain on.
+# A long hop between regions can take a string of slew buffers: the grade's
+# top has one of 8, from the collector to the snapshot crossing, so the
+# search goes 32 repeaters deep.
 proc chain_sinks {net} {
   set sinks {}
   set ports {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && $nets ne {}} {incr depth} {
+  for {set depth 0} {$depth < 32 && $nets ne {}} {incr depth} {
     set next_nets {}
     foreach net $nets {
       lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
