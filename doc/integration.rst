@@ -491,6 +491,21 @@ the netlist's ports equal. Nine input pins, apb_clk, apb_paddr[2] and [3],
 apb_pwdata[7], scan_en and scan_in[0] to [3], changed their capacitance by
 at most 0.0025 fF, from the coupling of the rerouted nets near them.
 
+9.4 Tile output load
+--------------------
+
+Release 1.2's tile is timed with 10 fF on every output, an estimate made
+before the top was laid out. In the top the nets are heavier on one tile:
+in release 1.2's top sign-off parasitics (run r28) the worst net that a
+tile output drives holds 20.5 fF, on u_tile[0]'s LLR outputs, whose street
+wires run to the collector chain, and in every other tile at most 12.7 fF.
+Flat timing, which times every tile's own cells into the top's extracted
+nets, keeps +20.9 ps on the tile's side of the worst output path at SS
+(run r28), so the heavier load is covered in the block as handed off. A
+chip that reuses the tile's views elsewhere must load its outputs with no
+more than 10 fF, or time them flat as above. Speed grade 1500 takes the
+measured load into its tile's budget (section 12.3).
+
 10 Loop-slack table
 ===================
 
@@ -576,8 +591,24 @@ apb_p* inputs   5 ns    4061.8     11.7
 apb_p* outputs  5 ns    4674.9     61.9
 ==============  ======  =========  ========
 
-Inside the block the tile keeps release 1.2's pin budgets, inputs at the pin
-by 450 ps and an output delay of 555 ps, derived again at 0.666 ns
-(Murdochite-BCJR specification, section 12.3). The loop-slack table of the
-grade is runs/loop_slack_g1500.rst, with every loop at least +21.0 ps.
+Inside the block the grade's tile takes inputs at the pin by 450 ps, as
+release 1.2's does, and an output delay of 535 ps where release 1.2's has
+555 ps, with 25 fF on every output where release 1.2's has 10 fF
+(Murdochite-BCJR specification, sections 12.3 and 12.5). The load is the
+worst net that a tile output drives in the grade top's sign-off
+parasitics, 21.3 fF in run r28, rounded up, and make tile-load checks it
+on each sign-off run. The loop-slack table of the grade is
+runs/loop_slack_g1500.rst, with every loop at least +21.0 ps.
+
+12.3 Pins and synthesis
+-----------------------
+
+The top's pins are placed by the pin placer from the synthesized netlist,
+so a new synthesis of the top moves them: synthesized at 666 ps, 169 of
+its 285 signal pins moved (run r27). The grade keeps release 1.2's
+abstract only because its top is synthesized at release 1.2's period,
+705 ps, and its layout repaired to 666 ps, so its netlist, pins and LEF
+are release 1.2's. That holds for this release, and no pin changes in it.
+A later change that synthesizes the top again keeps the abstract only
+with a fixed pin plan, which the flow does not yet have.
 

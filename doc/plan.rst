@@ -833,9 +833,11 @@ The tile's output path is a flop and one output buffer, about 73 ps from
 the clock to the pin, and a tighter budget buys only the tile's own slack.
 A split of 440 ps and 536 ps, which gave the tile 10 and 19 ps more, grew
 the top's hold repair by about 40 to 160 buffers and left global-route
-overflow in the west street (run r26). The grade therefore keeps inputs at
+overflow in the west street (run r26). The grade therefore kept inputs at
 450 ps and an output delay of 555 ps, both sides of every group
-non-negative, and the tile's constraints give the split by period.
+non-negative, and the tile's constraints give the split by period. The
+output delay later became 535 ps, when the tile's outputs took the load
+that the top gives them (section 12.5).
 
 The floorplan assigns the top's pins from its synthesized netlist, so the
 top is synthesized at release 1.2's period in both grades. Its netlist,
@@ -844,6 +846,13 @@ pins and abstract are then release 1.2's, and the layout's repair works to
 track over at the M7 straps' via stacks in the street, whose tracks those
 stacks already take from the global router's capacity, so the grade's top
 holds back 0.10 of the tracks at global route instead of 0.15 (run r27).
+On the tile views of section 12.5 the top's placement left 7 edges one
+track over in the street's pin rows at x = 77 to 106 um, where the ends of
+tiles 1 and 2 above and of tiles 11 and 10 below meet within 1.7 um, and
+holding back 0.05 still left 4. The grade's top therefore places the street
+at a target density of 0.50 instead of 0.55, which spreads the cells that
+crowd those pin rows; at 0.45 the hold repair left 2 edges over at the same
+place, and at 0.50 none (run r29).
 
 Power rises with the clock, and with it the static drop. Their figures at
 the grade and the skew between levels are given in the release notes from
@@ -854,13 +863,60 @@ the grade's sign-off runs.
 
 The bench's reset_phase test repeats a minimum core reset in the same
 phase of apb_clk. It needs the count of core cycles after which the two
-clocks return to the same phase, and searches at most 4,000. At 705 ps that
-count is 2,000, and at 666 ps against 10 ns it is 5,000, so the bench stops
-itself at 666 ps with "bench cannot predict", a fault of the test and not
-of the design. The bench is locked and stays unchanged, so reset_phase
-stays a listed miss in the grade's sign-off, with the coverage and mutant
-checks that need every run of the bench to pass. A copy of the bench with
-the search widened to 10,000 cycles (tests/benches/phase_bench.py, written
-by make g1500) runs the same test at 666 ps as an extra bench of both grade
-configurations. Release 1.2's sign-off measures coverage and mutants on the
-same RTL and bench.
+clocks return to the same phase. That count is the apb_clk period in ps
+divided by the greatest common divisor of the two periods: 2,000 at 705 ps
+and 5,000 at 666 ps. The bench first searched at most 4,000, so at 666 ps
+it stopped itself with "bench cannot predict", a fault of the test and not
+of the design (review finding R30). The bench now searches up to 10,000
+cycles, which any pair of periods in whole picoseconds meets, and it
+changes in that line alone. The grade runs every test of the bench, as
+release 1.2 does.
+
+reset_phase first applies the minimum core reset 0 to 14 core_clk edges
+after an apb_clk edge. At 705 ps a 10 ns period holds at most 15 core_clk
+edges, so those offsets are every edge of a period. At 666 ps a period
+holds 15.02 cycles, and one period in 67 to 83, by the apb_clk phase, holds
+a sixteenth edge, less than 10 ps before the next apb_clk edge. The bench
+never applies a reset there (R32). Its other offsets put the reset at every
+other core_clk edge of the period, from the first edge after an apb_clk
+edge to the fifteenth, which falls 10 to 676 ps before the next one. The
+edge in the last 10 ps before an apb_clk edge is reached only by a bench of
+its own: tests/benches/offset_bench.py, run by make g1500, writes a copy of
+the bench whose reset_phase also waits for a period that holds a sixteenth
+edge and resets on it. It runs as an extra bench of both grade
+configurations, and at 705 ps, where no period holds such an edge, it
+fails.
+
+12.5 Tile output load
+---------------------
+
+Release 1.2's tile constraints load every output with 10 fF, an estimate
+of 30 um of M4 in the street and one OR gate of the collector chain (about
+7 fF, rounded up). In the top the nets that tile outputs drive are heavier:
+in the grade top's sign-off parasitics (run r28) the worst holds 21.3 fF,
+20.4 fF of it wire, on tile 0's LLR outputs, whose street wires reach the
+collector chain; in every other tile the worst is at most 12.3 fF. A budget
+lighter than the load lets the tile's own sign-off pass on a load that the
+top does not give it, and flat timing left the grade's tile outputs +2.7 ps
+on their own side (R31).
+
+The grade's tile therefore takes 25 fF, the worst net rounded up to the
+next 5 fF as the first estimate was, in its constraints (by period, as the
+pin budgets) and its configuration. At 25 fF the tile's output path, an
+SLVT scan flop and a BUFx12f, arrived 11 ps after the 555 ps output delay
+in the flow, with no stronger stage left, so the grade's output delay is
+535 ps. The tile then gains 20 ps on its outputs and the street gives them
+up from the +47.9 ps that it kept on the LLR outputs (run r28). make
+tile-load reads the top's sign-off netlist and parasitics and checks that
+no net that a tile output drives exceeds the tile configuration's load. On
+the grade top rebuilt on the new tile views the worst is 23.1 fF, on tile
+0's llr_data[73], within the 25 fF (run r29), and flat timing then keeps
++18.1 ps on the tile's side of the outputs and +67.1 ps on the street's.
+The rebuilt tile holds 2,052.5 um2 of cells, 88.5% of its core.
+
+Release 1.2's tile is released and stays as it is, at 10 fF and 555 ps. In
+its top's sign-off parasitics (run r28) the worst net that a tile output
+drives holds 20.5 fF, on tile 0's LLR outputs again, and flat timing, which
+times every tile's cells into the top's extracted nets, keeps +20.9 ps on
+the tile's side of those outputs at SS (run r28). The integration notes
+give both.

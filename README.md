@@ -71,32 +71,26 @@ build/tile/views. Run r28 rebuilt release 1.2's tile and top and the ECO
 top with routed DEFs byte for byte those of run r24, and all three end
 SIGNOFF PASS in the whole run and at --release.
 
-**Speed grade 1500 (1.5 GHz, release 1.4) is closed in layout but not
-signed off.** Its hand-off build is build/g1500/tile/views and
-build/g1500/top/views. Every layout and timing check of both grade
-configurations passes at 0.666 ns in run r28, and their own checks pass.
-The grade tile's runs were made again at commit `cdc97c4`, whose extra
-bench carries the RTL that it needs at the tile, with the same verdict.
-The verdict is SIGNOFF OPEN at bcjr_tile_g1500 and bcjr_top_g1500 because
-of one test: the locked testbench's reset_phase test searches at most 4,000
-core cycles for the cycle count after which core_clk and apb_clk return to
-the same phase. That count is 2,000 at 705 ps and 5,000 at 666 ps against
-10 ns, so the bench stops itself with "bench cannot predict", a fault of
-the test and not of the design. The bench is locked and unchanged, so the
-run and the coverage, mutant and gate-level checks that need it stand as
-rows of signoff/pending, and `signoff run --release` fails on them. A copy
-of the bench with the search widened to 10,000 cycles (make g1500-bench)
-runs the same test at 666 ps and passes, as an extra bench of both grade
-configurations. Release 1.2's sign-off measures coverage and mutants on the
-same RTL and bench at 705 ps. Widening that one bound in the locked bench
-would close the grade.
+**Speed grade 1500 (1.5 GHz, release 1.4) is closed in layout; its
+release sign-off is run r30, from a clean checkout of the commit that holds
+the changes below.** Its hand-off build is build/g1500/tile/views and
+build/g1500/top/views. Run r28 left it SIGNOFF OPEN on one test: the
+testbench's reset_phase test searched at most 4,000 core cycles for the
+clocks' common phase, which recurs after 5,000 at 666 ps. The bench now
+searches up to 10,000 (review finding R30), so the grade runs every test of
+the bench. The grade's tile now takes the load that the top gives its
+outputs, 25 fF where it took 10 fF, with an output delay of 535 ps (R31),
+and its top places the street at a density of 0.50. In run r29's working
+build the grade tile's whole sign-off gave SIGNOFF PASS (27 passed), and the
+grade top's passed every check but record, whose figures moved from run
+r28's. The table above still gives run r28's grade figures.
 
 Also open, and listed in the release notes: the mutant survivors of release
 1.2's top stand in the ECO top under the same numbers, the drop is static
 only, the tiles lie up to 9.6 ps after the top's registers at FF in
-release 1.2, and in the grade the tile's output pins keep only +2.7 ps of
-their own side in flat timing, because in the top each output drives about
-12 fF against the 10 fF of the tile's budget.
+release 1.2, and the bench's reset_phase test never applies a reset on
+the sixteenth core_clk edge that one apb_clk period in 67 to 83 holds at
+666 ps (R32), which only the grade's extra bench does.
 
 The notes are in doc/release_notes.rst (release 1.4 in section 1, release
 1.3 in section 2). The repository carries no release tag.
@@ -119,11 +113,11 @@ early checks, and the ECO netlist's equivalence with the patched RTL.
 `make test NUM_THREADS=8` with an empty HOME. On commit `271f44b` it exited
 0 in 19 minutes 44 seconds in a clean clone, alone on the machine, and on
 `059032f` in 23 minutes 34 seconds beside two sign-off runs (11 to 15
-minutes on earlier commits, before the grade's flow). In
-a clone with no locked limits beside it sign-off gives the lock check as not
-applicable, so CI makes no lock check. The lock check was made, and passed,
-in the sign-off runs of the records, whose clones had the locked limits
-beside them.
+minutes on earlier commits, before the grade's flow). make
+test's function step runs sign-off's lock check on bcjr_top, bcjr_tile and
+bcjr_top_eco. CI checks the project out with the locked files beside it, as
+in every working checkout, so the check compares them there; sign-off gives
+it as not applicable only in a clone with no locked files beside it.
 
 `make signoff` rebuilds every level of both grades to GDS, then the ECO
 top, and runs the whole sign-off of the five configurations (bcjr_tile,
@@ -156,7 +150,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | rtl/ | SystemVerilog of the tile, the top and the common wrappers |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and its check |
-| tests/ | golden segments and their generator, power tables for the breakdown's failure cases (cases/), a second top-level bench, the unit comparison bench and the generator of the grade's bench with a wider phase search (benches/) |
+| tests/ | golden segments and their generator, power tables for the breakdown's failure cases (cases/), a second top-level bench, the unit comparison bench and the generator of the grade's bench with the sixteenth reset offset (benches/) |
 | eco/ | the metal revision ECO's RTL and testbench patches, which make applies to a copy |
 | constraints/ | SDC of each level, by mode |
 | flow/ | layout stages of each level, the shared scripts and the ECO's script (flow/eco) |
