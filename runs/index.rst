@@ -463,6 +463,46 @@ used.
      - 0
      - 0
      - 945.5
+   * - r29
+     - tile, grade 1500
+     - 1c31474
+     - GDS, 25 fF outputs, output delay 555 ps
+     - -11.1 (flow)
+     - -545.9 (flow)
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 2,067.0
+   * - r29
+     - tile, grade 1500
+     - 24f50a9
+     - sign-off, whole, working build, 25 fF, 535 ps
+     - +8.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,052.5
+   * - r29
+     - top, grade 1500
+     - 1c31474 and trials
+     - global route, 0.05 held back or density 0.45
+     - not read
+     - not read
+     - not read
+     - 2 to 7 edges
+     - not run
+     - not read
+   * - r29
+     - top, grade 1500
+     - 24f50a9
+     - sign-off, whole, working build, density 0.50
+     - +78.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 983.6
 
 2 Records
 =========
@@ -495,6 +535,7 @@ The records of the runs that decided something are the following.
 * r26 Speed grade 1500, a new tile budget split
 * r27 Speed grade 1500, first sign-off and the abstract
 * r28 Whole sign-off of both grades, release 1.4
+* r29 Speed grade 1500, the tile at its output load
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
