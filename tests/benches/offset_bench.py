@@ -6,13 +6,14 @@
 # The bench's reset_phase test applies the minimum core reset 0 to 14
 # core_clk cycles after an apb_clk edge. At 705 ps an apb_clk period holds
 # at most 15 core_clk edges, so that is every edge. At 666 ps a period holds
-# 15.02 cycles, and one period in about 70 holds a sixteenth edge, less
-# than 10 ps before the next apb_clk edge, which the test never reaches.
-# This copy of the bench, under a module name of its own, adds that offset
-# to reset_phase: it waits for a period whose first core_clk edge comes
-# within APB_PERIOD - 15 core periods of the apb_clk edge and resets on the
-# sixteenth edge, then checks the port as for every other offset. The rest
-# of the bench is unchanged, save reset_phase's watchdog for the added wait.
+# 15.02 cycles, and one period in 67 to 83 (by the apb_clk phase) holds a
+# sixteenth edge, less than 10 ps before the next apb_clk edge, which the
+# test never reaches. This copy of the bench, under a module name of its
+# own, adds that offset to reset_phase: it waits for a period whose first
+# core_clk edge comes within APB_PERIOD - 15 core periods of the apb_clk
+# edge and resets on the sixteenth edge, then checks the port as for every
+# other offset. The rest of the bench is unchanged, save reset_phase's
+# watchdog for the added wait.
 
 import argparse
 import sys
