@@ -548,7 +548,7 @@ layer use are release 1.2's, and make g1500-boundary finds its LEF byte for
 byte release 1.2's, with every pin, direction and bus type equal, so a
 chip places it where release 1.2 stands and reads new timing views only.
 Its views are build/g1500/top/views and build/g1500/tile/views, written as
-section 8 gives, and its figures below come from run r28.
+section 8 gives, and its figures below come from run r30.
 
 12.1 Clocks and bounds
 ----------------------
@@ -566,13 +566,13 @@ the registers at the ports of each level, in ps.
 =========  =========  =====  =====  =====
 Level      Clock      SS     TT     FF
 =========  =========  =====  =====  =====
-bcjr_top   core_clk   315.7  226.8  177.4
-bcjr_top   apb_clk     95.7   68.0   52.7
-bcjr_tile  core_clk   159.4  118.1   94.9
+bcjr_top   core_clk   323.9  232.9  182.1
+bcjr_top   apb_clk     95.1   67.6   52.4
+bcjr_tile  core_clk   162.1  120.1   96.4
 =========  =========  =====  =====  =====
 
-The tiles' registers lie within 4.5 ps of the top's at SS and 7.7 ps at FF
-(level skew), against the limit of 30 ps.
+The tiles' registers lie within 11.6 ps of the top's at SS and 8.0 ps at
+FF (level skew), against the limit of 30 ps.
 
 12.2 Port budgets
 -----------------
@@ -585,10 +585,10 @@ following table gives the worst slack of each group in ps.
 ==============  ======  =========  ========
 Ports           Budget  Setup, SS  Hold, FF
 ==============  ======  =========  ========
-smp_*           280 ps  109.5      21.2
-llr_*           320 ps  138.0      61.2
-apb_p* inputs   5 ns    4061.8     11.7
-apb_p* outputs  5 ns    4674.9     61.9
+smp_*           280 ps  94.3       26.0
+llr_*           320 ps  123.8      53.1
+apb_p* inputs   5 ns    4089.3     9.3
+apb_p* outputs  5 ns    4714.9     61.2
 ==============  ======  =========  ========
 
 Inside the block the grade's tile takes inputs at the pin by 450 ps, as
@@ -597,8 +597,9 @@ release 1.2's does, and an output delay of 535 ps where release 1.2's has
 (Murdochite-BCJR specification, sections 12.3 and 12.5). The load is the
 worst net that a tile output drives in the grade top's sign-off
 parasitics, 21.3 fF in run r28, rounded up, and make tile-load checks it
-on each sign-off run. The loop-slack table of the grade is
-runs/loop_slack_g1500.rst, with every loop at least +21.0 ps.
+on each sign-off run: in run r30 the worst is 23.1 fF, on u_tile[0]'s
+llr_data[73]. The loop-slack table of the grade is
+runs/loop_slack_g1500.rst, with every loop at least +21.5 ps.
 
 12.3 Pins and synthesis
 -----------------------

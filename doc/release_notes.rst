@@ -5,21 +5,23 @@ Murdochite-BCJR release notes
 1 Release 1.4
 =============
 
-Release 1.4 is speed grade 1500: release 1.2's RTL and testbench, unchanged,
-built again at a functional core period of 666 ps (1.5 GHz) for a lane of
-120 GBd at 80 symbols per cycle (Murdochite-BCJR specification, section 12).
-Every cycle figure is release 1.2's: 8 symbols per cycle, 92 cycles of
-latency against 97, one trellis step per cycle with no exception on any
-loop. INFO reads as in release 1.2, with metal revision 0. The top's
-outline, pins, keep-out, bumps and layer use are release 1.2's, and its
-abstract is byte for byte release 1.2's, so the grade drops into the
-module's floorplan in place of release 1.2 and only its timing views
-differ. Release 1.2 and release 1.3 stay the 1.418 GHz hand-off and build
-as before, with routed DEFs byte for byte those of run r24 (run r28).
+Release 1.4 is speed grade 1500: release 1.2's RTL, unchanged, built again
+at a functional core period of 666 ps (1.5 GHz) for a lane of 120 GBd at
+80 symbols per cycle (Murdochite-BCJR specification, section 12). Every
+cycle figure is release 1.2's: 8 symbols per cycle, 92 cycles of latency
+against 97, one trellis step per cycle with no exception on any loop. INFO
+reads as in release 1.2, with metal revision 0. The top's outline, pins,
+keep-out, bumps and layer use are release 1.2's, and its abstract is byte
+for byte release 1.2's, so the grade drops into the module's floorplan in
+place of release 1.2 and only its timing views differ. Release 1.2 and
+release 1.3 stay the 1.418 GHz hand-off and build as before, with routed
+DEFs byte for byte those of run r24 (run r30).
 
-The grade is closed in layout at 0.666 ns and every timing, layout and
-power check of its configurations passes, but it is not signed off: the
-locked testbench's reset_phase test cannot run at 666 ps (section 1.4).
+Run r30, one make signoff from a clean checkout of commit 89c40be, gave
+SIGNOFF PASS at all five configurations, bcjr_tile, bcjr_top and
+bcjr_top_eco at 0.705 ns and bcjr_tile_g1500 and bcjr_top_g1500 at
+0.666 ns, and signoff run --release passed at all five. The own checks of
+each passed, signoff lock passed, and the pending list is empty.
 
 1.1 Changes
 -----------
@@ -29,59 +31,86 @@ when none is given, and the top's reset and crossing bounds take it in
 func and shift alike (review finding R26). make writes each grade's
 hand-off SDC with its period fixed in it, and every own check that times the
 block takes the grade's period (R27). The grade's layouts use release 1.2's
-settings with two exceptions, both read from the period. The top is
-synthesized at 705 ps in both grades, so its netlist and pins are release
-1.2's, and the grade's top holds back 0.10 of the tracks at global route
-instead of 0.15, which cleared one-track overflow at the M7 straps' via
-stacks in the street (run r27). The tile was synthesized at 666 ps and
-needed no Vt, flop or placement change (R28, run r25). The tile's pin
-budgets were derived again from the grade's first placed top and kept at
-450 ps and 555 ps (R29, runs r25 and r26).
+settings with these exceptions, each read from the period:
+
+- The top is synthesized at 705 ps in both grades, so its netlist and pins
+  are release 1.2's (run r27).
+- The grade's top holds back 0.10 of the tracks at global route instead of
+  0.15, which cleared one-track overflow at the M7 straps' via stacks in
+  the street (run r27), and places the street at a target density of 0.50
+  instead of 0.55, which cleared one-track overflow in the pin rows where
+  four tiles' ends meet (run r29).
+- The tile is synthesized at 666 ps and needed no Vt, flop or placement
+  change (R28, run r25).
+- The tile's outputs take 25 fF, the worst net that a tile output drives in
+  the grade top's sign-off parasitics (21.3 fF in run r28) rounded up,
+  where release 1.2's take 10 fF, and the output delay is 535 ps, where
+  release 1.2's is 555 ps; inputs keep 450 ps (R29, R31, runs r25, r26 and
+  r29). make tile-load checks the load on each sign-off run.
+
+The testbench's reset_phase test searches up to 10,000 core_clk cycles,
+not 4,000, for the count after which the two clocks return to the same
+phase, which is 5,000 at 666 ps (R30). That one line is the bench's only
+change, and every test at 705 ps runs as before. The grade's
+configurations also run an extra bench, a copy of the bench that make
+writes with a reset on the sixteenth core_clk edge of an apb_clk period,
+which only a period under 10 ns / 15 gives (R32).
 
 1.2 Before and after
 --------------------
 
-The following table gives the grade beside release 1.2, both from run r28
-(release 1.2's figures equal run r19's).
+The following table gives release 1.2, the grade as run r28 left it, with
+the tile's outputs at 10 fF and an output delay of 555 ps, and the grade as
+released, with 25 fF and 535 ps. Release 1.2's figures and the released
+grade's come from run r30 (release 1.2's equal run r19's), and the middle
+column from run r28.
 
-=============================  ========================  ========================
-Figure                         Release 1.2, 705 ps       Grade 1500, 666 ps
-=============================  ========================  ========================
-tile cells, placed             10,649                    11,179
-tile cell area, density        1,975.6 um2, 85.2%        2,031.4 um2, 87.6%
-top cells, placed              6,698                     6,804
-top cell area                  933.0 um2                 945.5 um2
-cells in all                   115,604                   120,464
-SLVT share, tile and top       17.94%, 17.76%            18.07%, 20.42%
-tile setup SS, hold FF         +29.8 ps, +8.0 ps         +15.4 ps, +7.8 ps
-top setup SS, hold FF          +70.7 ps, +9.3 ps         +55.5 ps, +9.0 ps
-flat func setup SS, hold FF    +32.3 ps, +8.0 ps         +19.0 ps, +9.0 ps
-flat shift setup SS, hold FF   +195.6 ps, +9.3 ps        +222.7 ps, +9.0 ps
-loops, worst of 24             +36.5 ps                  +21.0 ps
-LLR return at SS               +71.0 ps                  +55.1 ps
-boundary, inputs (tile, top)   +27.5 ps, +14.8 ps        +16.9 ps, +40.2 ps
-boundary, outputs (tile, top)  +20.9 ps, +36.2 ps        +2.7 ps, +47.9 ps
-gate enables, setup SS         +173.5 ps                 +133.9 ps
-power at the workload          65.85 mW                  73.13 mW
-tile power                     4.98 mW                   5.55 mW
-drop, tile VDD and VSS         0.53%, 0.47%              0.54%, 0.41%
-drop, top VDD and VSS          0.96%, 1.44%              1.16%, 1.90%
-drop, block VDD and VSS        1.10%, 1.12%              1.19%, 1.20%
-level skew, worst tile SS, FF  +5.9 ps, +9.6 ps          -4.5 ps, +7.7 ps
-flat utilization               69.58%                    71.48%
-=============================  ========================  ========================
+=============================  =====================  =====================  =====================
+Figure                         Release 1.2, 705 ps    Grade, run r28         Grade 1500, 666 ps
+=============================  =====================  =====================  =====================
+tile output load, delay        10 fF, 555 ps          10 fF, 555 ps          25 fF, 535 ps
+worst tile output net in top   20.5 fF                21.3 fF                23.1 fF
+tile cells, placed             10,649                 11,179                 11,288
+tile cell area, density        1,975.6 um2, 85.2%     2,031.4 um2, 87.6%     2,052.5 um2, 88.5%
+top cells, placed              6,698                  6,804                  6,907
+top cell area                  933.0 um2              945.5 um2              983.6 um2
+cells in all                   115,604                120,464                120,464
+SLVT share, tile and top       17.94%, 17.76%         18.07%, 20.42%         18.37%, 16.64%
+tile setup SS, hold FF         +29.8 ps, +8.0 ps      +15.4 ps, +7.8 ps      +8.2 ps, +8.9 ps
+top setup SS, hold FF          +70.7 ps, +9.3 ps      +55.5 ps, +9.0 ps      +78.2 ps, +9.3 ps
+flat func setup SS, hold FF    +32.3 ps, +8.0 ps      +19.0 ps, +9.0 ps      +15.1 ps, +8.9 ps
+flat shift setup SS, hold FF   +195.6 ps, +9.3 ps     +222.7 ps, +9.0 ps     +207.6 ps, +9.3 ps
+loops, worst of 24             +36.5 ps               +21.0 ps               +21.5 ps
+LLR return at SS               +71.0 ps               +55.1 ps               +89.5 ps
+boundary, inputs (tile, top)   +27.5 ps, +14.8 ps     +16.9 ps, +40.2 ps     +9.3 ps, +47.0 ps
+boundary, outputs (tile, top)  +20.9 ps, +36.2 ps     +2.7 ps, +47.9 ps      +18.1 ps, +67.1 ps
+gate enables, setup SS         +173.5 ps              +133.9 ps              +137.3 ps
+power at the workload          65.85 mW               73.13 mW               73.85 mW
+tile power                     4.98 mW                5.55 mW                5.59 mW
+drop, tile VDD and VSS         0.53%, 0.47%           0.54%, 0.41%           0.57%, 0.43%
+drop, top VDD and VSS          0.96%, 1.44%           1.16%, 1.90%           1.02%, 1.57%
+drop, block VDD and VSS        1.10%, 1.12%           1.19%, 1.20%           1.18%, 1.21%
+level skew, worst tile SS, FF  +5.9 ps, +9.6 ps       -4.5 ps, +7.7 ps       -11.6 ps, +8.0 ps
+flat utilization               69.58%                 71.48%                 72.20%
+=============================  =====================  =====================  =====================
 
-make g1500-power-breakdown splits the grade's power by unit. It ran on the
-sign-off runs of the working build, whose routed DEFs run r28 rebuilt byte
-for byte, and gives the same totals as run r28. Each tile draws 5.551 mW (release 1.2: 4.983 mW), 0.722 mW of it in its
-clock tree, and the top's own cells 6.517 mW (6.06 mW), 1.293 mW of it in
-the top's clock tree, so the block draws about 11% more than at 705 ps,
-where the plan expected 6%. It stays 21 mW under the 94 mW target.
+The budget change moves 20 ps of the LLR outputs' period from the street to
+the tile. The tile's side of the worst output path in flat timing rose from
++2.7 to +18.1 ps, and the street's from +47.9 to +67.1 ps, whose wires
+the tile's outputs now drive from BUFx12f stages. The tile's
+own setup slack fell from +15.4 to +8.2 ps, now set by its output paths
+into 25 fF, and its cells grew by 21 um2 (1.0%). The top's placement at
+0.50 gave it 38 um2 more cells and 22.7 ps more setup slack. The worst net that a tile output drives grew from 21.3 to 23.1 fF
+on the new placement, still within the 25 fF budget.
 
 The grade's flow takes about 1 minute for the tile and 1 minute for the top
-through GDS on 8 threads, and its whole sign-off runs took 8 minutes 42
-seconds for the tile and 16 minutes 37 seconds for the top in run r27's
-working build, beside other runs.
+through GDS on 8 threads. make g1500-power-breakdown splits the grade's
+power by unit. It ran on the sign-off runs of run r29's working build, whose
+routed DEFs run r30 rebuilt byte for byte, and gives the totals of run r30:
+each tile draws 5.586 mW (release 1.2: 4.983 mW), 0.793 mW of it in its
+clock cells, and the top's own cells 6.825 mW, 1.284 mW of it in the top's
+clock tree. The block draws about 12% more than at 705 ps, where the plan
+expected 6%, and stays 20 mW under the 94 mW target.
 
 1.3 Hand-off
 ------------
@@ -90,41 +119,38 @@ The grade's views are build/g1500/tile/views and build/g1500/top/views
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC with 666 ps
 fixed in it), written by make g1500 from the grade's final databases. The
 top's LEF equals release 1.2's byte for byte. The integration notes give
-the grade's clocks, bounds, insertion and budgets (Murdochite-BCJR
-integration notes, section 12).
+the grade's clocks, bounds, insertion, budgets, tile output load and pins
+(Murdochite-BCJR integration notes, section 12).
 
 1.4 Sign-off verdicts
 ---------------------
 
-Run r28 (one make signoff from a clean checkout) gave SIGNOFF PASS at
-bcjr_tile, bcjr_top and bcjr_top_eco, and SIGNOFF OPEN at bcjr_tile_g1500
-and bcjr_top_g1500, whose failures all lie under the rows of
-signoff/pending. The grade tile's whole run and release run were made again
-at commit cdc97c4, whose extra bench carries the RTL that it needs at the
-tile, with the same verdicts. The run records give the report lines.
+The verdicts of run r30 are given below; the run record gives the report
+lines of the whole and release runs and of the own checks.
 
-The open rows have one cause. The bench's reset_phase test repeats a
-minimum core reset in the same phase of apb_clk, and searches at most 4,000
-core cycles for the count after which the two clocks return to the same
-phase. That count is 2,000 at 705 ps and 5,000 at 666 ps, so the bench
-stops itself ("bench cannot predict", a fault of the test). The bench is
-locked, so that run, the coverage and mutant checks, which need every run
-of the bench to pass, and the gate-level runs of that test stand open. The
-extra bench bcjr_phase_tb, the bench with the search widened to 10,000
-cycles, runs reset_phase at 666 ps and passes in the coverage check. At
-the release bars nothing may be open, so signoff run --release fails at
-both grade configurations. Widening that bound in the locked bench would
-close the grade.
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_tile        (whole run and --release)
+   SIGNOFF PASS bcjr_top         (whole run and --release)
+   SIGNOFF PASS bcjr_top_eco     (whole run and --release)
+   SIGNOFF PASS bcjr_tile_g1500  (whole run and --release)
+   SIGNOFF PASS bcjr_top_g1500   (whole run and --release)
 
 1.5 Open items
 --------------
 
-- The locked bench's reset_phase test at 666 ps, with coverage, mutants and
-  the gate-level runs of that test (section 1.4).
-- In flat timing the tile's output pins keep only +2.7 ps on their own
-  side, because in the top each output drives about 12 fF against the 10 fF
-  of the tile's budget. The street keeps +47.9 ps on the same paths.
-- The top's VSS drop is 1.90% against its 2.0% share.
+- reset_phase in the locked bench never resets on the sixteenth core_clk
+  edge that one apb_clk period in 67 to 83 holds at 666 ps, less than
+  10 ps before the next apb_clk edge. Its other offsets reach every other
+  edge of a period; only the grade's extra bench applies that one (R32).
+- The top keeps release 1.2's pins only because it is synthesized at
+  705 ps in both grades. A later change that synthesizes the top again
+  keeps the abstract only with a fixed pin plan, which the flow does not
+  have (integration notes, section 12.3).
+- Tile 0's LLR outputs drive about 20 fF of street wire to the collector
+  chain in both grades, twice the other tiles' worst. Release 1.2's tile
+  budget of 10 fF stays below it, covered by flat timing (integration
+  notes, section 9.4).
 - The open items of release 1.3 (section 2.5) stand for the grade too.
 
 2 Release 1.3

@@ -503,6 +503,56 @@ used.
      - 0
      - 0
      - 983.6
+   * - r30
+     - tile
+     - 89c40be
+     - sign-off, whole, from a clean checkout
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r30
+     - top
+     - 89c40be
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r30
+     - ECO top
+     - 89c40be
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r30
+     - tile, grade 1500
+     - 89c40be
+     - sign-off, whole, from a clean checkout
+     - +8.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,052.5
+   * - r30
+     - top, grade 1500
+     - 89c40be
+     - sign-off, whole, from a clean checkout
+     - +78.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 983.6
 
 2 Records
 =========
@@ -536,6 +586,7 @@ The records of the runs that decided something are the following.
 * r27 Speed grade 1500, first sign-off and the abstract
 * r28 Whole sign-off of both grades, release 1.4
 * r29 Speed grade 1500, the tile at its output load
+* r30 Whole sign-off of both grades, release 1.4 signed off
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
@@ -574,4 +625,6 @@ check, which could not parse the pending list's new rows, and on commit
 059032f, which mended it, it exited 0 in 23 minutes 34 seconds beside two
 sign-off runs. On commit
 271f44b, the same test, it exited 0 in 19 minutes 44 seconds alone on the
-machine.
+machine. On commit a6496b8, with the grade's new tile budget, top density
+and extra bench, it exited 0 in 15 minutes 24 seconds beside the sign-off
+runs of run r30, with its lock checks passing.

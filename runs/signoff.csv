@@ -23,18 +23,18 @@ bcjr_tile_g1500,bench_symbols_per_cycle_11_engines,7.333
 bcjr_tile_g1500,bench_symbols_per_cycle_12_engines,8
 bcjr_tile_g1500,bench_symbols_per_cycle_8_engines,5.333
 bcjr_tile_g1500,bench_symbols_per_cycle_reenabled,8
-bcjr_tile_g1500,cell_area_um2,2031.37
+bcjr_tile_g1500,cell_area_um2,2052.48
 bcjr_tile_g1500,core_area_um2,2319.74
 bcjr_tile_g1500,die_area_um2,2387.62
 bcjr_tile_g1500,excepted_endpoints,0
 bcjr_tile_g1500,exceptions,1
-bcjr_tile_g1500,hold_slack_ns,0.007767
+bcjr_tile_g1500,hold_slack_ns,0.008868
 bcjr_tile_g1500,period_ns,0.666
-bcjr_tile_g1500,power_mw,5.55078
-bcjr_tile_g1500,setup_slack_ns,0.015379
+bcjr_tile_g1500,power_mw,5.58582
+bcjr_tile_g1500,setup_slack_ns,0.00822
 bcjr_tile_g1500,synth_cells,9727
 bcjr_tile_g1500,timed_endpoints,11988
-bcjr_tile_g1500,wire_length_um,51335.9
+bcjr_tile_g1500,wire_length_um,52072
 bcjr_top,bench_segment_latency_cycles,92
 bcjr_top,bench_symbols_per_cycle,8
 bcjr_top,bench_symbols_per_cycle_11_engines,7.333
@@ -79,16 +79,16 @@ bcjr_top_g1500,bench_symbols_per_cycle_11_engines,7.333
 bcjr_top_g1500,bench_symbols_per_cycle_12_engines,8
 bcjr_top_g1500,bench_symbols_per_cycle_8_engines,5.333
 bcjr_top_g1500,bench_symbols_per_cycle_reenabled,8
-bcjr_top_g1500,cell_area_um2,945.513
+bcjr_top_g1500,cell_area_um2,983.64
 bcjr_top_g1500,core_area_um2,25889.2
 bcjr_top_g1500,die_area_um2,36891.7
 bcjr_top_g1500,excepted_endpoints,388
 bcjr_top_g1500,exceptions,9
-bcjr_top_g1500,hold_slack_ns,0.009034
+bcjr_top_g1500,hold_slack_ns,0.009299
 bcjr_top_g1500,max_delays_ns,0.666
 bcjr_top_g1500,period_ns,0.666
-bcjr_top_g1500,power_mw,73.1259
-bcjr_top_g1500,setup_slack_ns,0.055539
+bcjr_top_g1500,power_mw,73.8546
+bcjr_top_g1500,setup_slack_ns,0.078177
 bcjr_top_g1500,synth_cells,3803
 bcjr_top_g1500,timed_endpoints,8366
-bcjr_top_g1500,wire_length_um,119819
+bcjr_top_g1500,wire_length_um,120238

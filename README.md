@@ -13,15 +13,19 @@ both levels, in two speed grades built from the same RTL and testbench:
 - **Speed grade 1500 at 1.5 GHz** (666 ps, release 1.4): release 1.2's RTL
   built again on its own base layers in release 1.2's outline, with release
   1.2's abstract, so it drops into the same floorplan; 120,464 cells in all
-  (run r28). INFO reads as in release 1.2.
+  (run r30). INFO reads as in release 1.2.
+
+Both are signed off: run r30, one `make signoff` from a clean checkout of
+commit `89c40be`, gave SIGNOFF PASS at all five configurations and at
+`signoff run --release` on each.
 
 ![Routed top: two rows of six tiles, the street between them, the control
 corner at the south-west and the keep-out at the north-east](doc/images/bcjr_top.png)
 
 The pictures are the routed top and tile of run r19 (doc/images/bcjr_top.png
 and doc/images/bcjr_tile.png) and of the grade (doc/images/bcjr_top_g1500.png and
-doc/images/bcjr_tile_g1500.png, from a working build whose routed DEFs run
-r28 rebuilt byte for byte), drawn by `make picture` and
+doc/images/bcjr_tile_g1500.png, from run r29's working build, whose routed
+DEFs run r30 rebuilt byte for byte), drawn by `make picture` and
 `make g1500-picture`, and the ECO's region of the
 control corner (doc/images/eco_region.png), drawn by `make eco-picture`
 from the ECO build, with the three rewired spares and the eight changed
@@ -31,66 +35,70 @@ nets named.
 
 The 1.418 GHz column comes from run r19, one `make signoff` from a clean
 checkout of commit `9caffb6` (release 1.2), repeated with the same layouts
-and figures by runs r23, r24 and r28. The 1.5 GHz column comes from run
-r28, one `make signoff` from a clean checkout of commit `23216c1`, moved to
-`059032f` while its sign-off runs ran (Murdochite-BCJR run records, in
-runs/). Sign-off means the machine's `signoff` command. Timing is at SS,
+and figures by runs r23, r24, r28 and r30. The 1.5 GHz column comes from
+run r30, one `make signoff` from a clean checkout of commit `89c40be`
+(Murdochite-BCJR run records, in runs/). Sign-off means the machine's `signoff` command. Timing is at SS,
 0.63 V, 100 C with 5% OCV for setup and at FF for hold.
 
 | Target | Requirement | 1.418 GHz (release 1.2, 1.3) | 1.5 GHz (speed grade 1500) |
 |---|---|---|---|
-| Power | at most 94 mW at the workload | 65.85 mW, each tile 4.98 mW | 73.13 mW, each tile 5.55 mW |
-| Setup, tile | met at the grade's period | +29.8 ps | +15.4 ps |
-| Hold, tile | met at FF | +8.0 ps | +7.8 ps |
-| Setup, top | met at SS | +70.7 ps | +55.5 ps |
-| Hold, top | met at FF | +9.3 ps | +9.0 ps |
-| Flat timing | met in every mode | func SS +32.3 ps, FF hold +8.0 ps, LLR return +71.0 ps | func SS +19.0 ps, FF hold +9.0 ps, LLR return +55.1 ps |
-| Boundary split, flat at SS | both sides non-negative | inputs tile +27.5 / top +14.8 ps, outputs tile +20.9 / top +36.2 ps | inputs tile +16.9 / top +40.2 ps, outputs tile +2.7 / top +47.9 ps |
-| Clock gating | met at SS and FF | setup SS +173.5 ps, hold FF +84.2 ps | setup SS +133.9 ps, hold FF +80.6 ps |
-| Recursion loops | one step per cycle, no exception | all 24 at least +36.5 ps | all 24 at least +21.0 ps |
-| Clock skew between levels | at most 30 ps | worst tile +5.9 / +9.6 ps (SS / FF) | worst tile -4.5 / +7.7 ps |
+| Power | at most 94 mW at the workload | 65.85 mW, each tile 4.98 mW | 73.85 mW, each tile 5.59 mW |
+| Setup, tile | met at the grade's period | +29.8 ps | +8.2 ps |
+| Hold, tile | met at FF | +8.0 ps | +8.9 ps |
+| Setup, top | met at SS | +70.7 ps | +78.2 ps |
+| Hold, top | met at FF | +9.3 ps | +9.3 ps |
+| Flat timing | met in every mode | func SS +32.3 ps, FF hold +8.0 ps, LLR return +71.0 ps | func SS +15.1 ps, FF hold +8.9 ps, LLR return +89.5 ps |
+| Boundary split, flat at SS | both sides non-negative | inputs tile +27.5 / top +14.8 ps, outputs tile +20.9 / top +36.2 ps | inputs tile +9.3 / top +47.0 ps, outputs tile +18.1 / top +67.1 ps |
+| Clock gating | met at SS and FF | setup SS +173.5 ps, hold FF +84.2 ps | setup SS +137.3 ps, hold FF +86.5 ps |
+| Recursion loops | one step per cycle, no exception | all 24 at least +36.5 ps | all 24 at least +21.5 ps |
+| Clock skew between levels | at most 30 ps | worst tile +5.9 / +9.6 ps (SS / FF) | worst tile -11.6 / +8.0 ps |
 | Throughput, latency | 8 symbols per cycle, at most 97 cycles | 8.000, 92 | 8.000, 92 |
-| SLVT share | at most 28% of cells | tile 17.94%, top 17.76% | tile 18.07%, top 20.42% |
-| Tile cells | about 2,040 um2 in 2,319.7 um2 of core | 1,975.6 um2 (85.2%) | 2,031.4 um2 (87.6%) |
-| Flat utilization | 68%, outline fixed | 69.58%, 270.864 x 136.2 um | 71.48%, the same outline |
-| Static IR drop, tile | 1.0% per rail | 0.53% VDD, 0.47% VSS | 0.54% VDD, 0.41% VSS |
-| Static IR drop, top | 2.0% per rail | 0.96% VDD, 1.44% VSS | 1.16% VDD, 1.90% VSS |
-| Static IR drop, block | 3% at every tile cell | 1.10% VDD, 1.12% VSS | 1.19% VDD, 1.20% VSS |
+| SLVT share | at most 28% of cells | tile 17.94%, top 17.76% | tile 18.37%, top 16.64% |
+| Tile cells | about 2,040 um2 in 2,319.7 um2 of core | 1,975.6 um2 (85.2%) | 2,052.5 um2 (88.5%) |
+| Flat utilization | 68%, outline fixed | 69.58%, 270.864 x 136.2 um | 72.20%, the same outline |
+| Static IR drop, tile | 1.0% per rail | 0.53% VDD, 0.47% VSS | 0.57% VDD, 0.43% VSS |
+| Static IR drop, top | 2.0% per rail | 0.96% VDD, 1.44% VSS | 1.02% VDD, 1.57% VSS |
+| Static IR drop, block | 3% at every tile cell | 1.10% VDD, 1.12% VSS | 1.18% VDD, 1.21% VSS |
 | Abstract | the grade drops in for release 1.2 | release 1.2's | byte for byte release 1.2's (make g1500-boundary) |
-| Sign-off | SIGNOFF PASS | tile, top and ECO top PASS (runs r23, r24, r28) | **not signed off**: tile and top OPEN, see Status |
-| Release | signoff run --release | PASS at all three (runs r23, r24, r28) | fails on the open rows, see Status |
+| Tile output load | the tile's budget covers the top's nets | 10 fF budget, 20.5 fF worst, covered flat (+20.9 ps) | 25 fF budget, 23.1 fF worst (make tile-load) |
+| Sign-off | SIGNOFF PASS | tile, top and ECO top PASS (runs r23, r24, r28, r30) | tile and top PASS (run r30) |
+| Release | signoff run --release | PASS at all three (runs r23, r24, r28, r30) | PASS at both (run r30) |
 
-The grade's sign-off figures are those of run r28, the flat, loop, skew,
-boundary and drop figures those of its own checks (make g1500-checks).
+The grade's sign-off figures are those of run r30, the flat, loop, skew,
+boundary, load and drop figures those of its own checks (make
+g1500-checks) in the same run.
 
 ## Status
 
 **Release 1.3 (1.418 GHz) is signed off.** Its hand-off is the ECO top's
 build, build/eco/views, with the tile's views of release 1.2 in
-build/tile/views. Run r28 rebuilt release 1.2's tile and top and the ECO
+build/tile/views. Run r30 rebuilt release 1.2's tile and top and the ECO
 top with routed DEFs byte for byte those of run r24, and all three end
 SIGNOFF PASS in the whole run and at --release.
 
-**Speed grade 1500 (1.5 GHz, release 1.4) is closed in layout; its
-release sign-off is run r30, from a clean checkout of the commit that holds
-the changes below.** Its hand-off build is build/g1500/tile/views and
-build/g1500/top/views. Run r28 left it SIGNOFF OPEN on one test: the
-testbench's reset_phase test searched at most 4,000 core cycles for the
-clocks' common phase, which recurs after 5,000 at 666 ps. The bench now
-searches up to 10,000 (review finding R30), so the grade runs every test of
-the bench. The grade's tile now takes the load that the top gives its
-outputs, 25 fF where it took 10 fF, with an output delay of 535 ps (R31),
-and its top places the street at a density of 0.50. In run r29's working
-build the grade tile's whole sign-off gave SIGNOFF PASS (27 passed), and the
-grade top's passed every check but record, whose figures moved from run
-r28's. The table above still gives run r28's grade figures.
+**Speed grade 1500 (1.5 GHz, release 1.4) is signed off.** Its hand-off
+build is build/g1500/tile/views and build/g1500/top/views. In run r30
+bcjr_tile_g1500 and bcjr_top_g1500 end SIGNOFF PASS in the whole run and
+at --release, their own checks pass (make g1500-checks), signoff lock
+passes and the pending list is empty. Against run r28, which left the
+grade open, three things changed. The testbench's reset_phase test now
+searches up to 10,000 core cycles for the clocks' common phase, which
+recurs after 5,000 at 666 ps, so the grade runs every test of the bench
+(review finding R30). The grade's tile takes the load that the top gives
+its outputs, 25 fF where it took 10 fF, with an output delay of 535 ps
+where it had 555 ps (R31). The grade's top places the street at a density
+of 0.50, which cleared one-track overflow in the pin rows (run r29).
 
 Also open, and listed in the release notes: the mutant survivors of release
-1.2's top stand in the ECO top under the same numbers, the drop is static
-only, the tiles lie up to 9.6 ps after the top's registers at FF in
-release 1.2, and the bench's reset_phase test never applies a reset on
-the sixteenth core_clk edge that one apb_clk period in 67 to 83 holds at
-666 ps (R32), which only the grade's extra bench does.
+1.2's tile and top stand in the grade and in the ECO top under the same
+numbers; the drop is static only; the tiles lie up to 9.6 ps after the
+top's registers at FF in release 1.2; the bench's reset_phase test never
+applies a reset on the sixteenth core_clk edge that one apb_clk period in
+67 to 83 holds at 666 ps, which only the grade's extra bench does (R32);
+the top keeps release 1.2's pins only while it is synthesized at 705 ps,
+so a change that synthesizes it again needs a fixed pin plan first; and
+release 1.2's tile budget of 10 fF is below the 20.5 fF that tile 0's LLR
+outputs drive, which flat timing covers (+20.9 ps on the tile's side).
 
 The notes are in doc/release_notes.rst (release 1.4 in section 1, release
 1.3 in section 2). The repository carries no release tag.
@@ -110,10 +118,10 @@ of the last netlists of both grades with the RTL. It also runs the ECO on
 the routed top, the ECO configuration's lock, design and bench checks and
 early checks, and the ECO netlist's equivalence with the patched RTL.
 `.ci/run` installs the Debian packages that the scripts call and runs
-`make test NUM_THREADS=8` with an empty HOME. On commit `271f44b` it exited
-0 in 19 minutes 44 seconds in a clean clone, alone on the machine, and on
-`059032f` in 23 minutes 34 seconds beside two sign-off runs (11 to 15
-minutes on earlier commits, before the grade's flow). make
+`make test NUM_THREADS=8` with an empty HOME. On commit `a6496b8` it exited
+0 in 15 minutes 24 seconds in a clean clone beside run r30's sign-off runs,
+and on `271f44b` in 19 minutes 44 seconds alone on the machine (the
+machine's speed varies from day to day). make
 test's function step runs sign-off's lock check on bcjr_top, bcjr_tile and
 bcjr_top_eco. CI checks the project out with the locked files beside it, as
 in every working checkout, so the check compares them there; sign-off gives
