@@ -627,4 +627,6 @@ sign-off runs. On commit
 271f44b, the same test, it exited 0 in 19 minutes 44 seconds alone on the
 machine. On commit a6496b8, with the grade's new tile budget, top density
 and extra bench, it exited 0 in 15 minutes 24 seconds beside the sign-off
-runs of run r30, with its lock checks passing.
+runs of run r30, with its lock checks passing, and on commit a632fe8, the
+same test with run r30's records, in 13 minutes 44 seconds alone on the
+machine, exit 0.

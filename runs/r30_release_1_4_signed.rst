@@ -106,3 +106,6 @@ grade's sub-make).
 test is that of 89c40be, with the locked files beside the clone, exited 0
 in 15 minutes 24 seconds, beside this run's sign-off runs. Its lock checks
 at bcjr_top, bcjr_tile and bcjr_top_eco passed (3 of 3 items each).
+On commit a632fe8, which adds this run's records, it exited 0 in 13
+minutes 44 seconds alone on the machine, with the same lock checks
+passing.
