@@ -200,7 +200,9 @@ top: top-$(lastword $(STAGES))
 # LEF, netlist and SPEF come from one session on the chosen stage. Each
 # corner's Liberty is written in a session of its own, from the SDC without
 # input drivers: with several corners loaded every view gets the slow one, and
-# a driver on the clock port would be counted into every arc.
+# a driver on the clock port would be counted into every arc. The GDS and the
+# SPEF have their write dates cleared, so that the same layout gives the same
+# bytes and the hand-off manifest below holds for a rebuild.
 
 # $(call view_env,LEVEL)
 view_env = LEVEL=$(1) DESIGN=$(design.$(1)) VIEW_DB=$(BUILD)/$(1)/$(view_stage.$(1)).odb VIEW_DIR=$(BUILD)/$(1)/views \
@@ -211,22 +213,25 @@ view_env = LEVEL=$(1) DESIGN=$(design.$(1)) VIEW_DB=$(BUILD)/$(1)/$(view_stage.$
 define view_steps
 views-$(1)-abstract.out = $(BUILD)/$(1)/views/$(design.$(1)).lef
 views-$(1)-abstract.in  = $(call flow_helpers,$(1)) $(sdc.$(1)) $(BUILD)/$(1)/$(view_stage.$(1)).odb \
-                          $(BUILD)/$(1)/$(view_stage.$(1)).def $(tile_views.$(1))
+                          $(BUILD)/$(1)/$(view_stage.$(1)).def $(tile_views.$(1)) flow/common/clear_dates.py
 views-$(1)-abstract.set = $(STEP_SET)
 views-$(1)-abstract.cmd = $(call layout_step,flow/common/write_views.tcl,$(BUILD)/$(1)/views/write_views.log,$(call view_env,$(1))) && \
                           { DESIGN=$(design.$(1)) VIEW_DIR=$(BUILD)/$(1)/views VIEW_DEF=$(BUILD)/$(1)/$(view_stage.$(1)).def \
                             BLOCK_LEFS="$(tile_lefs.$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
                             openroad -exit -no_init -no_splash -threads $(NUM_THREADS) flow/common/extract_views.tcl \
-                            > $(BUILD)/$(1)/views/extract_views.log 2>&1 || { tail -5 $(BUILD)/$(1)/views/extract_views.log; false; }; }
+                            > $(BUILD)/$(1)/views/extract_views.log 2>&1 || { tail -5 $(BUILD)/$(1)/views/extract_views.log; false; }; } && \
+                          python3 flow/common/clear_dates.py $(BUILD)/$(1)/views/$(design.$(1)).spef
 $(call step_rule,views-$(1)-abstract,$(1)-$(view_stage.$(1)))
 
 $(foreach corner,$(CORNERS),$(call liberty_step,$(1),$(corner))$(newline))
 
 views-$(1)-gds.out = $(BUILD)/$(1)/views/$(design.$(1)).gds
-views-$(1)-gds.in  = $(BUILD)/$(1)/$(view_stage.$(1)).def $(CELL_LEFS) $(CELL_GDS) $(tile_lefs.$(1)) $(tile_gds.$(1))
+views-$(1)-gds.in  = $(BUILD)/$(1)/$(view_stage.$(1)).def $(CELL_LEFS) $(CELL_GDS) $(tile_lefs.$(1)) $(tile_gds.$(1)) \
+                     flow/common/clear_dates.py
 views-$(1)-gds.set = $(STEP_SET)
 views-$(1)-gds.cmd = $(call klayout_tech,$(CELL_LEFS) $(tile_lefs.$(1)),$(BUILD)/$(1),$(BUILD)/$(1)/views/klayout.lyt) && \
-                     $(call gds_merge,$(design.$(1)),$(BUILD)/$(1)/$(view_stage.$(1)).def,$(CELL_GDS) $(tile_gds.$(1)),$$(views-$(1)-gds.out),$(BUILD)/$(1)/views/klayout.lyt,$(BUILD)/$(1)/views/gds_merge.log)
+                     $(call gds_merge,$(design.$(1)),$(BUILD)/$(1)/$(view_stage.$(1)).def,$(CELL_GDS) $(tile_gds.$(1)),$$(views-$(1)-gds.out),$(BUILD)/$(1)/views/klayout.lyt,$(BUILD)/$(1)/views/gds_merge.log) && \
+                     python3 flow/common/clear_dates.py $$(views-$(1)-gds.out)
 $(call step_rule,views-$(1)-gds,$(1)-$(view_stage.$(1)))
 
 .PHONY: views-$(1)
@@ -570,3 +575,4 @@ g1500-checks:
 	$(g1500_make) test-checks
 	$(g1500_make) -k timing-checks block-drop views-trial port-budgets tile-load
 	$(MAKE) g1500-boundary
+
