@@ -344,7 +344,7 @@ equiv: equiv-tile equiv-top
 # One sign-off run at a time: each takes most of the machine's memory.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: views equiv eco g1500
+signoff: views equiv eco g1500 handoff
 	$(call signoff_run,signoff/bcjr_tile.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top.toml) $(SIGNOFF_ARGS)
 	$(call signoff_run,signoff/bcjr_top_eco.toml) $(SIGNOFF_ARGS)
@@ -576,3 +576,35 @@ g1500-checks:
 	$(g1500_make) -k timing-checks block-drop views-trial port-budgets tile-load
 	$(MAKE) g1500-boundary
 
+# ===============================================================
+# Hand-off package
+# ===============================================================
+
+# A release's hand-off holds each level's abstract, timing views at SS, TT
+# and FF, and constraints, copied from the views that make built, and a
+# manifest with the sha256 of those and of each routed netlist, GDS and
+# SPEF, which are too large to commit. make handoff writes the packages
+# under build/handoff, and make handoff-update copies them into handoff/,
+# which is committed. Sign-off's rebuilt check holds the committed files to
+# the views of every whole run.
+HANDOFF_BUILD := $(BUILD)/handoff
+HANDOFF_DIR   := handoff
+HANDOFF_FILES  = $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).sdc
+
+# $(call handoff_release,RELEASE,TITLE,TILE_VIEWS,TILE_TARGET,TOP_VIEWS,TOP_TARGET)
+handoff_release = rm -rf $(HANDOFF_BUILD)/$(1) && mkdir -p $(HANDOFF_BUILD)/$(1)/bcjr_tile $(HANDOFF_BUILD)/$(1)/bcjr_top && \
+    for name in $(call HANDOFF_FILES,bcjr_tile); do cp $(3)/$$name $(HANDOFF_BUILD)/$(1)/bcjr_tile/ || exit 1; done && \
+    for name in $(call HANDOFF_FILES,bcjr_top); do cp $(5)/$$name $(HANDOFF_BUILD)/$(1)/bcjr_top/ || exit 1; done && \
+    python3 flow/common/handoff_manifest.py --release "$(2)" --committed $(HANDOFF_DIR)/$(1) \
+        --level bcjr_tile $(3) "$(4)" --level bcjr_top $(5) "$(6)" --output $(HANDOFF_BUILD)/$(1)/manifest.sha256
+
+.PHONY: handoff handoff-update
+handoff: views-tile eco
+	$(g1500_make) views
+	$(call handoff_release,release_1_3,release 1.3 (release 1.2's tile under the ECO top),$(TILE_VIEWS),make views-tile,$(ECO_BUILD)/views,make eco)
+	$(call handoff_release,g1500,speed grade 1500,$(G1500_BUILD)/tile/views,make g1500,$(G1500_BUILD)/top/views,make g1500)
+
+handoff-update: handoff
+	rm -rf $(HANDOFF_DIR)/release_1_3 $(HANDOFF_DIR)/g1500
+	mkdir -p $(HANDOFF_DIR)
+	cp -r $(HANDOFF_BUILD)/release_1_3 $(HANDOFF_BUILD)/g1500 $(HANDOFF_DIR)/

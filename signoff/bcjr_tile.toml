@@ -52,6 +52,28 @@ stage  = "layout"
 reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitched in layout"
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+# Release 1.3's committed tile views and manifest, against the views and
+# manifest of this build
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+built     = "build/tile/views/bcjr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+built     = "build/tile/views/bcjr_tile_??.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+built     = "build/tile/views/bcjr_tile.sdc"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/manifest.sha256"
+built     = "build/handoff/release_1_3/manifest.sha256"
+
+# ===============================================================
 # Power
 # ===============================================================
 

@@ -73,6 +73,27 @@ files    = ["rtl/common/bcjr_sync2.sv", "rtl/top/bcjr_apb_regs.sv", "rtl/top/bcj
 plusargs = ["+test=reset_phase"]
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+# The grade's committed tile views and manifest, against this build's
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile.lef"
+built     = "build/g1500/tile/views/bcjr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile_??.lib"
+built     = "build/g1500/tile/views/bcjr_tile_??.lib"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile.sdc"
+built     = "build/g1500/tile/views/bcjr_tile.sdc"
+
+[[rebuilt]]
+committed = "handoff/g1500/manifest.sha256"
+built     = "build/handoff/g1500/manifest.sha256"
+
+# ===============================================================
 # Power
 # ===============================================================
 

@@ -107,6 +107,24 @@ files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+# Release 1.2's top is superseded by the ECO top, whose views are committed
+# (bcjr_top_eco). The tile views that this top places are release 1.3's.
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+built     = "build/tile/views/bcjr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+built     = "build/tile/views/bcjr_tile_??.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+built     = "build/tile/views/bcjr_tile.sdc"
+
+# ===============================================================
 # Power
 # ===============================================================
 

@@ -107,6 +107,40 @@ files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+# Release 1.3's committed views of the ECO top and of the tile that it
+# places, and the release's manifest, against this build's
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_top/bcjr_top.lef"
+built     = "build/eco/views/bcjr_top.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_top/bcjr_top_??.lib"
+built     = "build/eco/views/bcjr_top_??.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_top/bcjr_top.sdc"
+built     = "build/eco/views/bcjr_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+built     = "build/tile/views/bcjr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+built     = "build/tile/views/bcjr_tile_??.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+built     = "build/tile/views/bcjr_tile.sdc"
+
+[[rebuilt]]
+committed = "handoff/release_1_3/manifest.sha256"
+built     = "build/handoff/release_1_3/manifest.sha256"
+
+# ===============================================================
 # Power
 # ===============================================================
 

@@ -121,6 +121,40 @@ files    = ["tb/bcjr_tb_pkg.sv", "build/g1500/bench/bcjr_offset_tb.sv"]
 plusargs = ["+test=reset_phase"]
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+# The grade's committed views of the top and of the tile that it places,
+# and the grade's manifest, against this build's
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_top/bcjr_top.lef"
+built     = "build/g1500/top/views/bcjr_top.lef"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_top/bcjr_top_??.lib"
+built     = "build/g1500/top/views/bcjr_top_??.lib"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_top/bcjr_top.sdc"
+built     = "build/g1500/top/views/bcjr_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile.lef"
+built     = "build/g1500/tile/views/bcjr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile_??.lib"
+built     = "build/g1500/tile/views/bcjr_tile_??.lib"
+
+[[rebuilt]]
+committed = "handoff/g1500/bcjr_tile/bcjr_tile.sdc"
+built     = "build/g1500/tile/views/bcjr_tile.sdc"
+
+[[rebuilt]]
+committed = "handoff/g1500/manifest.sha256"
+built     = "build/handoff/g1500/manifest.sha256"
+
+# ===============================================================
 # Power
 # ===============================================================
 
