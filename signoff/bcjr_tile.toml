@@ -52,6 +52,21 @@ stage  = "layout"
 reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitched in layout"
 
 # ===============================================================
+# Goals
+# ===============================================================
+
+# The outline that the top's floorplan places (specification, section 8.2)
+# and the utilization band of the tile's layout settings
+[[goal]]
+figure = "die_area_um2"
+max    = 2387.7
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 78
+max    = 90
+
+# ===============================================================
 # Hand-off views
 # ===============================================================
 

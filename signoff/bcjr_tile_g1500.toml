@@ -73,6 +73,21 @@ files    = ["rtl/common/bcjr_sync2.sv", "rtl/top/bcjr_apb_regs.sv", "rtl/top/bcj
 plusargs = ["+test=reset_phase"]
 
 # ===============================================================
+# Goals
+# ===============================================================
+
+# The outline that the top's floorplan places (specification, section 8.2)
+# and the utilization band of the tile's layout settings
+[[goal]]
+figure = "die_area_um2"
+max    = 2387.7
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 78
+max    = 90
+
+# ===============================================================
 # Hand-off views
 # ===============================================================
 
