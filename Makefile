@@ -28,6 +28,12 @@ export CORE_PERIOD_PS
 SIGNOFF_DIR     := $(CURDIR)/build/signoff
 GRADE_SUFFIX    ?=
 
+# The sign-off runs in full. Sign-off's copies of the project keep only
+# each run's report, so a make that sign-off starts in a copy takes the
+# real folder from the make that started sign-off.
+SIGNOFF_RUNS    ?= $(SIGNOFF_DIR)
+export SIGNOFF_RUNS
+
 BUILD      := $(CURDIR)/build
 REAL_BUILD := $(or $(realpath $(BUILD)),$(BUILD))
 STAGES     := 2_floorplan 3_pdn 4_scan_swap 5_gpl 6_scan_stitch 7_dpl 8_cts 9_grt 10_drt 11_eco 12_final
@@ -387,13 +393,24 @@ test-early:
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/top/7_dpl.def --out $(CI_OUT)/top_early
 	signoff run signoff/bcjr_top_eco.toml --early $(BUILD)/eco/layout.def --out $(CI_OUT)/eco_early
 
-test-checks: scan-shift four-state
+test-checks: scan-shift four-state floorplan-tile floorplan-top flat-utilization vt-mix
+
+.PHONY: floorplan-tile floorplan-top flat-utilization vt-mix
+floorplan-tile:
 	LEVEL=tile DEF=$(BUILD)/tile/7_dpl.def openroad -exit -no_init -no_splash checks/check_floorplan.tcl
 	LEVEL=tile DEF=$(BUILD)/tile/final.def openroad -exit -no_init -no_splash checks/check_floorplan.tcl
+
+floorplan-top:
 	LEVEL=top DEF=$(BUILD)/top/7_dpl.def TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef \
 	    openroad -exit -no_init -no_splash checks/check_floorplan.tcl
-	TOP_DEF=$(BUILD)/top/7_dpl.def TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef MIN_PCT=68 \
+
+FLAT_TOP_DEF ?= $(BUILD)/top/7_dpl.def
+
+flat-utilization:
+	TOP_DEF=$(FLAT_TOP_DEF) TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef MIN_PCT=68 \
 	    openroad -exit -no_init -no_splash checks/flat_utilization.tcl
+
+vt-mix:
 	python3 checks/vt_mix.py tile=$(BUILD)/tile/final.def top=$(BUILD)/top/7_dpl.def
 
 test-equiv: equiv equiv-eco
@@ -523,8 +540,7 @@ eco-signoff: eco
 	$(MAKE) eco-checks
 
 eco-checks:
-	TOP_DEF=$(ECO_BUILD)/layout.def TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef MIN_PCT=68 \
-	    openroad -exit -no_init -no_splash checks/flat_utilization.tcl
+	$(MAKE) flat-utilization FLAT_TOP_DEF=$(ECO_BUILD)/layout.def
 	$(MAKE) -k timing-checks block-drop TIMING_BUILD=$(BUILD)/checks/eco_timing DROP_BUILD=$(BUILD)/checks/eco_block_drop \
 	    TIMING_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	    TIMING_TOP_SPEF='$$(ECO_SIGNOFF)/parasitics/$$(1).spef' DROP_TOP_RUN=$(ECO_SIGNOFF) \

@@ -35,3 +35,27 @@ block-drop:
 	      --tile-shapes $(DROP_BUILD)/tile.shapes --top-shapes $(DROP_BUILD)/top.shapes \
 	      --out $(DROP_BUILD) $(DROP_ARGS) > $(DROP_BUILD)/block_drop.log 2>&1; \
 	  status=$$?; cat $(DROP_BUILD)/block_drop.log; exit $$status; }
+
+# ===============================================================
+# Block drop on links to the runs
+# ===============================================================
+
+# Sign-off's copies of the project hold only each run's report, so the
+# block drop there reads links to the runs under SIGNOFF_RUNS. A file
+# already in place is kept, so that a fault planted in it stays.
+DROP_LINKS    ?= $(BUILD)/checks/drop_inputs
+DROP_TOP_NAME ?= bcjr_top$(GRADE_SUFFIX)
+drop_files    := layout/final.odb $(foreach net,VDD VSS,$(foreach kind,tcl current.csv voltage.csv,ir/$(net).$(kind)))
+
+.PHONY: drop-links block-drop-links
+drop-links:
+	@for run in bcjr_tile$(GRADE_SUFFIX) $(DROP_TOP_NAME); do \
+	    for file in $(drop_files); do \
+	        test -r $(SIGNOFF_RUNS)/$$run/$$file || { echo "cannot read $(SIGNOFF_RUNS)/$$run/$$file"; exit 1; }; \
+	        mkdir -p $(DROP_LINKS)/$$run/$$(dirname $$file) && \
+	        { test -e $(DROP_LINKS)/$$run/$$file || ln -s $(SIGNOFF_RUNS)/$$run/$$file $(DROP_LINKS)/$$run/$$file; } || exit 1; \
+	    done; \
+	done
+
+block-drop-links: drop-links
+	@$(MAKE) --no-print-directory block-drop DROP_TILE_RUN=$(DROP_LINKS)/bcjr_tile$(GRADE_SUFFIX) DROP_TOP_RUN=$(DROP_LINKS)/$(DROP_TOP_NAME)

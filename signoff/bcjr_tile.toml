@@ -57,3 +57,45 @@ reason = "the RTL ties scan_out low; flops are swapped to scan flops and stitche
 
 [power]
 workload = "test=workload"
+
+# ===============================================================
+# Planted faults
+# ===============================================================
+
+# Each own check below stands for a target of the tile that sign-off
+# does not measure, and must fail on a fault planted in a copy of the
+# build. The tile's output load is checked for speed grade 1500 alone,
+# because release 1.2's top loads the tile's outputs beyond this
+# configuration's 10 fF.
+
+# llr_valid moved straight up to the north edge
+[[fault]]
+name    = "floorplan_pin_north"
+build   = "python3 checks/faults/plant.py def-pin build/tile/7_dpl.def --pin llr_valid"
+command = "make floorplan-tile"
+says    = "not on the south edge: llr_valid"
+needs   = ["build/tile/7_dpl.def", "build/tile/final.def"]
+
+# Second flop of chain 2 fed from the chain's input, so the first leaves it
+[[fault]]
+name    = "scan_shift_flop_off_chain"
+build   = "python3 checks/faults/plant.py netlist-skip build/tile/final.v --chain 2"
+command = "make scan-shift-tile NUM_THREADS=1"
+says    = "flops are on no working chain"
+needs   = ["build/tile/final.v"]
+
+# Output beat valid flop fed from its own QN, so no reset reaches it
+[[fault]]
+name    = "four_state_output_valid"
+build   = "python3 checks/faults/plant.py netlist-hold build/tile/final.v --instance 'u_control.output_valid_q$_DFFE_PP_'"
+command = "make four-state-tile NUM_THREADS=1"
+says    = "llr_valid known: missed after reset"
+needs   = ["build/tile/final.v"]
+
+# Every LVT cell of the routed tile swapped to SLVT
+[[fault]]
+name    = "vt_mix_tile"
+build   = "python3 checks/faults/plant.py def-vt build/tile/final.def"
+command = "make vt-mix"
+says    = "FAIL  slvt tile"
+needs   = ["build/tile/final.def", "build/top/7_dpl.def"]

@@ -78,3 +78,53 @@ plusargs = ["+test=reset_phase"]
 
 [power]
 workload = "test=workload"
+
+# ===============================================================
+# Planted faults
+# ===============================================================
+
+# Each own check below stands for a target of the tile that sign-off
+# does not measure, and must fail on a fault planted in a copy of the
+# grade's build. The checks run in the grade's sub-make, as make
+# g1500-checks runs them, with the grade's period given on the command
+# line because make exports release 1.2's.
+
+# llr_valid moved straight up to the north edge
+[[fault]]
+name    = "floorplan_pin_north"
+build   = "python3 checks/faults/plant.py def-pin build/g1500/tile/7_dpl.def --pin llr_valid"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 floorplan-tile"
+says    = "not on the south edge: llr_valid"
+needs   = ["build/g1500/tile/7_dpl.def", "build/g1500/tile/final.def"]
+
+# Second flop of chain 2 fed from the chain's input, so the first leaves it
+[[fault]]
+name    = "scan_shift_flop_off_chain"
+build   = "python3 checks/faults/plant.py netlist-skip build/g1500/tile/final.v --chain 2"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 scan-shift-tile NUM_THREADS=1"
+says    = "flops are on no working chain"
+needs   = ["build/g1500/tile/final.v"]
+
+# Output beat valid flop fed from its own QN, so no reset reaches it
+[[fault]]
+name    = "four_state_output_valid"
+build   = "python3 checks/faults/plant.py netlist-hold build/g1500/tile/final.v --instance 'u_control.output_valid_q$_DFFE_PP_'"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 four-state-tile NUM_THREADS=1"
+says    = "llr_valid known: missed after reset"
+needs   = ["build/g1500/tile/final.v"]
+
+# Every LVT cell of the routed grade tile swapped to SLVT
+[[fault]]
+name    = "vt_mix_tile"
+build   = "python3 checks/faults/plant.py def-vt build/g1500/tile/final.def"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 vt-mix"
+says    = "FAIL  slvt tile"
+needs   = ["build/g1500/tile/final.def", "build/g1500/top/7_dpl.def"]
+
+# 10 fF more on the heaviest net that a tile output drives in the grade top
+[[fault]]
+name    = "tile_load_over_budget"
+build   = "python3 checks/faults/plant.py spef-load build/g1500/top/final.spef --add-ff 10"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 tile-load"
+says    = "FAIL  tile load"
+needs   = ["build/g1500/top/final.spef"]

@@ -112,3 +112,83 @@ plusargs = ["+seed=1", "+seed=2"]
 
 [power]
 workload = "test=workload"
+
+# ===============================================================
+# Planted faults
+# ===============================================================
+
+# Each own check below stands for a target that sign-off does not
+# measure, and must fail on a fault planted in a copy of the build. The
+# timing checks read the flow's netlists and parasitics there, because a
+# copy keeps only the report of each sign-off run.
+
+# 100 fF more on the heaviest net that a tile output drives
+[[fault]]
+name    = "flat_timing_llr_load"
+build   = "python3 checks/faults/plant.py spef-load build/top/final.spef --add-ff 100"
+command = "make flat-timing-func-SS TIMING_THREADS=1"
+says    = "FAIL  llr return"
+needs   = ["build/top/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# Last clock wire of a forward state register at 10,000 times its resistance
+[[fault]]
+name    = "loop_slack_late_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/tile/final.spef --pin 'u_forward.metric[5]$_DFF_P_:CLK' --scale 10000"
+command = "make loop-slack TIMING_THREADS=1"
+says    = "FAIL  u_tile[0] forward"
+needs   = ["build/top/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# Clock wire into u_tile[3] at 1,000 times its resistance
+[[fault]]
+name    = "level_skew_tile_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/top/final.spef --pin 'u_tile[3]:core_clk' --scale 1000"
+command = "make level-skew-SS TIMING_THREADS=1"
+says    = "FAIL  u_tile[3]"
+needs   = ["build/top/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# One M5 strap of the tile's run at twice its current
+[[fault]]
+name    = "block_drop_strap_current"
+build   = "make drop-links && python3 checks/faults/plant.py strap-current build/checks/drop_inputs/bcjr_tile/ir/VDD.current.csv --script build/checks/drop_inputs/bcjr_tile/ir/VDD.tcl --scale 2"
+command = "make block-drop-links DROP_THREADS=1"
+says    = "leaves the pin sites against"
+
+# Die 14 um higher, with the north row of tiles moved up
+[[fault]]
+name    = "flat_utilization_outline"
+build   = "python3 checks/faults/plant.py def-grow build/top/7_dpl.def --north-um 14"
+command = "make flat-utilization"
+says    = "FAIL  flat utilization"
+needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
+
+# Chain 3 cut between u_tile[0] and u_tile[1]
+[[fault]]
+name    = "scan_shift_tile_cut"
+build   = "python3 checks/faults/plant.py netlist-cut build/top/final.v --instance 'u_tile[1]' --bit 3"
+command = "make scan-shift-top NUM_THREADS=1"
+says    = "chain 3 does not shift as traced"
+needs   = ["build/tile/final.v"]
+
+# apb_pready flop fed from its own QN, so no reset reaches it
+[[fault]]
+name    = "four_state_pready"
+build   = "python3 checks/faults/plant.py netlist-hold build/top/final.v --instance 'u_apb_regs.apb_pready$_SDFF_PP0_'"
+command = "make four-state-top NUM_THREADS=1"
+says    = "apb_pready known: missed after reset"
+needs   = ["build/tile/final.v"]
+
+# smp_valid moved to the middle of the north edge
+[[fault]]
+name    = "floorplan_sample_pin"
+build   = "python3 checks/faults/plant.py def-pin build/top/7_dpl.def --pin smp_valid --middle"
+command = "make floorplan-top"
+says    = "smp_valid not west"
+needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
+
+# Every LVT cell of the placed top swapped to SLVT
+[[fault]]
+name    = "vt_mix_top"
+build   = "python3 checks/faults/plant.py def-vt build/top/7_dpl.def"
+command = "make vt-mix"
+says    = "FAIL  slvt top"
+needs   = ["build/top/7_dpl.def", "build/tile/final.def"]

@@ -149,3 +149,69 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 8
+
+# ===============================================================
+# Planted faults
+# ===============================================================
+
+# Each own check below stands for a target that sign-off does not
+# measure, and must fail on a fault planted in a copy of the ECO build.
+# The checks are those of make eco-checks, on the ECO's own layout and
+# netlist. The timing checks read the ECO's netlist and parasitics from
+# build/eco there, because a copy keeps only the report of each sign-off
+# run.
+
+# 100 fF more on the heaviest net that a tile output drives
+[[fault]]
+name    = "flat_timing_llr_load"
+build   = "python3 checks/faults/plant.py spef-load build/eco/final.spef --add-ff 100"
+command = "make flat-timing-func-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/eco/final.v TIMING_TOP_SPEF=$PWD/build/eco/final.spef"
+says    = "FAIL  llr return"
+needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# Last clock wire of a forward state register at 10,000 times its resistance
+[[fault]]
+name    = "loop_slack_late_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/tile/final.spef --pin 'u_forward.metric[5]$_DFF_P_:CLK' --scale 10000"
+command = "make loop-slack TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/eco/final.v TIMING_TOP_SPEF=$PWD/build/eco/final.spef"
+says    = "FAIL  u_tile[0] forward"
+needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# Clock wire into u_tile[3] at 1,000 times its resistance
+[[fault]]
+name    = "level_skew_tile_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/eco/final.spef --pin 'u_tile[3]:core_clk' --scale 1000"
+command = "make level-skew-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/eco/final.v TIMING_TOP_SPEF=$PWD/build/eco/final.spef"
+says    = "FAIL  u_tile[3]"
+needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+
+# One M5 strap of the tile's run at twice its current, under the ECO top's run
+[[fault]]
+name    = "block_drop_strap_current"
+build   = "make drop-links DROP_TOP_NAME=bcjr_top_eco && python3 checks/faults/plant.py strap-current build/checks/drop_inputs/bcjr_tile/ir/VDD.current.csv --script build/checks/drop_inputs/bcjr_tile/ir/VDD.tcl --scale 2"
+command = "make block-drop-links DROP_TOP_NAME=bcjr_top_eco DROP_BUILD=$PWD/build/checks/eco_block_drop DROP_THREADS=1"
+says    = "leaves the pin sites against"
+
+# Die 14 um higher, with the north row of tiles moved up
+[[fault]]
+name    = "flat_utilization_outline"
+build   = "python3 checks/faults/plant.py def-grow build/eco/layout.def --north-um 14"
+command = "make flat-utilization FLAT_TOP_DEF=$PWD/build/eco/layout.def"
+says    = "FAIL  flat utilization"
+needs   = ["build/eco/layout.def", "build/tile/final.def"]
+
+# Chain 3 cut between u_tile[0] and u_tile[1]
+[[fault]]
+name    = "scan_shift_tile_cut"
+build   = "python3 checks/faults/plant.py netlist-cut build/eco/final.v --instance 'u_tile[1]' --bit 3"
+command = "make scan-shift-top NUM_THREADS=1 SIM_TOP_NETLIST=$PWD/build/eco/final.v SIM_BUILD=$PWD/build/checks/eco_sims"
+says    = "chain 3 does not shift as traced"
+needs   = ["build/tile/final.v"]
+
+# apb_pready flop fed from its own QN, so no reset reaches it
+[[fault]]
+name    = "four_state_pready"
+build   = "python3 checks/faults/plant.py netlist-hold build/eco/final.v --instance 'u_apb_regs.apb_pready$_SDFF_PP0_'"
+command = "make four-state-top NUM_THREADS=1 SIM_TOP_NETLIST=$PWD/build/eco/final.v SIM_BUILD=$PWD/build/checks/eco_sims"
+says    = "apb_pready known: missed after reset"
+needs   = ["build/tile/final.v"]

@@ -126,3 +126,95 @@ plusargs = ["+test=reset_phase"]
 
 [power]
 workload = "test=workload"
+
+# ===============================================================
+# Planted faults
+# ===============================================================
+
+# Each own check below stands for a target that sign-off does not
+# measure, and must fail on a fault planted in a copy of the grade's
+# build. The checks run in the grade's sub-make, as make g1500-checks
+# runs them, with the grade's period given on the command line because
+# make exports release 1.2's. The timing checks read the flow's netlists
+# and parasitics there, because a copy keeps only the report of each
+# sign-off run.
+
+# 100 fF more on the heaviest net that a tile output drives. The grade
+# tile's output stage, sized for 25 fF, keeps the LLR return above 0, and
+# the tile's side of the boundary fails.
+[[fault]]
+name    = "flat_timing_llr_load"
+build   = "python3 checks/faults/plant.py spef-load build/g1500/top/final.spef --add-ff 100"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 flat-timing-func-SS TIMING_THREADS=1"
+says    = "FAIL  boundary outputs"
+needs   = ["build/g1500/top/final.spef", "build/g1500/tile/final.v", "build/g1500/tile/final.spef"]
+
+# Last clock wire of a forward state register at 10,000 times its resistance
+[[fault]]
+name    = "loop_slack_late_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/g1500/tile/final.spef --pin 'u_forward.metric[5]$_DFF_P_:CLK' --scale 10000"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 loop-slack TIMING_THREADS=1"
+says    = "FAIL  u_tile[0] forward"
+needs   = ["build/g1500/top/final.spef", "build/g1500/tile/final.v", "build/g1500/tile/final.spef"]
+
+# Clock wire into u_tile[3] at 1,000 times its resistance
+[[fault]]
+name    = "level_skew_tile_clock"
+build   = "python3 checks/faults/plant.py spef-wire build/g1500/top/final.spef --pin 'u_tile[3]:core_clk' --scale 1000"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 level-skew-SS TIMING_THREADS=1"
+says    = "FAIL  u_tile[3]"
+needs   = ["build/g1500/top/final.spef", "build/g1500/tile/final.v", "build/g1500/tile/final.spef"]
+
+# One M5 strap of the grade tile's run at twice its current
+[[fault]]
+name    = "block_drop_strap_current"
+build   = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 drop-links && python3 checks/faults/plant.py strap-current build/g1500/checks/drop_inputs/bcjr_tile_g1500/ir/VDD.current.csv --script build/g1500/checks/drop_inputs/bcjr_tile_g1500/ir/VDD.tcl --scale 2"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 block-drop-links DROP_THREADS=1"
+says    = "leaves the pin sites against"
+
+# Die 14 um higher, with the north row of tiles moved up
+[[fault]]
+name    = "flat_utilization_outline"
+build   = "python3 checks/faults/plant.py def-grow build/g1500/top/7_dpl.def --north-um 14"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 flat-utilization"
+says    = "FAIL  flat utilization"
+needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+
+# Chain 3 cut between u_tile[0] and u_tile[1]
+[[fault]]
+name    = "scan_shift_tile_cut"
+build   = "python3 checks/faults/plant.py netlist-cut build/g1500/top/final.v --instance 'u_tile[1]' --bit 3"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 scan-shift-top NUM_THREADS=1"
+says    = "chain 3 does not shift as traced"
+needs   = ["build/g1500/tile/final.v"]
+
+# apb_pready flop fed from its own QN, so no reset reaches it
+[[fault]]
+name    = "four_state_pready"
+build   = "python3 checks/faults/plant.py netlist-hold build/g1500/top/final.v --instance 'u_apb_regs.apb_pready$_SDFF_PP0_'"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 four-state-top NUM_THREADS=1"
+says    = "apb_pready known: missed after reset"
+needs   = ["build/g1500/tile/final.v"]
+
+# smp_valid moved to the middle of the north edge
+[[fault]]
+name    = "floorplan_sample_pin"
+build   = "python3 checks/faults/plant.py def-pin build/g1500/top/7_dpl.def --pin smp_valid --middle"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 floorplan-top"
+says    = "smp_valid not west"
+needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+
+# Every LVT cell of the placed grade top swapped to SLVT
+[[fault]]
+name    = "vt_mix_top"
+build   = "python3 checks/faults/plant.py def-vt build/g1500/top/7_dpl.def"
+command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 vt-mix"
+says    = "FAIL  slvt top"
+needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+
+# llr_valid of the grade top's abstract moved 1.08 um south, off release 1.2's place
+[[fault]]
+name    = "boundary_pin_moved"
+build   = "python3 checks/faults/plant.py lef-pin build/g1500/top/views/bcjr_top.lef --pin llr_valid --dy-um -1.08"
+command = "make g1500-boundary"
+says    = "1 moved, first llr_valid"
