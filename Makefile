@@ -361,6 +361,18 @@ signoff: views equiv eco g1500 handoff
 	$(MAKE) eco-checks
 	$(MAKE) g1500-checks
 
+# The release bars of each configuration on the build of the last whole
+# run, each in a folder of its own. SIGNOFF_RUNS is exported, so that the
+# block drop's faults read that run's folders.
+RELEASE_OUT     := $(BUILD)/release
+RELEASE_CONFIGS := bcjr_tile bcjr_top bcjr_top_eco bcjr_tile_g1500 bcjr_top_g1500
+
+.PHONY: release $(RELEASE_CONFIGS:%=release-%)
+release: $(RELEASE_CONFIGS:%=release-%)
+
+$(RELEASE_CONFIGS:%=release-%): release-%:
+	$(call signoff_run,signoff/$*.toml) --release -j 4 --out $(RELEASE_OUT)/$*
+
 # The test command of CI: model, function, the flow at full size as far as it
 # goes, early sign-off on each placed layout, the own checks, equivalence.
 CI_OUT      := $(BUILD)/ci
