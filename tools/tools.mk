@@ -109,3 +109,9 @@ four_state_sim = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $
 # $(call two_state_sim,FILE_LIST,TOP,SEED,MODULES)
 two_state_sim = poppy sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(addprefix --two-state-module ,$(4)) \
     --threads $(NUM_THREADS) --build-threads $(NUM_THREADS)
+
+# Four states, with every net of the design dumped to a VCD for the
+# busiest-cycle search
+# $(call vcd_sim,FILE_LIST,TOP,SEED,VCD)
+vcd_sim = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify -vcd $(4) \
+    --threads $(NUM_THREADS) --build-threads $(NUM_THREADS)
