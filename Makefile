@@ -54,6 +54,7 @@ include checks/views.mk
 include checks/ir.mk
 include checks/power.mk
 include checks/compare.mk
+include checks/cycle.mk
 
 # ===============================================================
 # Libraries
@@ -360,6 +361,14 @@ signoff: views equiv eco g1500 handoff
 	$(MAKE) -k timing-checks block-drop views-trial
 	$(MAKE) eco-checks
 	$(MAKE) g1500-checks
+	$(MAKE) power-checks
+
+# Power at every corner, then the busiest-cycle search and drop of both
+# grades side by side
+.PHONY: power-checks
+power-checks:
+	$(MAKE) -j 2 corner-power
+	$(MAKE) -j 2 cycle-checks g1500-cycle-checks
 
 # The release bars of each configuration on the build of the last whole
 # run, each in a folder of its own. SIGNOFF_RUNS is exported, so that the
