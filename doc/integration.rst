@@ -21,7 +21,10 @@ release 1.2 (build/tile/views), as make signoff built them in a clean clone
 of commit 0755f48 (run r23), where the tile, the 1.2 top and the ECO top
 end SIGNOFF PASS in the whole run and at the release bars. Every figure of
 this document is the same in release 1.3, but where section 9.3 says
-otherwise.
+otherwise. Release 1.5 commits the views of release 1.3 and of the grade
+in handoff/ (section 8.1) and adds the power at every corner and the drop
+at the workload's busiest cycle (section 13), from run r31, whose layouts
+are those of run r30.
 
 1 Pins
 ======
@@ -269,6 +272,9 @@ and 1.40% at the tile cells, and release 1.1 gave 0.65% and 0.70% in the
 tile, 1.00% and 1.35% at the top, 1.67% and 1.66% at the band sites and
 2.05% and 2.06% at the tile cells.
 
+These drops are judged at the workload's average power. Section 13 holds
+the same limits at the workload's busiest cycle, at both grades.
+
 5.3 Grid
 --------
 
@@ -364,9 +370,10 @@ the fault.
 ================
 
 make views writes the views of both levels from their final layouts into
-build/tile/views and build/top/views. None of them is committed. The top's
-views are given in the following table, and the tile has the same set with
-the prefix bcjr_tile.
+build/tile/views and build/top/views (make eco into build/eco/views, and
+make g1500 into build/g1500/tile/views and build/g1500/top/views). The
+top's views are given in the following table, and the tile has the same
+set with the prefix bcjr_tile.
 
 ===========  =============================================  ====================================
 View         File                                           Written
@@ -410,6 +417,42 @@ signed-off layout, netlists and GDS. Every port of both levels reads at
 least 0.43 ps less slack in its view than in the layout at SS and FF. The
 SPEF and SDC views were not read as a chip would, and the abstract was not
 placed or routed in a chip.
+
+8.1 Committed views
+-------------------
+
+make handoff copies the views that a chip takes from the build into
+build/handoff, one folder for each release, and make handoff-update copies
+them into handoff/, which is committed. Each folder holds every level's
+abstract, timing views at SS, TT and FF and constraints, and a manifest
+(manifest.sha256) with the sha256 of those and of each level's routed
+netlist, GDS and SPEF, which are too large to commit. The GDS and SPEF are
+written with their dates cleared, so that the same layout gives the same
+bytes. The files that a chip takes are given in the following table.
+
+=====================================  ==========================================  ================================
+File                                   Use in the chip                             Release 1.3 / grade 1500
+=====================================  ==========================================  ================================
+bcjr_top/bcjr_top.lef                  placement and routing of the block          handoff/release_1_3, handoff/g1500
+bcjr_top/bcjr_top_SS.lib, _TT, _FF     timing of the block at each corner          both
+bcjr_top/bcjr_top.sdc                  timing inside the block (with sign-off's    both
+                                       sdc.tcl)
+bcjr_tile/bcjr_tile.lef, _SS.lib,      the tile inside the block, for flat          both
+_TT.lib, _FF.lib, .sdc                 timing with the routed netlists and SPEF
+manifest.sha256                        the sha256 of every view, those under       both
+                                       build/ included
+=====================================  ==========================================  ================================
+
+The routed netlists (bcjr_top.v, bcjr_tile.v), the GDS for the chip's
+merge and the SPEF come from make, and the manifest proves them. The
+netlists are not committed because the repository holds no netlist, GDS or
+SPEF. Release
+1.2's own top (build/top/views) is superseded by the ECO top of release 1.3,
+whose views are the ones in handoff/release_1_3; its tile views are the same
+as release 1.2's. Sign-off's rebuilt check holds every committed file to the
+view that the whole run has just built, Liberty figures within 1% or 0.5 ps
+and every other file token for token, at all five configurations (release
+1.2's top checks the tile views that it places).
 
 9 Release 1.2 at the boundary
 =============================
@@ -613,3 +656,292 @@ are release 1.2's. That holds for this release, and no pin changes in it.
 A later change that synthesizes the top again keeps the abstract only
 with a fixed pin plan, which the flow does not yet have.
 
+13 Power and drop at the busiest cycle
+======================================
+
+The figures in this section come from the final netlists and layouts of
+run r31, which are those of run r30 (release 1.3, which is release 1.2's
+tile under the ECO top, and speed grade 1500), with sign-off's own
+parasitics, on the workload that sign-off's power check runs
+(test=workload, 741 segments at 705 ps and 800 at 666 ps). No layout was
+changed.
+
+13.1 Power at every corner
+--------------------------
+
+Sign-off's power check runs at the typical corner unless [power] corner
+names another. In run r31 every power log reads the TT Liberty files of
+the three thresholds and the TT parasitics, and every report states
+corner TT. Each level was run again with the power check alone at SS
+(0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), by
+signoff/NAME_corner.toml with -D corner=NAME.
+
+At the top, the tile's Liberty view carries no power, and sign-off counts
+every tile with the power of the tile's own sign-off run, which is at TT
+(4.983 mW in release 1.3 and 5.586 mW in grade 1500), at every corner. The
+top's power_mw at SS and FF therefore mixes corners (64.773 mW and
+67.615 mW in release 1.3). The top rows below give the top's own cells
+(power_mw less macro_power_mw), and each block row is the top's own cells
+and twelve times the tile at the same corner. The leakage is part of the
+total.
+
+The power at each corner is given in the following table.
+
+======  =====  ======  ========  ==========
+Level   Grade  Corner  Total mW  Leakage mW
+======  =====  ======  ========  ==========
+tile    1.3    SS         4.361      0.2028
+top     1.3    SS         4.981      0.1093
+block   1.3    SS        57.314      2.5435
+tile    1.3    TT         4.983      0.0296
+top     1.3    TT         6.060      0.0153
+block   1.3    TT        65.852      0.3701
+tile    1.3    FF         6.560      0.0186
+top     1.3    FF         7.823      0.0095
+block   1.3    FF        86.547      0.2327
+tile    1500   SS         4.939      0.2802
+top     1500   SS         5.626      0.1279
+block   1500   SS        64.893      3.4908
+tile    1500   TT         5.586      0.0409
+top     1500   TT         6.825      0.0189
+block   1500   TT        73.855      0.5095
+tile    1500   FF         7.350      0.0255
+top     1500   FF         8.825      0.0120
+block   1500   FF        97.020      0.3180
+======  =====  ======  ========  ==========
+
+Leakage is highest at SS, whose libraries are characterized at 100 C. The
+grade's block at FF (97.0 mW) lies above the 94 mW goal of the grade's top,
+which sign-off judges at TT (73.9 mW). make corner-power repeats the table
+(build/power_runs/corners).
+
+13.2 Busiest cycle
+------------------
+
+The busiest cycle of each level was found in two steps: an estimate of
+every cycle's power from a simulation of the netlists, then sign-off's
+power check over a one-cycle window of the best candidates.
+
+The workload was run on both levels' sign-off netlists, all twelve tiles as
+gates, in the simulator with the kit's cell models (10 ps of delay on each flop
+output), which wrote every net to a VCD. The toggles of each net were
+counted per time step, as sign-off counts them, and each instance's power
+in the average sign-off run (power/instances.tsv) was shared over its
+toggles. Switching power, and the internal power of cells without a clock,
+go on the output toggles. The internal energy of a clocked cell per clock,
+data and output toggle was fitted over all cells of its type (non-negative
+least squares) and scaled to each instance's own internal power. Tiles 1
+to 11 take u_tile[0]'s energies. The sums per cycle give the estimate, and
+the four highest cycles of each level were run in sign-off.
+
+A cycle is a rising core_clk edge, all it launches and the falling edge
+after it. Sign-off counts a toggle at t when from_ns < t <= to_ns and
+refuses a window shorter than the period in floating point, so each window
+runs from the falling edge before the rising edge to the falling edge after
+it, with 0.5 ps more, in which no event of the 1 ps simulation falls.
+
+A first estimate charged all of a clocked cell's internal power to its
+clock pin. It put the tile's busiest cycle at 10.77 mW (cycle 2284, the
+sample buffer loading a segment), where sign-off gave 7.332 mW. The sample
+buffer's registers sit behind clock gates and spend most of their internal
+power on data toggles while their clock is stopped. With the fitted split,
+the estimate lies within 0.9% of sign-off on the tile and within 2.8% at
+the top on the 27 cycles that both give (the first estimate's candidates
+and the second's), as the following table shows.
+
+=====  =====  =====  ===========  ===========  =====
+Level  Grade  Cycle  Estimate mW  Sign-off mW  Error
+=====  =====  =====  ===========  ===========  =====
+tile   1.3     2211        7.550        7.486  +0.8%
+tile   1.3     2105        7.502        7.469  +0.4%
+tile   1.3      824        7.497        7.432  +0.9%
+tile   1.3     2354        7.469        7.421  +0.6%
+tile   1.3     2284        7.359        7.332  +0.4%
+tile   1.3      844        7.206        7.175  +0.4%
+tile   1.3     3148        7.080        7.049  +0.4%
+tile   1.3     2236        7.025        7.004  +0.3%
+tile   1500    1103        8.326        8.301  +0.3%
+tile   1500    2428        8.299        8.264  +0.4%
+tile   1500    2085        8.284        8.253  +0.4%
+tile   1500    1798        8.255        8.236  +0.2%
+tile   1500    1630        7.975        7.945  +0.4%
+tile   1500    1918        7.966        7.942  +0.3%
+tile   1500    1102        7.979        7.941  +0.5%
+tile   1500    3358        7.611        7.595  +0.2%
+top    1.3     2507        7.533        7.549  -0.2%
+top    1.3      883        7.491        7.510  -0.3%
+top    1.3      787        7.440        7.460  -0.3%
+top    1.3     2940        7.405        7.444  -0.5%
+top    1.3     1026        7.401        7.438  -0.5%
+top    1.3      783        7.446        7.245  +2.8%
+top    1500    3397        8.521        8.544  -0.3%
+top    1500    3157        8.450        8.472  -0.3%
+top    1500    1328        8.329        8.370  -0.5%
+top    1500    2721        8.525        8.307  +2.6%
+top    1500    2481        8.429        8.206  +2.7%
+=====  =====  =====  ===========  ===========  =====
+
+The busiest cycle of each level is given in the following table, with
+sign-off's power on its window against sign-off's power on the whole
+workload. At the top the power is the top's own cells.
+
+=====  =====  =====  ========  =========  =======  ========  =====
+Level  Grade  Cycle  From ns   To ns      Busiest  Workload  Ratio
+                                           mW       mW
+=====  =====  =====  ========  =========  =======  ========  =====
+tile   1.3     2211  1558.402  1559.1075    7.486     4.983  1.502
+top    1.3     2507  1767.082  1767.7875    7.549     6.060  1.246
+tile   1500    1103   734.265   734.9315    8.301     5.586  1.486
+top    1500    3397  2262.069  2262.7355    8.544     6.825  1.252
+=====  =====  =====  ========  =========  =======  ========  =====
+
+Every cycle outside the four candidates has a lower estimate than the
+fourth. On the tile the estimate lies above sign-off on every cycle run,
+and no other cycle can then exceed the chosen one. At the top the estimate lies
+up to 0.5% below sign-off where it errs low, and the fourth candidate's
+estimate lies 1.4% (release 1.3) and 1.3% (grade) below the chosen
+cycle's sign-off power.
+
+Sign-off counts u_tile[0] at the tile and each tile at a fixed figure at the
+top. The block's busiest cycle therefore rests on the estimate alone. It is
+cycle 737 (519.232 to 519.9375 ns) in release 1.3, at 83.33 mW against 65.68
+mW over the workload (ratio 1.269), and cycle 1851 (1232.433 to 1233.0995
+ns) in the grade, at 93.35 mW against 73.69 mW (ratio 1.267). The tiles peak
+in different cycles, and no cycle has every tile at its busiest. The
+estimated busiest cycles of the twelve tiles lie between 7.428 and 7.746 mW
+in release 1.3 and between 8.289 and 8.574 mW in the grade.
+
+The drop below therefore takes a conservative block: the top's own cells
+at their busiest cycle and every tile at the highest of the twelve tiles'
+busiest cycles. That tile figure is the estimate's highest, scaled by
+sign-off over the estimate on u_tile[0]'s busiest cycle (7.681 mW in
+release 1.3 and 8.548 mW in the grade). The block then draws 7.549 mW and
+twelve times 7.681 mW, 99.73 mW (1.514 times the workload's 65.85 mW), in
+release 1.3, and 8.544 mW and twelve times 8.548 mW, 111.12 mW (1.505
+times 73.86 mW), in the grade.
+
+13.3 Drop at the busiest cycle
+------------------------------
+
+Each level was analysed by sign-off's power and ir checks on its busiest
+cycle (signoff/NAME_busiest.toml). The top's configuration sets every tile
+to the tile figure above (power.macro_mw), and the top's grid then carries
+the conservative block, which no cycle of the workload reaches. The tile's
+run gives the current of each of its supply pin sites at u_tile[0]'s
+busiest cycle. The block drop check (section 5.2) then solved each tile
+cell on those two runs. The drops are given in the following table,
+against each level's share of the 3% (section 5.2) and the block's 3%.
+
+=========================  =====  ==============  ==============  ==============  ==============
+Part                       Limit  1.3 workload    1.3 busiest     1500 workload   1500 busiest
+                                  VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+=========================  =====  ==============  ==============  ==============  ==============
+tile                       1.0%   0.529%  0.466%  0.562%  0.530%  0.566%  0.427%  0.543%  0.512%
+top                        2.0%   0.964%  1.439%  1.462%  1.649%  1.025%  1.573%  1.823%  1.594%
+block, at tile cells       3%     1.103%  1.122%  1.198%  1.231%  1.185%  1.210%  1.316%  1.394%
+block, coupled             3%     0.915%  0.893%  1.094%  1.191%  1.001%  0.972%  1.196%  1.248%
+top cells, block check     3%     0.992%  1.501%  1.502%  1.716%  1.071%  1.671%  1.889%  1.695%
+=========================  =====  ==============  ==============  ==============  ==============
+
+The workload columns are sign-off's own runs of run r31 and the block drop
+check on them (make block-drop in make signoff and make g1500-checks). The busiest columns are the runs in
+build/power_runs/cycles/GRADE/drop, where the top draws 99.73 mW in release
+1.3 and 111.12 mW in the grade.
+
+At the busiest cycles every figure holds its limit at both grades, and the
+block holds at most 1.394% of the 3% at every tile cell. The closest to its
+share is the grade's top on VDD (1.823% of 2.0%), at an LLR output buffer on
+the east edge (output2265), where the top draws 1.50 times its workload
+power.
+
+The worst points are local: input buffers at the tile's pin edge and a
+clock leaf in the tile, and input and output buffers at the top's west and
+east edges. Their drop follows their own neighbours' current more than the
+level's total, and the tile's figures barely move at 1.50 times its power.
+The busiest cycle of a level's total is therefore not the cycle of highest
+drop at every point. At the grade's tile the workload run's worst VDD
+point (0.566%) reads higher than the busiest cycle's (0.543%).
+
+The search was repeated on u_tile[0]'s cells within 10 um of the worst
+point of the tile's workload run, on its worse rail (VDD, at the input
+buffers of the sample pins at the west end of the pin edge, 607 cells in
+release 1.3 and 648 in the grade). These cells draw 0.292 mW over the
+workload (0.320 mW in the grade) and 0.30 mW in the tile's busiest cycle,
+but 0.495 mW in cycle 1228 (865.387 to 866.0925 ns) and 0.542 mW in the
+grade's cycle 1342 (893.439 to 894.1055 ns). Sign-off's power and ir
+checks on that local cycle (signoff/NAME_local.toml) and the block drop
+check with the top's busiest run give the figures in the following table.
+Every tile there draws the top's tile figure above, spread over its pin
+sites as in the local cycle.
+
+====================  =====  ==============  ==============
+Part                  Limit  1.3 local       1500 local
+                             VDD     VSS     VDD     VSS
+====================  =====  ==============  ==============
+tile                  1.0%   0.604%  0.554%  0.707%  0.567%
+block, at tile cells  3%     1.664%  1.851%  1.754%  1.904%
+block, coupled        3%     1.399%  1.464%  1.499%  1.513%
+====================  =====  ==============  ==============
+
+The tile's local cycle, at 6.436 mW in release 1.3 and 7.527 mW in the
+grade, sets the tile's and the block's highest figures, which still hold
+their limits at both grades. Only the worst point of each tile's workload
+run was searched this way, and another point with a local cycle of its own
+is not covered. A maximum over cycles at every point was not computed.
+
+The check is make busiest-drop (make g1500-busiest-drop for the grade),
+which runs the sign-off checks on the three configurations of the grade, the
+block drop with each tile run and then checks/power_cycle/busiest_check.py
+on every figure (20 passed, 0 failed at both grades). It failed as it must
+on five bad inputs at both grades (make busiest-drop-test): a tile limit of
+0.01%, a cut report, a missing block drop log, a top that drew the tiles at
+the workload's average and a tile run one cycle off the chosen one.
+
+13.4 What a one-cycle window leaves out
+---------------------------------------
+
+The static analysis draws each cell's mean current over the cycle. The
+grid's resistance, taken as the worst drop over the level's current at the
+busiest cycle, and the level's capacitance give a time constant, as the
+following table shows. The capacitance is the extracted wire capacitance
+and the Liberty input capacitance of the cells at TT (make
+level-capacitance). It leaves out the cells' own diffusion and well
+capacitance, so the time constant is an estimate on the low side.
+
+=====  =====  =======  =======  ==========  ===========  ========  ======
+Level  Grade  Drop mV  Current  Resistance  Capacitance  Constant  Period
+                       mA       mohm        pF           ps        ps
+=====  =====  =======  =======  ==========  ===========  ========  ======
+tile   1.3      3.933    10.69       367.7         31.8      11.7     705
+top    1.3     11.540   142.47        81.0        409.8      33.2     705
+tile   1500     3.798    11.86       320.3         33.2      10.6     666
+top    1500    12.759   158.75        80.4        428.4      34.4     666
+=====  =====  =======  =======  ==========  ===========  ========  ======
+
+The top's current is the block's, and its capacitance is the top's own
+(27.9 pF in release 1.3, 29.6 pF in the grade) with the twelve tiles',
+which hang on its grid behind their supply pins. The time constants are 2%
+to 5% of the period. The grid settles well within a cycle, and a one-cycle
+window is long enough for the cycle's mean current to stand for the cycle.
+
+Within the cycle the current is not even. The clock tree, the registers and
+the first levels of logic switch just after each clock edge, and the current
+is expected to fall off over the rest of the cycle. With time constants of
+11 to 34 ps the grid follows that current rather than averaging it. The drop
+within the cycle then rises above the static figure roughly in the ratio of
+the peak current to the cycle's mean. The layouts carry no decap cells,
+because decap cells placed after routing break spacing to wires. Only the
+cells' own capacitance and the grid hold charge locally. At the 3% limit (21
+mV) the capacitance above holds about 9% of the charge that a level draws in
+its busiest cycle (0.67 of 7.54 pC in the tile of release 1.3), and the rest
+must come through the grid within the cycle. The block's worst tile cell
+holds 3% within the cycle only while the peak current stays below about 1.6
+times the cycle's mean (3% over 1.904% in the grade's local tile cycle).
+
+No solver on this machine computes that drop. Sign-off's ir check and
+the block drop check are static, and the power check's simulation has no
+cell delays, which leaves the current's shape within a cycle unknown too.
+The within-cycle drop is therefore not analysed, and the ratio above is an
+estimate from the static figures. It stands as an open risk for the chip's
+dynamic analysis, which must carry the tile's and the top's current
+shapes.

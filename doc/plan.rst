@@ -578,7 +578,8 @@ tile inputs        at the pin by 450 ps after the clock at the tile's registers,
                    the data pins, whose gates delay their clock by one gate
 tile outputs       at the pin by 150 ps, leaving about 480 ps for the street and the OR chain
                    once 21 ps of uncertainty, setup and 5% OCV are taken
-static IR drop     tile 1.0% from its own pins, top 2.0% from the bumps, 3% in all (section 7.3)
+static IR drop     tile 1.0% from its own pins, top 2.0% from the bumps, 3% in all (section 7.3),
+                   at the workload's average power and at its busiest cycle
 Vt                 SLVT at most 28% of the cells at each level
 =================  =============================================================================
 
@@ -647,6 +648,17 @@ forward and backward loop at SS (the loop-slack table), a scan shift through
 every chain, and a four-state check that no control output is unknown after
 reset. The block's main job is no memory or link protocol, so no protocol model
 is written.
+
+Each of these scripts, and the tile's output load, the boundary split of the
+grade and the block drop, is proved by a fault planted in a copy of the build
+that sign-off's faults check makes: the script must pass on the copy and fail,
+with its own message, once the fault is in. The power is given at SS, TT and
+FF with the leakage apart, and the drop limits are held at the workload's
+busiest cycle as well as at its average power. The views that a chip takes
+(abstract, timing views and constraints of both levels) are committed for
+each release with a manifest of their sha256 and of the routed netlists, GDS
+and SPEF, and sign-off's rebuilt check holds them to the views of every whole
+run.
 
 10 RTL freeze
 =============

@@ -2,7 +2,183 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is the hand-off package of release 1.3 (release 1.2's tile
+under the metal revision ECO top, 1.418 GHz) and of speed grade 1500
+(release 1.4, 1.5 GHz). It changes no RTL, testbench, constraint or
+layout. Every routed DEF of the five configurations is byte for byte that
+of run r30 (run r31). It adds the committed hand-off views with their
+manifest, a planted fault for each own check, the power at every corner
+and the drop at the workload's busiest cycle, and it gives every check that
+sign-off leaves not applicable with its reason.
+
+Run r31, one make signoff from a clean checkout of commit b400628, gave
+SIGNOFF PASS at all five configurations, with rebuilt and faults passing
+at each, and signoff run --release passed at all five. The own checks
+passed, the busiest-cycle drop among them, signoff lock passed, and the
+pending list is empty.
+
+1.1 Changes
+-----------
+
+- The GDS and SPEF views are written with their dates cleared, so that the
+  same layout gives the same bytes. Before, two builds of one layout gave
+  GDS and SPEF that differed in their dates alone (R33).
+- make handoff copies each release's abstracts, timing views at SS, TT and
+  FF and constraints of the tile and the top into build/handoff with a
+  manifest of the sha256 of every view, the routed netlists, GDS and SPEF
+  included, and make handoff-update copies them into handoff/, which is
+  committed. Every configuration names its committed views under
+  [[rebuilt]] (R33).
+- Each own check that stands for a target that sign-off does not measure
+  has a [[fault]] in the configuration whose target it serves, 35 in all
+  (R34, checks/README.rst).
+- The tile's configurations hold the tile's outline (die area at most
+  2,387.7 um2) and its utilization band (78 to 90%) as goals.
+- make corner-power gives each level's and the block's power at SS, TT and
+  FF with the leakage apart (R35). make cycle-checks and make
+  g1500-cycle-checks find each level's busiest cycle and hold the drop
+  limits there (R36). make signoff runs both after the own checks, and
+  make release runs the release bars of each configuration.
+
+1.2 Committed views
+-------------------
+
+handoff/release_1_3 and handoff/g1500 hold, for the top and the tile, the
+abstract, the timing views at SS, TT and FF and the constraints, with
+manifest.sha256 (Murdochite-BCJR integration notes, section 8.1). Release
+1.2's own top is superseded by the ECO top and is not kept there. In run
+r31 sign-off's rebuilt check found every committed file equal to the view
+just built: 6 items at bcjr_tile, 5 at bcjr_top (the tile views that it
+places), 11 at bcjr_top_eco, 6 at bcjr_tile_g1500 and 11 at
+bcjr_top_g1500, each manifest included, which holds the sha256 of the
+netlists, GDS and SPEF of the run.
+
+1.3 Planted faults
+------------------
+
+Each fault damages a copy of the file that its check reads, in a copy of
+the project that sign-off makes, and the check must fail with its own
+message there and pass in a clean copy. The faults are given in the
+following table; checks/README.rst gives each damage.
+
+=======================  ==================================================  =====================================
+Check                    Fault                                               Configurations
+=======================  ==================================================  =====================================
+flat timing              100 fF on the heaviest net that a tile output       bcjr_top, bcjr_top_eco, bcjr_top_g1500
+                         drives
+loop slack               a forward state register's clock wire at 10,000     bcjr_top, bcjr_top_eco, bcjr_top_g1500
+                         times its resistance
+level skew               the clock wire into u_tile[3] at 1,000 times its    bcjr_top, bcjr_top_eco, bcjr_top_g1500
+                         resistance
+block drop               one tile strap at twice its current                 bcjr_top, bcjr_top_eco, bcjr_top_g1500
+flat utilization         the die 14 um higher                                bcjr_top, bcjr_top_eco, bcjr_top_g1500
+scan shift               chain 3 cut between u_tile[0] and u_tile[1];        tops; tiles
+                         a flop taken off chain 2 of the tile
+four-state reset         apb_pready's flop, or the tile's output valid       tops; tiles
+                         flop, fed from its own output
+floorplan                smp_valid on the north edge; the tile's llr_valid   bcjr_top, bcjr_top_g1500; tiles
+                         on the north edge
+Vt mix                   every LVT cell swapped to SLVT                      bcjr_top, bcjr_top_g1500; tiles
+boundary                 llr_valid moved 1.08 um in the grade top's LEF      bcjr_top_g1500
+tile load                10 fF more on the heaviest tile output net          bcjr_tile_g1500
+=======================  ==================================================  =====================================
+
+The ECO top takes the checks that make eco-checks runs, so it has no
+floorplan or Vt fault. Release 1.2's tile has no load fault, because its
+10 fF budget lies below the 20.5 fF that the top gives tile 0's LLR
+outputs, which flat timing covers (integration notes, section 9.4). The
+block drop's fault is caught by the check's current balance (the pin sites
+give more current than the cells draw), before its 3% verdict. In the
+grade, the flat timing fault is caught on the tile's side of the boundary
+outputs, because the grade tile's output stage takes 100 fF with the LLR
+return still positive.
+
+1.4 Power and drop at the busiest cycle
+---------------------------------------
+
+The power of the block at the sign-off workload is given in the following
+table, with the leakage in parentheses (integration notes, section 13.1).
+Sign-off's power check runs at TT, and it counts each tile at the top with
+the tile's own TT run at every corner, so each block figure is the top's
+own cells and twelve tiles at the same corner.
+
+======  ======================  ======================  ======================
+Grade   SS mW                   TT mW                   FF mW
+======  ======================  ======================  ======================
+1.3     57.31 (2.54)            65.85 (0.37)            86.55 (0.23)
+1500    64.89 (3.49)            73.86 (0.51)            97.02 (0.32)
+======  ======================  ======================  ======================
+
+The grade's block at FF lies above the 94 mW that the requirements set at
+the workload, which sign-off judges at TT. The tile's busiest cycle draws
+1.50 times its workload power (1.49 in the grade), and the top's own cells
+1.25 times theirs. At those cycles, with every tile at the highest tile's
+busiest cycle, the tile drops at most 0.56% (0.54%) of its 1.0%, the top
+1.65% (1.82%) of its 2.0%, and the block 1.23% (1.39%) of 3% at every tile
+cell. A cycle of high current near the tile's worst point, found apart,
+gives the tile 0.60% (0.71%) and the block 1.85% (1.90%) (integration
+notes, section 13.3).
+
+1.5 Sign-off verdicts
+---------------------
+
+The verdicts of run r31 are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF PASS bcjr_top: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS bcjr_top_eco: 33 passed; not applicable: antenna
+   SIGNOFF PASS bcjr_tile_g1500: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF PASS bcjr_top_g1500: 32 passed; not applicable: frozen, antenna
+
+signoff run --release gave the same lines at all five. The checks that end
+not applicable are given in the following table, with the reason that
+sign-off's report gives and why the project leaves them so.
+
+===========  ============================  ===========================  ==========================================
+Check        Configurations                Sign-off's reason            Why it stays
+===========  ============================  ===========================  ==========================================
+frozen       bcjr_tile, bcjr_top,          the configuration freezes    only the ECO top changes a released
+             bcjr_tile_g1500,              nothing                      layout, and its configuration freezes
+             bcjr_top_g1500                                             release 1.2's top but for the ECO's
+                                                                        spares and one register
+macros       bcjr_tile, bcjr_tile_g1500    the layout holds no macro    the tile holds no macro
+antenna      all five                      the kit has no antenna       ASAP7's technology LEF holds no antenna
+                                           rules                        rule, so no check can be made
+levels       bcjr_tile, bcjr_tile_g1500    no macro is a hardened       the tile holds no hardened block; the
+                                           block with a gds and no      tops' levels checks pass on it
+                                           netlist
+===========  ============================  ===========================  ==========================================
+
+Run r30 left rebuilt and faults not applicable at every configuration,
+goals at the tiles, and record where --record wrote the figures. Release
+1.5 makes rebuilt, faults and the tiles' goals applicable, and run r31
+ran without --record, so that record compared its figures with the runs'
+record and passed.
+
+1.6 Open items
+--------------
+
+- The within-cycle drop is not computed. No solver on this machine gives
+  it, and the layouts carry no decap cells, because decap cells placed
+  after routing break spacing to wires. The static figures leave room for
+  a peak current of about 1.6 times a cycle's mean at the block's worst
+  tile cell (integration notes, section 13.4).
+- The block's busiest cycle rests on the simulation's estimate, because
+  sign-off counts one tile. The drop takes every tile at the highest
+  tile's busiest cycle, which no cycle of the workload reaches. Only the
+  worst point of each tile's workload run was searched for a local cycle,
+  and the drop was not taken at SS or FF power.
+- Sign-off counts the tiles at the top with their TT power at every corner,
+  so the block's SS and FF figures are built from each level's own runs.
+- The open items of release 1.4 (section 2.5) and release 1.3 (section
+  3.5) stand.
+
+2 Release 1.4
 =============
 
 Release 1.4 is speed grade 1500: release 1.2's RTL, unchanged, built again
@@ -23,7 +199,7 @@ bcjr_top_eco at 0.705 ns and bcjr_tile_g1500 and bcjr_top_g1500 at
 0.666 ns, and signoff run --release passed at all five. The own checks of
 each passed, signoff lock passed, and the pending list is empty.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The constraints read the functional core period from CORE_PERIOD_PS, 705 ps
@@ -56,7 +232,7 @@ configurations also run an extra bench, a copy of the bench that make
 writes with a reset on the sixteenth core_clk edge of an apb_clk period,
 which only a period under 10 ns / 15 gives (R32).
 
-1.2 Before and after
+2.2 Before and after
 --------------------
 
 The following table gives release 1.2, the grade as run r28 left it, with
@@ -112,7 +288,7 @@ clock cells, and the top's own cells 6.825 mW, 1.284 mW of it in the top's
 clock tree. The block draws about 12% more than at 705 ps, where the plan
 expected 6%, and stays 20 mW under the 94 mW target.
 
-1.3 Hand-off
+2.3 Hand-off
 ------------
 
 The grade's views are build/g1500/tile/views and build/g1500/top/views
@@ -122,7 +298,7 @@ top's LEF equals release 1.2's byte for byte. The integration notes give
 the grade's clocks, bounds, insertion, budgets, tile output load and pins
 (Murdochite-BCJR integration notes, section 12).
 
-1.4 Sign-off verdicts
+2.4 Sign-off verdicts
 ---------------------
 
 The verdicts of run r30 are given below; the run record gives the report
@@ -136,7 +312,7 @@ lines of the whole and release runs and of the own checks.
    SIGNOFF PASS bcjr_tile_g1500  (whole run and --release)
    SIGNOFF PASS bcjr_top_g1500   (whole run and --release)
 
-1.5 Open items
+2.5 Open items
 --------------
 
 - reset_phase in the locked bench never resets on the sixteenth core_clk
@@ -151,9 +327,9 @@ lines of the whole and release runs and of the own checks.
   chain in both grades, twice the other tiles' worst. Release 1.2's tile
   budget of 10 fF stays below it, covered by flat timing (integration
   notes, section 9.4).
-- The open items of release 1.3 (section 2.5) stand for the grade too.
+- The open items of release 1.3 (section 3.5) stand for the grade too.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is release 1.2 with one metal-only change: INFO[15:12] holds a
@@ -167,11 +343,11 @@ changed, and its 1.2 database, views and GDS serve the ECO top. The hand-off
 is the ECO top's build, build/eco/views, with the tile's views of
 build/tile/views. Release 1.3 is signed off: one make signoff from a clean
 checkout of commit 0755f48 (run r23) passed at the tile, the 1.2 top and
-the ECO top, and signoff run --release passed at all three (section 2.4).
+the ECO top, and signoff run --release passed at all three (section 3.4).
 Run r24 repeated both from a clean checkout of commit f242f05, with the
 same verdicts and figures.
 
-2.1 Change
+3.1 Change
 ----------
 
 apb_prdata[12] takes the OR of its old next state and a local read of INFO.
@@ -200,7 +376,7 @@ Group 0 (south of the control corner) keeps its NOR2, XOR2 and flop, and
 groups 1 to 8 are whole, so 51 of the top's 54 spares are left: 8 each of
 NAND2, INV and AO22 and 9 each of NOR2, XOR2 and flop.
 
-2.2 Masks
+3.2 Masks
 ---------
 
 The new and rerouted wires lie on M1, M2 and M3, so five masks change: M1,
@@ -225,7 +401,7 @@ the 1.2 top's DEF, so it is never edited by hand.
 
    Spares of group 0 and the nets changed by the metal revision ECO
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The release 1.2 figures are those of run r19, and the release 1.3 figures
@@ -277,7 +453,7 @@ their boundary equal to release 1.2's views (integration notes, section
 9.3), and the scan shift and four-state simulations of the ECO netlist
 passed.
 
-2.4 Sign-off verdicts
+3.4 Sign-off verdicts
 ---------------------
 
 One make signoff from a clean checkout of commit 0755f48, with --record
@@ -306,7 +482,7 @@ given in the following table.
 A whole run with --record writes the figures in place of comparing them,
 so its record check is not applicable; the release runs compare them.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The mutant survivors of release 1.2's top, 14, 24, 30, 99 and 103, and
@@ -319,10 +495,10 @@ so its record check is not applicable; the release runs compare them.
   tile's 153 clock buffers, and the broadcast sample data still reaches
   its sample-buffer flops and the seg_data repeaters. Sign-off's block
   figure still counts every tile at its workload power.
-- The open items of release 1.2 (section 3.3) stand, but for the power of
+- The open items of release 1.2 (section 4.3) stand, but for the power of
   a disabled engine, which is now measured.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is the block as built by make signoff from a clean checkout of
@@ -337,7 +513,7 @@ drew 66.09 mW (run r17, commit e55ad06), where the flat utilization fell to
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-3.1 Changes since release 1.1
+4.1 Changes since release 1.1
 -----------------------------
 
 The changes are given in the following table.
@@ -389,7 +565,7 @@ The changes are given in the following table.
        catches top mutant 110, and make port-budgets for the port slacks of
        the integration notes.
 
-3.2 Sign-off verdicts
+4.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole run r19 and of the release runs on the same
@@ -408,7 +584,7 @@ build are given in the following table.
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - Mutant survivors: tile 96 shows only from a power-up state that the
@@ -425,7 +601,7 @@ build are given in the following table.
 - The outline differs from release 1.1's, so a chip floorplan made for
   release 1.1 must take the new outline, pins and bumps.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is the block as built by make signoff from a clean checkout of
@@ -435,7 +611,7 @@ bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-4.1 Changes since release 1.0
+5.1 Changes since release 1.0
 -----------------------------
 
 The changes are given in the following table.
@@ -479,7 +655,7 @@ The changes are given in the following table.
      - The annotation check resolves ports as well as pins, which removes
        the twelve "NULL not found" warnings.
 
-4.2 Sign-off verdicts
+5.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r13 and of the release runs on the same
@@ -501,7 +677,7 @@ build are given in the following table.
 The release runs add the record check, which compared each level's figures
 with runs/signoff.csv as the whole run recorded them, and passed.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - Mutant survivors: tile 101 shows only from a random power-up state, which
@@ -516,14 +692,14 @@ with runs/signoff.csv as the whole run recorded them, and passed.
 - The views must be timed with at least the block's 5% derates (integration
   notes, section 8).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
 commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
 signed off: both levels passed every sign-off check but the static IR drop.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the sources from which make rebuilds every view. None of
@@ -543,7 +719,7 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-5.2 Sign-off verdicts
+6.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
@@ -566,7 +742,7 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%

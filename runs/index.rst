@@ -553,6 +553,56 @@ used.
      - 0
      - 0
      - 983.6
+   * - r31
+     - tile
+     - b400628
+     - sign-off, whole, from a clean checkout
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r31
+     - top
+     - b400628
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r31
+     - ECO top
+     - b400628
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r31
+     - tile, grade 1500
+     - b400628
+     - sign-off, whole, from a clean checkout
+     - +8.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,052.5
+   * - r31
+     - top, grade 1500
+     - b400628
+     - sign-off, whole, from a clean checkout
+     - +78.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 983.6
 
 2 Records
 =========
@@ -587,6 +637,7 @@ The records of the runs that decided something are the following.
 * r28 Whole sign-off of both grades, release 1.4
 * r29 Speed grade 1500, the tile at its output load
 * r30 Whole sign-off of both grades, release 1.4 signed off
+* r31 Whole sign-off of release 1.5, the hand-off package
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)
