@@ -680,4 +680,8 @@ machine. On commit a6496b8, with the grade's new tile budget, top density
 and extra bench, it exited 0 in 15 minutes 24 seconds beside the sign-off
 runs of run r30, with its lock checks passing, and on commit a632fe8, the
 same test with run r30's records, in 13 minutes 44 seconds alone on the
-machine, exit 0.
+machine, exit 0. On commit b400628, with the test checks split into targets
+of their own and the busiest-cycle rules included, it exited 0 in 15
+minutes 21 seconds beside the sign-off runs of run r31, and on commit
+71a3368, the same test with run r31's records, in 15 minutes 43 seconds
+alone on the machine, exit 0, with its lock checks passing.

@@ -147,4 +147,6 @@ summaries with these two, none with a failure.
 
 .ci/run with an empty HOME in a clean clone of commit b400628, with the
 locked files beside the clone, exited 0 in 15 minutes 21 seconds, beside
-this run's sign-off runs.
+this run's sign-off runs. On commit 71a3368, which adds this run's records,
+it exited 0 in 15 minutes 43 seconds alone on the machine, and its lock
+checks passed at bcjr_top (3 items), bcjr_tile (3) and bcjr_top_eco (2).

@@ -144,8 +144,11 @@ of the last netlists of both grades with the RTL. It also runs the ECO on
 the routed top, the ECO configuration's lock, design and bench checks and
 early checks, and the ECO netlist's equivalence with the patched RTL.
 `.ci/run` installs the Debian packages that the scripts call and runs
-`make test NUM_THREADS=8` with an empty HOME. On commit `a632fe8` it exited
-0 in 13 minutes 44 seconds in a clean clone, alone on the machine, on
+`make test NUM_THREADS=8` with an empty HOME. On commit `71a3368`, with
+release 1.5's records, it exited 0 in 15 minutes 43 seconds in a clean
+clone, alone on the machine, and on `b400628`, the commit of run r31, in 15
+minutes 21 seconds beside that run's sign-off runs. On commit `a632fe8` it
+exited 0 in 13 minutes 44 seconds in a clean clone, alone on the machine, on
 `a6496b8` in 15 minutes 24 seconds beside run r30's sign-off runs,
 and on `271f44b` in 19 minutes 44 seconds alone on the machine (the
 machine's speed varies from day to day). make
