@@ -80,12 +80,23 @@ CELL_GDS     := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 # Levels
 # ===============================================================
 
+# The top's sources are rtl/ for release 1.2, or a copy with the patches of
+# eco/ applied (TOP_SOURCE) for the tops built from them, which take release
+# 1.2's pins from its pin plan (PIN_PLAN) and are laid out around a tile
+# that the calling make has built (TILE_PREREQ empty).
+TOP_SOURCE      ?=
+PIN_PLAN        ?=
+TILE_PREREQ     ?= views-tile
+ROUTING_LAYER_ADJUSTMENT ?=
+top_prefix      := $(if $(TOP_SOURCE),$(TOP_SOURCE)/)
+
 design.tile     := bcjr_tile
 design.top      := bcjr_top
 sdc.tile        := constraints/bcjr_tile.sdc
 sdc.top         := constraints/bcjr_top.sdc
 rtl.tile        := $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/common/*.sv))
-rtl.top         := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+rtl.top         := $(sort $(wildcard $(top_prefix)rtl/top/*.sv)) $(sort $(wildcard $(top_prefix)rtl/common/*.sv)) \
+                   $(sort $(wildcard $(top_prefix)rtl/tile/*.sv))
 boxes.tile      :=
 boxes.top       := bcjr_tile
 clocks.tile     := core_clk
@@ -139,10 +150,11 @@ endef
 # Synthesis
 # ===============================================================
 
-# The floorplan assigns the top's pins from its synthesized netlist, so the
-# top is synthesized at release 1.2's period in every grade. Its netlist,
-# and with it the abstract, then stays release 1.2's, and the layout's
-# repair works to the grade's period.
+# The top is synthesized at release 1.2's period in every grade, and the
+# layout's repair works to the grade's period. Release 1.2's floorplan
+# assigns the pins from its netlist, and the tops built from patched
+# sources take those pins from its pin plan, so every top keeps release
+# 1.2's abstract.
 synth_period.tile := $(CORE_PERIOD_PS)
 synth_period.top  := 705
 
@@ -153,7 +165,9 @@ synth-$(1).in  = $(rtl.$(1)) tools/synth.tcl $(sdc.$(1)) /opt/signoff/sdc.tcl $(
 synth-$(1).set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT) synthesis period $(synth_period.$(1)) ps
 synth-$(1).env = BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(sdc.$(1)) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB="$(2)" \
                  NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT) CORE_PERIOD_PS=$(synth_period.$(1))
-synth-$(1).cmd = $(call synthesize,$(1),$(BUILD)/$(1)/1_synth.log,$$(synth-$(1).env)) && \
+synth-$(1).cmd = $(if $(and $(filter top,$(1)),$(TOP_SOURCE)), \
+                   $(call synthesize_copy,$(TOP_SOURCE),$(1),$(BUILD)/$(1)/1_synth.log,$$(synth-$(1).env) SDC_FILE=$(CURDIR)/$(sdc.$(1))), \
+                   $(call synthesize,$(1),$(BUILD)/$(1)/1_synth.log,$$(synth-$(1).env))) && \
                  $(call synth_reference,$(design.$(1)),$(rtl.$(1)),$(boxes.$(1)),$(BUILD)/$(1)/reference.v,$(BUILD)/$(1)/reference.log)
 $(call step_rule,synth-$(1),)
 	@cat $(BUILD)/$(1)/synth_summary.txt
@@ -171,7 +185,9 @@ $(eval $(call synth_step,top,$(TILE_LIB)))
 # and takes its settings from this environment.
 # $(call stage_env,LEVEL,STAGE)
 stage_env = LEVEL=$(1) DESIGN=$(design.$(1)) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-            SDC_FILE=$(CURDIR)/$(sdc.$(1)) NUM_THREADS=$(NUM_THREADS) $(tile_env.$(1)) $(layout_hook_env.$(1))
+            SDC_FILE=$(CURDIR)/$(sdc.$(1)) NUM_THREADS=$(NUM_THREADS) $(tile_env.$(1)) $(layout_hook_env.$(1)) \
+            $(if $(and $(filter top,$(1)),$(PIN_PLAN)),PIN_PLAN=$(PIN_PLAN)) \
+            $(if $(and $(filter top,$(1)),$(ROUTING_LAYER_ADJUSTMENT)),ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT))
 
 # Scripts that the stages source: flow/common and the level's own files
 # other than the stage scripts
@@ -183,7 +199,7 @@ define stage_step
 $(1)-$(2).input := $(BUILD)/$(1)/$(if $(filter 1_synth,$(3)),1_synth.v,$(3).odb)
 $(1)-$(2).out    = $(BUILD)/$(1)/$(2).odb
 $(1)-$(2).in     = flow/$(1)/$(2).tcl $(call flow_helpers,$(1)) $(sdc.$(1)) /opt/signoff/sdc.tcl \
-                   $$($(1)-$(2).input) $(tile_views.$(1)) $(layout_hooks.$(1))
+                   $$($(1)-$(2).input) $(tile_views.$(1)) $(layout_hooks.$(1)) $(if $(filter top,$(1)),$(PIN_PLAN))
 $(1)-$(2).set    = $(STEP_SET) $$(call stage_env,$(1),$(2))
 $(1)-$(2).cmd    = $(call layout_step,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log,$$(call stage_env,$(1),$(2)))
 $(call step_rule,$(1)-$(2),$(if $(filter 1_synth,$(3)),synth-$(1) $(4),$(1)-$(3)))
@@ -194,7 +210,7 @@ stage_pairs := $(join $(STAGES),$(addprefix :,1_synth $(STAGES)))
 
 $(foreach pair,$(filter-out :%,$(stage_pairs)), \
     $(eval $(call stage_step,tile,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))),)) \
-    $(eval $(call stage_step,top,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))),views-tile)))
+    $(eval $(call stage_step,top,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))),$(TILE_PREREQ))))
 
 .PHONY: tile top
 tile: tile-$(lastword $(STAGES))
@@ -320,7 +336,7 @@ equiv_netlist = $(BUILD)/$(1)/$(if $(filter 1_synth,$(EQUIV_STAGE)),1_synth.v,$(
 define equiv_steps
 $(if $(filter 1_synth,$(EQUIV_STAGE)),equiv-$(1)-netlist: synth-$(1),$(call layout_netlist_step,$(1)))
 
-equiv-$(1).dir = $(REAL_BUILD)/$(1)/equiv
+equiv-$(1).dir = $(or $(realpath $(BUILD)/$(1)),$(REAL_BUILD)/$(1))/equiv
 equiv-$(1).out = $(BUILD)/$(1)/equiv.pass
 equiv-$(1).in  = $(call equiv_netlist,$(1)) $(BUILD)/$(1)/reference.v $(BUILD)/$(1)/1_synth.v \
                  $(EQUIVALENCE_FILES)
@@ -407,17 +423,19 @@ FLOW_THREADS := $(shell echo $$(( ($(NUM_THREADS) + 1) / 2 )))
 
 test-flow:
 	mkdir -p $(CI_OUT)
+	$(MAKE) g1500-prep eco-source
 	{ $(g1500_make) tile top NUM_THREADS=$(FLOW_THREADS) > $(CI_OUT)/flow_g1500.log 2>&1 || true; } & \
 	$(MAKE) tile top NUM_THREADS=$(FLOW_THREADS) || true; wait
 	@echo "speed grade 1500 flow, $(CI_OUT)/flow_g1500.log:"; tail -n 20 $(CI_OUT)/flow_g1500.log
 	python3 checks/flow_gate.py --level tile --stages $(LAST_STAGES)
 	python3 checks/flow_gate.py --level top --stages $(LAST_STAGES)
-	$(MAKE) eco-layout
+	$(MAKE) eco-top || true
+	python3 checks/flow_gate.py --level top --build build/eco_levels --stages $(LAST_STAGES)
 
 test-early:
 	signoff run signoff/bcjr_tile.toml --early $(BUILD)/tile/7_dpl.def --out $(CI_OUT)/tile_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/top/7_dpl.def --out $(CI_OUT)/top_early
-	signoff run signoff/bcjr_top_eco.toml --early $(BUILD)/eco/layout.def --out $(CI_OUT)/eco_early
+	signoff run signoff/bcjr_top_eco.toml --early $(BUILD)/eco/7_dpl.def --out $(CI_OUT)/eco_early
 
 test-checks: scan-shift four-state floorplan-tile floorplan-top flat-utilization vt-mix
 
@@ -436,10 +454,14 @@ flat-utilization:
 	TOP_DEF=$(FLAT_TOP_DEF) TILE_DEF=$(BUILD)/tile/final.def TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef MIN_PCT=68 \
 	    openroad -exit -no_init -no_splash checks/flat_utilization.tcl
 
-vt-mix:
-	python3 checks/vt_mix.py tile=$(BUILD)/tile/final.def top=$(BUILD)/top/7_dpl.def
+# The SLVT share of the routed levels. VT_TOP_DEF names the top at 1.418
+# GHz for make eco-checks.
+VT_TOP_DEF ?= $(BUILD)/top/final.def
 
-test-equiv: equiv equiv-eco
+vt-mix:
+	python3 checks/vt_mix.py tile=$(BUILD)/tile/final.def top=$(VT_TOP_DEF)
+
+test-equiv: equiv eco
 
 # Speed grade 1500: the gate on its flow, early sign-off on each placed
 # level and the equivalence of its last netlists with the RTL
@@ -470,19 +492,30 @@ bumps:
 	  tclsh flow/top/bump_sources.tcl; } > signoff/bcjr_top.bumps.toml
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(ECO_BUILD) $(CI_OUT) $(BUILD)/g1500
+	rm -rf $(BUILD)/tile $(BUILD)/top $(ECO_BUILD) $(ECO_LEVELS) $(CI_OUT) $(BUILD)/g1500
 
 # ===============================================================
-# Metal revision ECO of the top
+# Tops built from patched sources
 # ===============================================================
 
-# Release 1.2 stays as built above. The ECO takes a copy of its sources
-# with the patches of eco/ applied, synthesizes that copy for the
-# equivalence check, and rewires spares in a copy of the routed top.
-ECO_BUILD   := $(BUILD)/eco
-ECO_SOURCE  := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_rtl      = $(addprefix $(ECO_SOURCE)/,$(rtl.top))
+# Release 1.2 stays as built above. A change to it is a patch in eco/,
+# applied to a copy of its sources. The top at 1.418 GHz takes every patch
+# (the INFO metal revision field and the reset crossings) and is laid out
+# again in build/eco, around release 1.2's tile and with release 1.2's pins,
+# by the same stages in a make of its own, whose level folders are links
+# into build. The pin plan is written from release 1.2's floorplan, where
+# the pins are placed and never move again.
+ECO_BUILD     := $(BUILD)/eco
+ECO_LEVELS    := $(BUILD)/eco_levels
+ECO_SOURCE    := $(ECO_BUILD)/source
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+PIN_PLAN_FILE := $(BUILD)/top/pin_plan.tcl
+
+pin-plan.out = $(PIN_PLAN_FILE)
+pin-plan.in  = flow/top/write_pin_plan.tcl $(BUILD)/top/2_floorplan.odb
+pin-plan.set = $(STEP_SET)
+pin-plan.cmd = $(call layout_step,flow/top/write_pin_plan.tcl,$(BUILD)/top/pin_plan.log,BUILD_DIR=$(BUILD)/top PIN_PLAN_OUT=$(PIN_PLAN_FILE))
+$(eval $(call step_rule,pin-plan,top-2_floorplan))
 
 eco-source.out = $(ECO_BUILD)/source.patched
 eco-source.in  = $(rtl.top) tb/bcjr_tb.sv tb/bcjr_tb_pkg.sv $(ECO_PATCHES)
@@ -492,72 +525,24 @@ eco-source.cmd = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb 
                  touch $(ECO_BUILD)/source.patched
 $(eval $(call step_rule,eco-source,))
 
-synth-eco.out = $(ECO_BUILD)/1_synth.v
-synth-eco.in  = $(ECO_BUILD)/source.patched $(eco_rtl) tools/synth.tcl $(sdc.top) /opt/signoff/sdc.tcl
-synth-eco.set = $(STEP_SET) $(LIB_FILES_SS) $(SLVT_CAP_PCT)
-synth-eco.env = BUILD_DIR=$(REAL_BUILD)/eco SDC_FILE=$(CURDIR)/$(sdc.top) LIB_FILES="$(LIB_FILES_SS)" TILE_LIB= \
-                NUM_THREADS=$(NUM_THREADS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
-synth-eco.cmd = $(call synthesize_copy,$(ECO_SOURCE),top,$(REAL_BUILD)/eco/1_synth.log,$(synth-eco.env)) && \
-                $(call synth_reference,bcjr_top,$(eco_rtl),bcjr_tile,$(ECO_BUILD)/reference.v,$(ECO_BUILD)/reference.log)
-$(eval $(call step_rule,synth-eco,eco-source))
+eco_make = $(MAKE) BUILD=$(ECO_LEVELS) TOP_SOURCE=$(ECO_SOURCE) PIN_PLAN=$(PIN_PLAN_FILE) \
+           ROUTING_LAYER_ADJUSTMENT=0.10 TILE_PREREQ=
 
-# The ECO opens a copy of the routed 1.2 top and writes layout.odb, with
-# its DEF, netlist and GDS, beside it.
-eco_env = LEVEL=top DESIGN=bcjr_top BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(sdc.top) \
-          NUM_THREADS=$(NUM_THREADS) $(tile_env.top) $(layout_hook_env.top)
+.PHONY: eco eco-levels eco-top
+eco-levels:
+	mkdir -p $(ECO_BUILD) $(ECO_LEVELS)
+	ln -sfn ../eco $(ECO_LEVELS)/top
+	ln -sfn ../tile $(ECO_LEVELS)/tile
 
-eco-layout.out = $(ECO_BUILD)/layout.odb
-eco-layout.in  = $(sort $(wildcard flow/eco/*.tcl)) $(call flow_helpers,top) $(sdc.top) /opt/signoff/sdc.tcl \
-                 $(BUILD)/top/12_final.odb $(tile_views.top) $(layout_hooks.top)
-eco-layout.set = $(STEP_SET) $(eco_env)
-eco-layout.cmd = mkdir -p $(ECO_BUILD) && cp $(BUILD)/top/12_final.odb $(ECO_BUILD)/start.odb && \
-                 $(call layout_step,flow/eco/metal_revision.tcl,$(ECO_BUILD)/layout.log,$(eco_env))
-$(eval $(call step_rule,eco-layout,top-12_final))
+# The layout alone, for the flow test
+eco-top: eco-source pin-plan views-tile eco-levels
+	$(eco_make) top
 
-# Hand-off views of the ECO top, as for the levels
-design.eco     := bcjr_top
-sdc.eco        := $(sdc.top)
-view_stage.eco := layout
-tile_views.eco := $(tile_views.top)
-tile_lefs.eco  := $(tile_lefs.top)
-tile_gds.eco   := $(tile_gds.top)
-tile_env.eco   := $(tile_env.top)
-unmodelled.eco := $(unmodelled.top)
-$(eval $(call view_steps,eco))
+eco: eco-source pin-plan views-tile eco-levels
+	$(eco_make) views-top equiv-top
 
-# Equivalence of the ECO netlist with the patched RTL
-equiv-eco-netlist.out = $(ECO_BUILD)/layout_netlist.v
-equiv-eco-netlist.in  = $(ECO_BUILD)/layout.odb
-equiv-eco-netlist.set = $(STEP_SET)
-equiv-eco-netlist.cmd = $(call layout_netlist,$(ECO_BUILD)/layout.odb,$(ECO_BUILD)/layout_netlist.v,$(ECO_BUILD)/layout_netlist.v.log)
-$(eval $(call step_rule,equiv-eco-netlist,eco-layout))
-
-equiv-eco.dir = $(REAL_BUILD)/eco/equiv
-equiv-eco.out = $(ECO_BUILD)/equiv.pass
-equiv-eco.in  = $(ECO_BUILD)/layout_netlist.v $(ECO_BUILD)/reference.v $(ECO_BUILD)/1_synth.v $(EQUIVALENCE_FILES)
-equiv-eco.set = $(STEP_SET) $(EQUIV_BUDGET_S) $(LIB_FILES_SS)
-equiv-eco.cmd = rm -rf $(equiv-eco.dir) && mkdir -p $(equiv-eco.dir)/in && \
-                cp $(ECO_BUILD)/reference.v $(ECO_BUILD)/reference.v.boxes $(equiv-eco.dir)/in/ && \
-                cp -r $(ECO_BUILD)/synth_stages $(equiv-eco.dir)/in/stages && \
-                $(call equivalence_netlist,bcjr_top,$(ECO_BUILD)/layout_netlist.v,$(equiv-eco.dir)/in/netlist.v) && \
-                $(call equivalence_job,$(equiv-eco.dir),bcjr_top,$(clocks.top),$(control.top)) && \
-                $(call equivalence,$(equiv-eco.dir),equiv.log) && \
-                touch $(equiv-eco.out)
-$(eval $(call step_rule,equiv-eco,equiv-eco-netlist synth-eco))
-
-.PHONY: eco
-eco: eco-layout views-eco equiv-eco
-
-# The ECO region's picture for the documents, drawn from the ECO build
-# against the 1.2 top's DEF, as make picture draws from the last build
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) START_DEF=$(BUILD)/top/final.def \
-	    TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) klayout -z -nc -rx -r flow/eco/save_image.py
-	cp $(ECO_BUILD)/eco_region.png doc/images/eco_region.png
-
-# Sign-off of the ECO top and the own checks that apply to it, on its
-# sign-off run
+# Sign-off of the top at 1.418 GHz and the own checks that apply to it, on
+# its sign-off run
 ECO_SIGNOFF := $(SIGNOFF_DIR)/bcjr_top_eco
 
 .PHONY: eco-signoff eco-checks
@@ -566,7 +551,8 @@ eco-signoff: eco
 	$(MAKE) eco-checks
 
 eco-checks:
-	$(MAKE) flat-utilization FLAT_TOP_DEF=$(ECO_BUILD)/layout.def
+	$(MAKE) flat-utilization FLAT_TOP_DEF=$(ECO_BUILD)/final.def
+	$(MAKE) vt-mix VT_TOP_DEF=$(ECO_BUILD)/final.def
 	$(MAKE) -k timing-checks block-drop TIMING_BUILD=$(BUILD)/checks/eco_timing DROP_BUILD=$(BUILD)/checks/eco_block_drop \
 	    TIMING_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	    TIMING_TOP_SPEF='$$(ECO_SIGNOFF)/parasitics/$$(1).spef' DROP_TOP_RUN=$(ECO_SIGNOFF) \
@@ -579,15 +565,30 @@ eco-checks:
 # Speed grade 1500
 # ===============================================================
 
-# The grade is release 1.2's RTL and bench built again at a functional core
-# period of 666 ps (1.5 GHz), by the same steps into build/g1500, where the
-# grade's tile and top lie in tile/ and top/. The sub-make's own checks take
-# the grade's period from CORE_PERIOD_PS and its sign-off runs by the suffix.
+# The grade is release 1.2's tile RTL and bench, and its top RTL with the
+# reset crossings' patch, built again at a functional core period of 666 ps
+# (1.5 GHz), by the same steps into build/g1500, where the grade's tile and
+# top lie in tile/ and top/. Its top takes release 1.2's pins from the same
+# pin plan as the top at 1.418 GHz. The sub-make's own checks take the
+# grade's period from CORE_PERIOD_PS and its sign-off runs by the suffix.
 # make g1500 builds the grade alone for working runs.
-G1500_BUILD := $(CURDIR)/build/g1500
-g1500_make   = mkdir -p $(G1500_BUILD) && $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500
+G1500_BUILD   := $(CURDIR)/build/g1500
+G1500_SOURCE  := $(G1500_BUILD)/source
+G1500_PATCHES := eco/reset_crossing_rtl.patch
+g1500_make     = $(MAKE) g1500-prep && \
+                 $(MAKE) BUILD=$(G1500_BUILD) CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 TOP_SOURCE=$(G1500_SOURCE) PIN_PLAN=$(PIN_PLAN_FILE)
 
-.PHONY: g1500 g1500-offset-bench g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
+g1500-source.out = $(G1500_BUILD)/source.patched
+g1500-source.in  = $(rtl.top) $(G1500_PATCHES)
+g1500-source.set =
+g1500-source.cmd = rm -rf $(G1500_SOURCE) && mkdir -p $(G1500_SOURCE) && cp -r rtl $(G1500_SOURCE)/ && \
+                   for patch in $(G1500_PATCHES); do patch -s -p1 -d $(G1500_SOURCE) < $$patch || exit 1; done && \
+                   touch $(G1500_BUILD)/source.patched
+$(eval $(call step_rule,g1500-source,))
+
+.PHONY: g1500 g1500-prep g1500-offset-bench g1500-signoff g1500-checks g1500-picture g1500-power-breakdown
+g1500-prep: g1500-source pin-plan
+
 g1500: g1500-offset-bench
 	$(g1500_make) views equiv
 
@@ -638,10 +639,10 @@ handoff_release = rm -rf $(HANDOFF_BUILD)/$(1) && mkdir -p $(HANDOFF_BUILD)/$(1)
 .PHONY: handoff handoff-update
 handoff: views-tile eco
 	$(g1500_make) views
-	$(call handoff_release,release_1_3,release 1.3 (release 1.2's tile under the ECO top),$(TILE_VIEWS),make views-tile,$(ECO_BUILD)/views,make eco)
+	$(call handoff_release,release_1_6,release 1.6 at 1.418 GHz (release 1.2's tile under the top with the reset crossings' patch),$(TILE_VIEWS),make views-tile,$(ECO_BUILD)/views,make eco)
 	$(call handoff_release,g1500,speed grade 1500,$(G1500_BUILD)/tile/views,make g1500,$(G1500_BUILD)/top/views,make g1500)
 
 handoff-update: handoff
-	rm -rf $(HANDOFF_DIR)/release_1_3 $(HANDOFF_DIR)/g1500
+	rm -rf $(HANDOFF_DIR)/release_1_3 $(HANDOFF_DIR)/release_1_6 $(HANDOFF_DIR)/g1500
 	mkdir -p $(HANDOFF_DIR)
-	cp -r $(HANDOFF_BUILD)/release_1_3 $(HANDOFF_BUILD)/g1500 $(HANDOFF_DIR)/
+	cp -r $(HANDOFF_BUILD)/release_1_6 $(HANDOFF_BUILD)/g1500 $(HANDOFF_DIR)/

@@ -1,27 +1,27 @@
 {
   "top": "bcjr_top",
   "files": [
-    "rtl/common/bcjr_clock_gate.sv",
-    "rtl/common/bcjr_sync2.sv",
-    "rtl/tile/bcjr_acs.sv",
-    "rtl/tile/bcjr_alpha_buffer.sv",
-    "rtl/tile/bcjr_branch_metric.sv",
-    "rtl/tile/bcjr_llr_buffer.sv",
-    "rtl/tile/bcjr_llr_unit.sv",
-    "rtl/tile/bcjr_recursion.sv",
-    "rtl/tile/bcjr_sample_buffer.sv",
-    "rtl/tile/bcjr_tile.sv",
-    "rtl/tile/bcjr_tile_control.sv",
-    "rtl/tile/bcjr_tile_input.sv",
-    "rtl/top/bcjr_apb_regs.sv",
-    "rtl/top/bcjr_collector.sv",
-    "rtl/top/bcjr_commit_cdc.sv",
-    "rtl/top/bcjr_core_reset_tree.sv",
-    "rtl/top/bcjr_distributor.sv",
-    "rtl/top/bcjr_input_stage.sv",
-    "rtl/top/bcjr_snapshot_cdc.sv",
-    "rtl/top/bcjr_status_counters.sv",
-    "rtl/top/bcjr_top.sv"
+    "build/g1500/source/rtl/common/bcjr_clock_gate.sv",
+    "build/g1500/source/rtl/common/bcjr_sync2.sv",
+    "build/g1500/source/rtl/tile/bcjr_acs.sv",
+    "build/g1500/source/rtl/tile/bcjr_alpha_buffer.sv",
+    "build/g1500/source/rtl/tile/bcjr_branch_metric.sv",
+    "build/g1500/source/rtl/tile/bcjr_llr_buffer.sv",
+    "build/g1500/source/rtl/tile/bcjr_llr_unit.sv",
+    "build/g1500/source/rtl/tile/bcjr_recursion.sv",
+    "build/g1500/source/rtl/tile/bcjr_sample_buffer.sv",
+    "build/g1500/source/rtl/tile/bcjr_tile.sv",
+    "build/g1500/source/rtl/tile/bcjr_tile_control.sv",
+    "build/g1500/source/rtl/tile/bcjr_tile_input.sv",
+    "build/g1500/source/rtl/top/bcjr_apb_regs.sv",
+    "build/g1500/source/rtl/top/bcjr_collector.sv",
+    "build/g1500/source/rtl/top/bcjr_commit_cdc.sv",
+    "build/g1500/source/rtl/top/bcjr_core_reset_tree.sv",
+    "build/g1500/source/rtl/top/bcjr_distributor.sv",
+    "build/g1500/source/rtl/top/bcjr_input_stage.sv",
+    "build/g1500/source/rtl/top/bcjr_snapshot_cdc.sv",
+    "build/g1500/source/rtl/top/bcjr_status_counters.sv",
+    "build/g1500/source/rtl/top/bcjr_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -70,23 +70,23 @@ max    = 90
 # Hand-off views
 # ===============================================================
 
-# Release 1.3's committed tile views and manifest, against the views and
-# manifest of this build
+# Release 1.6's committed tile views at 1.418 GHz and its manifest, against
+# the views and manifest of this build
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.lef"
 built     = "build/tile/views/bcjr_tile.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile_??.lib"
 built     = "build/tile/views/bcjr_tile_??.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.sdc"
 built     = "build/tile/views/bcjr_tile.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/manifest.sha256"
-built     = "build/handoff/release_1_3/manifest.sha256"
+committed = "handoff/release_1_6/manifest.sha256"
+built     = "build/handoff/release_1_6/manifest.sha256"
 
 # ===============================================================
 # Power
@@ -135,4 +135,4 @@ name    = "vt_mix_tile"
 build   = "python3 checks/faults/plant.py def-vt build/tile/final.def"
 command = "make vt-mix"
 says    = "FAIL  slvt tile"
-needs   = ["build/tile/final.def", "build/top/7_dpl.def"]
+needs   = ["build/tile/final.def", "build/top/final.def"]

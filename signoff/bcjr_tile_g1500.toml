@@ -155,7 +155,7 @@ name    = "vt_mix_tile"
 build   = "python3 checks/faults/plant.py def-vt build/g1500/tile/final.def"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 vt-mix"
 says    = "FAIL  slvt tile"
-needs   = ["build/g1500/tile/final.def", "build/g1500/top/7_dpl.def"]
+needs   = ["build/g1500/tile/final.def", "build/g1500/top/final.def"]
 
 # 10 fF more on the heaviest net that a tile output drives in the grade top
 [[fault]]

@@ -93,7 +93,7 @@ reason = "holding register, loaded only while the commit handshake is idle; the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_snapshot_cdc.snap_seg_in", "u_snapshot_cdc.snap_seg_out", "u_snapshot_cdc.snap_seg_drop", "u_snapshot_cdc.snap_seg_abort", "u_snapshot_cdc.snap_collision", "u_snapshot_cdc.snap_fail"]
-reason = "counter snapshot and its fail flag, loaded only on the rising edge of the synchronized request; the APB side takes them once its synchronized acknowledge rises"
+reason = "counter snapshot, loaded only on a fresh request, and its fail flag, written at each rising acknowledge; the APB side takes them while its synchronized acknowledge is high. The first acknowledge after a short core reset writes the flag again, and that write can meet the APB side's answer, which the tops built with the reset crossings' patch avoid"
 
 # ===============================================================
 # Benches
@@ -110,18 +110,19 @@ plusargs = ["+seed=1", "+seed=2"]
 # Hand-off views
 # ===============================================================
 
-# Release 1.2's top is superseded by the ECO top, whose views are committed
-# (bcjr_top_eco). The tile views that this top places are release 1.3's.
+# Release 1.2's top is superseded by the top built from patched sources,
+# whose views are committed (bcjr_top_eco). The tile views that this top
+# places are release 1.6's.
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.lef"
 built     = "build/tile/views/bcjr_tile.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile_??.lib"
 built     = "build/tile/views/bcjr_tile_??.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.sdc"
 built     = "build/tile/views/bcjr_tile.sdc"
 
 # ===============================================================
@@ -177,7 +178,7 @@ name    = "flat_utilization_outline"
 build   = "python3 checks/faults/plant.py def-grow build/top/7_dpl.def --north-um 14"
 command = "make flat-utilization"
 says    = "FAIL  flat utilization"
-needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
+needs   = ["build/top/final.def", "build/tile/final.def"]
 
 # Chain 3 cut between u_tile[0] and u_tile[1]
 [[fault]]
@@ -201,12 +202,12 @@ name    = "floorplan_sample_pin"
 build   = "python3 checks/faults/plant.py def-pin build/top/7_dpl.def --pin smp_valid --middle"
 command = "make floorplan-top"
 says    = "smp_valid not west"
-needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
+needs   = ["build/top/final.def", "build/tile/final.def"]
 
-# Every LVT cell of the placed top swapped to SLVT
+# Every LVT cell of the routed top swapped to SLVT
 [[fault]]
 name    = "vt_mix_top"
-build   = "python3 checks/faults/plant.py def-vt build/top/7_dpl.def"
+build   = "python3 checks/faults/plant.py def-vt build/top/final.def"
 command = "make vt-mix"
 says    = "FAIL  slvt top"
-needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
+needs   = ["build/top/final.def", "build/tile/final.def"]

@@ -76,9 +76,9 @@ reason = "asynchronous core reset pin into its two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n"]
-to     = ["u_apb_reset_sync.first_stage"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_pin_sync.first_stage"]
 modes  = ["func"]
-reason = "asynchronous APB reset pin into its two-flop synchronizer"
+reason = "asynchronous APB reset pin into two two-flop synchronizers, the register block's on apb_clk and the commit crossing's on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,12 +88,12 @@ reason = "four-phase request and acknowledge levels, the core's configuration re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_commit_cdc.hold_ref", "u_commit_cdc.hold_shift", "u_commit_cdc.hold_enable"]
-reason = "holding register, loaded only while the commit handshake is idle; the core loads it on the rising edge of its synchronized request"
+reason = "holding register, loaded only while the commit handshake is idle; the core loads it on a rising edge of its synchronized request, whose low it saw while the apb_rst_n pin read high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_snapshot_cdc.snap_seg_in", "u_snapshot_cdc.snap_seg_out", "u_snapshot_cdc.snap_seg_drop", "u_snapshot_cdc.snap_seg_abort", "u_snapshot_cdc.snap_collision", "u_snapshot_cdc.snap_fail"]
-reason = "counter snapshot and its fail flag, loaded only on the rising edge of the synchronized request; the APB side takes them once its synchronized acknowledge rises"
+reason = "counter snapshot and its fail flag, written once for each request as the core first acknowledges it, and kept until the request falls, through a core reset too; the APB side takes them while its synchronized acknowledge of that request is high"
 
 # ===============================================================
 # Benches
@@ -110,35 +110,35 @@ plusargs = ["+seed=1", "+seed=2"]
 # Hand-off views
 # ===============================================================
 
-# Release 1.3's committed views of the ECO top and of the tile that it
-# places, and the release's manifest, against this build's
+# Release 1.6's committed views of the top at 1.418 GHz and of the tile
+# that it places, and the release's manifest, against this build's
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_top/bcjr_top.lef"
+committed = "handoff/release_1_6/bcjr_top/bcjr_top.lef"
 built     = "build/eco/views/bcjr_top.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_top/bcjr_top_??.lib"
+committed = "handoff/release_1_6/bcjr_top/bcjr_top_??.lib"
 built     = "build/eco/views/bcjr_top_??.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_top/bcjr_top.sdc"
+committed = "handoff/release_1_6/bcjr_top/bcjr_top.sdc"
 built     = "build/eco/views/bcjr_top.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.lef"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.lef"
 built     = "build/tile/views/bcjr_tile.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile_??.lib"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile_??.lib"
 built     = "build/tile/views/bcjr_tile_??.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/bcjr_tile/bcjr_tile.sdc"
+committed = "handoff/release_1_6/bcjr_tile/bcjr_tile.sdc"
 built     = "build/tile/views/bcjr_tile.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_1_3/manifest.sha256"
-built     = "build/handoff/release_1_3/manifest.sha256"
+committed = "handoff/release_1_6/manifest.sha256"
+built     = "build/handoff/release_1_6/manifest.sha256"
 
 # ===============================================================
 # Power
@@ -148,50 +148,29 @@ built     = "build/handoff/release_1_3/manifest.sha256"
 workload = "test=workload"
 
 # ===============================================================
-# Metal revision ECO
+# Release 1.2's interface
 # ===============================================================
 
-# Release 1.3 is release 1.2's routed top with three spares of the
-# control corner wired in ahead of one read data register. Every cell,
-# place and connection but theirs, and every layer from V3 up, must equal
-# the 1.2 layout that make builds. The ECO's wires lie on M1 to M3.
+# The top is laid out again from release 1.2's sources with the patches of
+# eco/, and must drop into the place of release 1.2's top: the same ports,
+# pin shapes, pin order and outline.
 [frozen]
 start  = "build/top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_0_nand2x1", "spare_0_invx1", "spare_0_ao22x1", "u_apb_regs.apb_prdata[12]$_SDFF_PP0_"]
-reason = "the three spares that make the INFO metal revision field change only their connections, and apb_prdata[12] takes its D from the last of them"
-
-# Three spares joined by three new nets, and five nets of the 1.2 layout
-# that lose or gain a pin
-[[goal]]
-figure = "cells_added"
-max = 0
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the top keeps release 1.2's interface, so a chip takes it in release 1.2's place"
 
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 8
+figure = "die_area_um2"
+max = 36891.7
 
 # ===============================================================
 # Planted faults
 # ===============================================================
 
 # Each own check below stands for a target that sign-off does not
-# measure, and must fail on a fault planted in a copy of the ECO build.
-# The checks are those of make eco-checks, on the ECO's own layout and
-# netlist. The timing checks read the ECO's netlist and parasitics from
+# measure, and must fail on a fault planted in a copy of the build. The
+# checks are those of make eco-checks, on this top's own layout and
+# netlist. The timing checks read its netlist and parasitics from
 # build/eco there, because a copy keeps only the report of each sign-off
 # run.
 
@@ -219,7 +198,7 @@ command = "make level-skew-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/ec
 says    = "FAIL  u_tile[3]"
 needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
 
-# One M5 strap of the tile's run at twice its current, under the ECO top's run
+# One M5 strap of the tile's run at twice its current, under this top's run
 [[fault]]
 name    = "block_drop_strap_current"
 build   = "make drop-links DROP_TOP_NAME=bcjr_top_eco && python3 checks/faults/plant.py strap-current build/checks/drop_inputs/bcjr_tile/ir/VDD.current.csv --script build/checks/drop_inputs/bcjr_tile/ir/VDD.tcl --scale 2"
@@ -229,10 +208,10 @@ says    = "leaves the pin sites against"
 # Die 14 um higher, with the north row of tiles moved up
 [[fault]]
 name    = "flat_utilization_outline"
-build   = "python3 checks/faults/plant.py def-grow build/eco/layout.def --north-um 14"
-command = "make flat-utilization FLAT_TOP_DEF=$PWD/build/eco/layout.def"
+build   = "python3 checks/faults/plant.py def-grow build/eco/final.def --north-um 14"
+command = "make flat-utilization FLAT_TOP_DEF=$PWD/build/eco/final.def"
 says    = "FAIL  flat utilization"
-needs   = ["build/eco/layout.def", "build/tile/final.def"]
+needs   = ["build/eco/final.def", "build/tile/final.def"]
 
 # Chain 3 cut between u_tile[0] and u_tile[1]
 [[fault]]
@@ -249,3 +228,11 @@ build   = "python3 checks/faults/plant.py netlist-hold build/eco/final.v --insta
 command = "make four-state-top NUM_THREADS=1 SIM_TOP_NETLIST=$PWD/build/eco/final.v SIM_BUILD=$PWD/build/checks/eco_sims"
 says    = "apb_pready known: missed after reset"
 needs   = ["build/tile/final.v"]
+
+# Every LVT cell of the routed top swapped to SLVT
+[[fault]]
+name    = "vt_mix_top"
+build   = "python3 checks/faults/plant.py def-vt build/eco/final.def"
+command = "make vt-mix VT_TOP_DEF=$PWD/build/eco/final.def"
+says    = "FAIL  slvt top"
+needs   = ["build/eco/final.def", "build/tile/final.def"]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# bcjr_top_eco_corner.toml  release 1.3 top power at one corner
+# bcjr_top_eco_corner.toml  1.418 GHz top power at one corner
 # ---------------------------------------------------------------
 
 # Sign-off's own configuration with the power check moved to another corner

@@ -82,9 +82,9 @@ reason = "asynchronous core reset pin into its two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n"]
-to     = ["u_apb_reset_sync.first_stage"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_pin_sync.first_stage"]
 modes  = ["func"]
-reason = "asynchronous APB reset pin into its two-flop synchronizer"
+reason = "asynchronous APB reset pin into two two-flop synchronizers, the register block's on apb_clk and the commit crossing's on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,12 +94,12 @@ reason = "four-phase request and acknowledge levels, the core's configuration re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_commit_cdc.hold_ref", "u_commit_cdc.hold_shift", "u_commit_cdc.hold_enable"]
-reason = "holding register, loaded only while the commit handshake is idle; the core loads it on the rising edge of its synchronized request"
+reason = "holding register, loaded only while the commit handshake is idle; the core loads it on a rising edge of its synchronized request, whose low it saw while the apb_rst_n pin read high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_snapshot_cdc.snap_seg_in", "u_snapshot_cdc.snap_seg_out", "u_snapshot_cdc.snap_seg_drop", "u_snapshot_cdc.snap_seg_abort", "u_snapshot_cdc.snap_collision", "u_snapshot_cdc.snap_fail"]
-reason = "counter snapshot and its fail flag, loaded only on the rising edge of the synchronized request; the APB side takes them once its synchronized acknowledge rises"
+reason = "counter snapshot and its fail flag, written once for each request as the core first acknowledges it, and kept until the request falls, through a core reset too; the APB side takes them while its synchronized acknowledge of that request is high"
 
 # ===============================================================
 # Benches
@@ -162,6 +162,22 @@ built     = "build/handoff/g1500/manifest.sha256"
 workload = "test=workload"
 
 # ===============================================================
+# Release 1.2's interface
+# ===============================================================
+
+# The top is laid out again from release 1.2's sources with the reset
+# crossings' patch, and must drop into the place of release 1.2's top: the
+# same ports, pin shapes, pin order and outline.
+[frozen]
+start  = "build/top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the top keeps release 1.2's interface, so a chip takes it in release 1.2's place"
+
+[[goal]]
+figure = "die_area_um2"
+max = 36891.7
+
+# ===============================================================
 # Planted faults
 # ===============================================================
 
@@ -212,7 +228,7 @@ name    = "flat_utilization_outline"
 build   = "python3 checks/faults/plant.py def-grow build/g1500/top/7_dpl.def --north-um 14"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 flat-utilization"
 says    = "FAIL  flat utilization"
-needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+needs   = ["build/g1500/top/final.def", "build/g1500/tile/final.def"]
 
 # Chain 3 cut between u_tile[0] and u_tile[1]
 [[fault]]
@@ -236,15 +252,15 @@ name    = "floorplan_sample_pin"
 build   = "python3 checks/faults/plant.py def-pin build/g1500/top/7_dpl.def --pin smp_valid --middle"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 floorplan-top"
 says    = "smp_valid not west"
-needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+needs   = ["build/g1500/top/final.def", "build/g1500/tile/final.def"]
 
-# Every LVT cell of the placed grade top swapped to SLVT
+# Every LVT cell of the routed grade top swapped to SLVT
 [[fault]]
 name    = "vt_mix_top"
-build   = "python3 checks/faults/plant.py def-vt build/g1500/top/7_dpl.def"
+build   = "python3 checks/faults/plant.py def-vt build/g1500/top/final.def"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 vt-mix"
 says    = "FAIL  slvt top"
-needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
+needs   = ["build/g1500/top/final.def", "build/g1500/tile/final.def"]
 
 # llr_valid of the grade top's abstract moved 1.08 um south, off release 1.2's place
 [[fault]]

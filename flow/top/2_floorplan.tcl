@@ -204,8 +204,14 @@ foreach name $signal_ports {
   }
 }
 
-place_pins -hor_layers $side_layer(west) -ver_layers $side_layer(south) \
-  -corner_avoidance $pin_corner_space -min_distance $pin_min_distance -min_distance_in_tracks
+# A top built from patched sources takes release 1.2's pins from its pin
+# plan, because the pin placer follows the netlist and would move them.
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+  source $::env(PIN_PLAN)
+} else {
+  place_pins -hor_layers $side_layer(west) -ver_layers $side_layer(south) \
+    -corner_avoidance $pin_corner_space -min_distance $pin_min_distance -min_distance_in_tracks
+}
 
 # ===============================================================
 # Placement regions
