@@ -170,6 +170,14 @@ set_false_path -hold                    -from [get_ports core_rst_n] -to $core_r
 set_max_delay $func_period -ignore_clock_latency -from [get_ports apb_rst_n]  -to $apb_reset_stage
 set_false_path -hold                    -from [get_ports apb_rst_n]  -to $apb_reset_stage
 
+# The tops built with the reset crossings' patch also take apb_rst_n into a
+# core_clk synchronizer, for the commit crossing. Same bound and reason.
+set apb_pin_stage [get_cells -quiet u_apb_pin_sync.first_stage*]
+if {[llength $apb_pin_stage] > 0} {
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_pin_stage
+    set_false_path -hold                    -from [get_ports apb_rst_n] -to $apb_pin_stage
+}
+
 # ===============================================================
 # Crossings between core_clk and apb_clk
 # ===============================================================
@@ -186,8 +194,11 @@ set_false_path -hold                    -from [get_clocks apb_clk]  -to [get_clo
 
 # Core to APB: the acknowledges, the configuration request level and the
 # core-alive flag enter two-flop synchronizers, and the counter snapshot and
-# its fail flag are read only once the synchronized acknowledge is high, after
-# they stopped changing. Bounded to one functional core cycle and hold cut as
-# above.
+# its fail flag are read only while the synchronized acknowledge is high. In
+# the tops built with the reset crossings' patch both are written once for
+# each request, as the core first acknowledges it, and keep still until the
+# request falls. In release 1.2's top the first acknowledge after a short
+# core reset writes the fail flag again, which can meet the APB side's
+# answer. Bounded to one functional core cycle and hold cut as above.
 set_max_delay $func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_clocks apb_clk]
