@@ -84,7 +84,7 @@ segment is dropped. With no engine enabled every segment is dropped.
 -------------------
 
 A segment is broken when one of its beats 1 to 3 has smp_valid low, or when
-smp_start comes again before its beat 3. A broken segment that was assigned is
+smp_start comes again in one of its beats 1 to 3. A broken segment that was assigned is
 aborted. Its engine still runs the schedule for it and stays busy for the same
 48 cycles, but delivers nothing, and its tag does not appear at the output. An
 early smp_start is the first beat of a new segment, which is tagged and offered
@@ -139,7 +139,9 @@ segments under the usual free rule.
 
 The registers are on APB3 with a 12-bit byte address and 32-bit data. Every
 access to a register has one wait state, so apb_pready is high in the second
-cycle of the access phase. A read of a status counter waits for a snapshot from
+cycle of the access phase. A write takes effect, and a read other than of a
+counter takes its value, at the apb_clk rising edge one period before the
+edge that completes it. A read of a status counter waits for a snapshot from
 the core domain (section 7) and completes within 8 apb_clk cycles. apb_prdata is
 zero except in the cycle that completes a read. Unused bits read as 0 and
 ignore writes.
@@ -187,7 +189,7 @@ registers differs between them.
 The default levels are -27, -18, -9, 0, 9, 18 and 27 for levels 0 to 6. The
 counters are 32 bits wide, wrap, and are cleared only by the core reset.
 STATUS[1] and STATUS[2] are the core domain's state seen through synchronizers,
-a few apb_clk cycles late. SEG_OUT counts a segment when its fourth beat
+at most 3 apb_clk cycles late. SEG_OUT counts a segment when its fourth beat
 leaves.
 
 6 Configuration
@@ -200,7 +202,9 @@ The levels, the shift and the enables are staged in REF_LO, REF_HI, SHIFT and
 ENABLE, which takes as many writes as needed. Writing COMMIT with bit 0 set
 copies all of them together into a holding register and sends them to the core
 domain. COMMIT[0] and STATUS[0] read 1 from the commit until the core has taken
-the set and the transfer has ended. Staging writes during that time change only
+the set and the transfer has ended. With both domains out of reset, COMMIT[0]
+reads 0 again at most 6 apb_clk cycles after the commit write completes, and
+at most 10 after apb_rst_n rises. Staging writes during that time change only
 the staging registers.
 
 COMMIT[0] and STATUS[0] also read 1 while a transfer that the block starts by
@@ -232,7 +236,8 @@ nothing. The pending set is delivered as it was staged when it was committed.
 
 After an APB reset the staging registers hold their defaults and the block
 commits them by itself. Segments whose first beat is sampled more than 6
-apb_clk cycles after apb_rst_n rises use the defaults, and COMMIT reads pending
+apb_clk cycles after apb_rst_n rises, while it has stayed high since, use the
+defaults, and COMMIT reads pending
 until that transfer has ended.
 
 After a core reset the core domain asks the APB side for the set in use, and
@@ -253,8 +258,8 @@ cycle, and the read returns the addressed one. An event in the cycle of the
 snapshot is counted, and appears in the next snapshot, never lost. The counters
 always satisfy SEG_IN = SEG_OUT + SEG_DROP + SEG_ABORT + segments in flight.
 
-A counter read while the core domain is in reset completes at once with
-apb_pslverr and never waits. A read that a core reset overlaps returns either a
+A counter read while the core domain is in reset completes after its one
+wait state with apb_pslverr, without waiting for a snapshot. A read that a core reset overlaps returns either a
 complete snapshot, taken in one cycle before or after the reset, or
 apb_pslverr. It never returns a value that mixes two snapshots.
 
@@ -273,8 +278,9 @@ Reset       Minimum low time     Release
 ==========  ===================  ======================================================
 core_rst_n  4 core_clk cycles    every core flop, top and engines alike, leaves reset in
                                  the same cycle, 5 core_clk cycles after the pin rises
-apb_rst_n   4 apb_clk cycles     the register block leaves reset 2 apb_clk cycles after
-                                 the pin rises
+apb_rst_n   4 apb_clk cycles     the register block acts from the third apb_clk rising
+                                 edge after the pin rises, or the fourth where the rise
+                                 meets its synchronizer's sampling window
 ==========  ===================  ======================================================
 
 The minimum lengths are derived in the specification (section 6) from the
@@ -302,14 +308,17 @@ An APB reset leaves the core domain running with the set in use. An access in
 progress when the reset comes is abandoned, and apb_pready stays low while the
 register block is in reset. An access begun in any cycle after apb_rst_n rises
 completes normally, after the register block has left reset. The defaults are
-then committed (section 6.4).
+then committed (section 6.4). A transfer already under way when an APB reset
+comes (a commit, or the defaults of an earlier APB reset) may still complete
+during it, and a COMMIT write abandoned at the reset may or may not reach the
+core before the defaults.
 
 8.4 Both resets
 ---------------
 
 With both resets asserted together the block starts as from power-up. The
 sample port opens once both domains are out of reset and the defaults have
-arrived.
+arrived, at most 10 apb_clk cycles after the later of the two pins rises.
 
 9 Scan
 ======
@@ -332,7 +341,7 @@ Case                                                Outcome
 commit while a commit is pending                    apb_pslverr, nothing changes (6.3)
 staging write while a commit is pending             the staging register changes, the pending set does not
 commit near a segment start                         old or new set, by the window of 6.2, never a mix
-counter read while the core is in reset             apb_pslverr at once, read data 0
+counter read while the core is in reset             apb_pslverr after the wait state, read data 0
 counter read that a core reset overlaps             a complete snapshot or apb_pslverr (7)
 counter incremented in the cycle of its snapshot    counted, seen by the next snapshot (7)
 engine disabled with a segment in flight            the segment is delivered in full (4)
