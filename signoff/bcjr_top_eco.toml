@@ -106,6 +106,19 @@ top      = "bcjr_reset_read_tb"
 files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Power-ups from random states with the core reset at its minimum, and
+# counter reads cut by a short core reset, swept in 20 ps steps: the two
+# faults of release 1.2's reset crossings.
+[[extra_bench]]
+top      = "bcjr_powerup_tb"
+files    = ["tests/benches/bcjr_powerup_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "bcjr_read_fail_tb"
+files    = ["tests/benches/bcjr_read_fail_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
 # ===============================================================
 # Hand-off views
 # ===============================================================
@@ -236,3 +249,9 @@ build   = "python3 checks/faults/plant.py def-vt build/eco/final.def"
 command = "make vt-mix VT_TOP_DEF=$PWD/build/eco/final.def"
 says    = "FAIL  slvt top"
 needs   = ["build/eco/final.def", "build/tile/final.def"]
+
+# Release 1.2's reset crossings put back into the patched copy
+[[fault]]
+name  = "reset_crossings_unpatched"
+build = "patch -s -R -p1 -d build/eco/source < eco/reset_crossing_rtl.patch"
+fails = "bench"

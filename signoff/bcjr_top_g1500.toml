@@ -112,6 +112,19 @@ top      = "bcjr_reset_read_tb"
 files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Power-ups from random states with the core reset at its minimum, and
+# counter reads cut by a short core reset, swept in 20 ps steps: the two
+# faults of release 1.2's reset crossings.
+[[extra_bench]]
+top      = "bcjr_powerup_tb"
+files    = ["tests/benches/bcjr_powerup_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[extra_bench]]
+top      = "bcjr_read_fail_tb"
+files    = ["tests/benches/bcjr_read_fail_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
 # The bench with a sixteenth reset offset in reset_phase, which only a
 # period below 10 ns / 15 gives (tests/benches/offset_bench.py, written by
 # make g1500).
@@ -268,3 +281,9 @@ name    = "boundary_pin_moved"
 build   = "python3 checks/faults/plant.py lef-pin build/g1500/top/views/bcjr_top.lef --pin llr_valid --dy-um -1.08"
 command = "make g1500-boundary"
 says    = "1 moved, first llr_valid"
+
+# Release 1.2's reset crossings put back into the patched copy
+[[fault]]
+name  = "reset_crossings_unpatched"
+build = "patch -s -R -p1 -d build/g1500/source < eco/reset_crossing_rtl.patch"
+fails = "bench"
