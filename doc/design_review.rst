@@ -12,7 +12,8 @@ layout, for resets, scan shift and an engine disabled in mid-segment, which
 added R19 to R23, and the outline derived again from that RTL added R24 and
 R25. The plan of speed grade 1500, release 1.2's RTL at 0.666 ns in release
 1.2's outline, added R26 to R29, and its first sign-off added R30 to R32.
-The hand-off package of release 1.5 added R33 to R36.
+The hand-off package of release 1.5 added R33 to R36, and release 1.6
+R37 and the second and third cases of S1.
 The testbench runs named
 below are entries of the bench's plusargs list, and the layout runs are
 recorded under runs/.
@@ -211,11 +212,16 @@ The findings are given in the following table.
      - medium
      - Each level's busiest cycle is found from the sign-off netlists' VCD and confirmed by sign-off's power check over a one-cycle window, and sign-off's drop runs on it, with every tile at the highest tile's busiest cycle at the top and the tile's local cycle besides. Every figure holds its share and the block its 3% at both grades. The within-cycle drop, which no solver here computes, stays open, and the layouts carry no decap cells.
      - make busiest-drop and make g1500-busiest-drop, with their bad inputs (run r31)
+   * - R37
+     - The SLVT share of the tops was measured on the placed DEF, before the clock tree, global route and ECO stages repair and resize cells, so the figure given was not that of the delivered layout.
+     - low
+     - make vt-mix and its planted faults read the routed DEF of every level, the top at 1.418 GHz and the grade's top included.
+     - make vt-mix, make eco-checks and make g1500-checks, faults vt_mix_tile and vt_mix_top (run r32)
    * - S1
-     - A core reset shorter than an apb_clk period, or one at power-up while the APB request flop is still random, lets the core take an unstable holding register or reload the snapshot while the APB side samples it.
+     - A core reset shorter than an apb_clk period lets the core take an unstable holding register or reload the snapshot while the APB side samples it. At power-up the APB side acts on apb_rst_n only from the third apb_clk edge after the pin falls, so a minimum core reset can end while an unreset APB side still raises the commit request with a set that nobody committed. After a short core reset during a counter read, the first acknowledge rewrites the fail flag while the APB side answers from it.
      - high
-     - The receiving side of each handshake acts only on a rising edge of its synchronized request; a request already high after a core reset is acknowledged without loading, and a snapshot so answered fails.
-     - bench runs reset_read, reset_commit and reset_phase, gate-level runs from random starts
+     - The receiving side of each handshake acts only on a rising edge of its synchronized request, and a request already high after a core reset is acknowledged without loading. The commit crossing arms that rule only while the apb_rst_n pin, synchronized into core_clk, reads high. The snapshot crossing writes its fail flag once for each request, at the first acknowledge, and keeps it through a core reset (specification, section 6.3). Release 1.2's top has the first rule alone, the tops of release 1.6 all three.
+     - bench runs reset_read, reset_commit and reset_phase, gate-level runs from random starts, the extra benches bcjr_powerup_tb and bcjr_read_fail_tb, and their planted faults, which put release 1.2's crossings back (run r32)
    * - S2
      - An early smp_start puts the abort of segment A (tile 3) and beat 0 of segment B (tile 4) into one cycle; a tile that qualifies the abort with seg_sel discards B and delivers A with stale samples.
      - medium

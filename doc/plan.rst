@@ -286,12 +286,42 @@ while their handshake is idle, so a reset on either side moves only the
 request and acknowledge and never changes data that the other side samples.
 
 The receiving side of each handshake acts only on a rising edge of its
-synchronized request. A request that is already high when a core reset ends is
-acknowledged without loading, and a snapshot answered so reads back with
-apb_pslverr. Without this rule a core reset shorter than an apb_clk period, or
-one at power-up while the APB side is still in reset, lets the core take a
-holding register that is about to change, or reload the snapshot while the APB
-side samples it.
+synchronized request, that is, after it has seen the request low. A request
+that is already high when a core reset ends is acknowledged without loading.
+Without this rule a core reset shorter than an apb_clk period lets the core
+take a holding register that is about to change, or reload the snapshot while
+the APB side samples it.
+
+The APB side's flops act on apb_rst_n only from the third apb_clk edge after
+the pin falls. Until then an APB side in a random power-up state can raise
+the commit request, with a holding register loaded from staging registers
+that were never reset, and a core reset of the minimum length can end inside
+that window. The commit crossing therefore arms its rising-edge rule only
+while the apb_rst_n pin, taken into core_clk by a synchronizer of its own,
+reads high. The core reads the pin low within three core_clk edges, and a
+core reset that ends while it reads low leaves the rule disarmed until the
+pin has risen again, by which time the APB side's flops have been reset and
+hold the request low. Once armed, the rule stays armed while the request is
+low, through an APB reset too, so a transfer already under way when an APB
+reset comes still completes (interface, section 8.3).
+
+The snapshot crossing writes its fail flag once for each request, when the
+core first acknowledges it: 0 with a snapshot, and 1 for a request that was
+already high when a core reset ended, which reads back with apb_pslverr. A
+flag without reset marks the request as answered until it falls, so the
+acknowledge that follows a short core reset leaves the snapshot and the fail
+flag as they are while the APB side may be answering from them. The APB side
+raises a request only while its synchronized acknowledge reads low and takes
+the snapshot and the flag only while it reads high, so both are still
+whenever it samples them. The snapshot crossing takes nothing from the APB
+side but the request, so a request from an APB side that has not been
+through its reset loads only a snapshot that no read takes, and the APB
+reset ends that read.
+
+Release 1.2's top has neither of the last two rules: its core arms as soon as
+it sees the request low after its own reset, and its first acknowledge after
+a core reset writes the fail flag again. The tops of release 1.6 have both
+(section 9).
 
 The core asks for its configuration with a level, cfg_want, that resets to
 asserted, crosses to the APB domain and falls when a configuration arrives. A
@@ -302,7 +332,8 @@ sample is accepted until then. After an APB reset the defaults are committed.
 ----------
 
 Both resets pass through a two-flop synchronizer in their own domain, and every
-flop then sees a synchronous reset. The core reset reaches every core flop, in
+flop then sees a synchronous reset. apb_rst_n also passes through one in the
+core domain, for the commit crossing (section 6.3). The core reset reaches every core flop, in
 the top and in the tiles, through a registered tree of equal depth (root,
 one branch register for each tile and one for the top, and a leaf register at
 each tile's pin and in the top), so every core flop leaves reset in the same
@@ -315,8 +346,11 @@ first synchronizer stage within 2 cycles, allowing for metastability. The tree
 then carries the pulse with its length. The clock gate opens in the first cycle
 of the pulse at the tile, and the gated flops reset at the next edge. The
 handshake registers reset in one cycle, and their rising-edge rule makes a
-longer reset unnecessary. The core reset therefore needs 4 core_clk cycles and
-the APB reset 4 apb_clk cycles.
+longer core reset unnecessary for a request that is already high when the
+reset ends. A request that an APB side not yet reset raises after that is
+kept out by the commit crossing's reading of the apb_rst_n pin, not by the
+length of either reset, since either may come at any time. The core reset
+therefore needs 4 core_clk cycles and the APB reset 4 apb_clk cycles.
 
 7 Floorplan
 ===========
@@ -580,7 +614,7 @@ tile outputs       at the pin by 150 ps, leaving about 480 ps for the street and
                    once 21 ps of uncertainty, setup and 5% OCV are taken
 static IR drop     tile 1.0% from its own pins, top 2.0% from the bumps, 3% in all (section 7.3),
                    at the workload's average power and at its busiest cycle
-Vt                 SLVT at most 28% of the cells at each level
+Vt                 SLVT at most 28% of the cells at each level, in the routed layout
 =================  =============================================================================
 
 8.2 Derivations
@@ -639,7 +673,9 @@ traffic (FIGURE symbols_per_cycle, at least 8), and every run prints the largest
 latency of a complete segment (FIGURE segment_latency_cycles, at most 97).
 A second top-level bench sweeps a core reset across counter reads and checks
 that an answer given before the core leaves reset carries the count from
-before it. It counts in the coverage and mutants checks of sign-off, but not
+before it. Two more run power-ups from random states of the crossings and
+the register block, with the core reset at its minimum, and sweep a short
+core reset over a counter read in 20 ps steps (section 6.3). It counts in the coverage and mutants checks of sign-off, but not
 at a release.
 
 The project's own scripts measure the flat utilization, the Vt mix, flat timing
@@ -760,7 +796,8 @@ a smaller outline, derived again from the frozen RTL at 68% flat (section
 12.1 Grade
 ----------
 
-Speed grade 1500 is release 1.2's RTL and testbench, unchanged, built again
+Speed grade 1500 is release 1.2's RTL and testbench, with the reset
+crossings' patch of release 1.6 in the top (section 6.3), built again
 for a lane of 120 GBd at 80 symbols per cycle, a core clock of 1.5 GHz. Its
 functional core period is 666 ps. Every cycle figure holds as in release
 1.2: 8 symbols per cycle, a segment latency of 92 cycles against 97, the
@@ -770,8 +807,9 @@ or false path on any loop. INFO reads as in release 1.2, with metal revision
 place of release 1.2 in the module's floorplan: the top's outline
 (270.864 x 136.2 um), pins, keep-out, bumps and layer use are release 1.2's,
 so the top's abstract is the same and only its timing views differ. The
-tile's outline is 38.448 x 62.1 um. Release 1.2 and release 1.3 stay the
-1.418 GHz hand-off and are built as before.
+tile's outline is 38.448 x 62.1 um. At 1.418 GHz the hand-off is release
+1.6: release 1.2's tile under release 1.2's top with every patch of eco/
+(the INFO metal revision field and the reset crossings), laid out again.
 
 The grade has two configurations of its own, which the following table
 gives. The clocks, modes and port prefixes keep their names.
@@ -851,10 +889,10 @@ non-negative, and the tile's constraints give the split by period. The
 output delay later became 535 ps, when the tile's outputs took the load
 that the top gives them (section 12.5).
 
-The floorplan assigns the top's pins from its synthesized netlist, so the
-top is synthesized at release 1.2's period in both grades. Its netlist,
-pins and abstract are then release 1.2's, and the layout's repair works to
-666 ps. On the grade's tile views the top's repair left gcell edges one
+The top is synthesized at release 1.2's period in both grades, and the
+layout's repair works to 666 ps. Its pins are release 1.2's, placed from
+the pin plan that release 1.2's floorplan writes, so its abstract is
+release 1.2's. On the grade's tile views the top's repair left gcell edges one
 track over at the M7 straps' via stacks in the street, whose tracks those
 stacks already take from the global router's capacity, so the grade's top
 holds back 0.10 of the tracks at global route instead of 0.15 (run r27).
