@@ -560,6 +560,7 @@ eco-checks:
 	$(MAKE) port-budgets BUDGET_VIEWS=$(ECO_BUILD)/views TRIAL_BUILD=$(BUILD)/checks/eco_views
 	$(MAKE) views-trial-eco
 	$(MAKE) scan-shift-top four-state-top SIM_TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(BUILD)/checks/eco_sims
+	$(MAKE) crossing-benches CROSSING_SOURCE=$(ECO_SOURCE) SIM_BUILD=$(BUILD)/checks/eco_sims
 
 # ===============================================================
 # Speed grade 1500
@@ -612,6 +613,7 @@ g1500-power-breakdown:
 g1500-checks:
 	$(g1500_make) test-checks
 	$(g1500_make) -k timing-checks block-drop views-trial port-budgets tile-load
+	$(g1500_make) crossing-benches CROSSING_SOURCE=$(G1500_SOURCE)
 	$(MAKE) g1500-boundary
 
 # ===============================================================

@@ -103,3 +103,33 @@ four-state-top: $(SIM_BUILD)/cells/cells.f
 	@$(call four_state,$(SIM_BUILD)/four_state_top,four_state_top_tb,$$(cat $<) $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST))
 
 four-state: four-state-tile-rtl four-state-tile four-state-top-rtl four-state-top
+
+# ===============================================================
+# Reset crossings
+# ===============================================================
+
+# The two benches of the reset crossings on the RTL of a top's patched copy,
+# at the grade's period, two seeds each. A run passes on the simulator's exit
+# status with the bench's closing line.
+CROSSING_SOURCE ?= $(ECO_SOURCE)
+CROSSING_BUILD  ?= $(SIM_BUILD)/crossing_benches
+CROSSING_PERIOD := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+
+.PHONY: crossing-benches
+crossing-benches:
+	@rm -rf $(CROSSING_BUILD) && mkdir -p $(CROSSING_BUILD)
+	@{ ls $(CROSSING_SOURCE)/rtl/common/*.sv $(CROSSING_SOURCE)/rtl/tile/*.sv $(CROSSING_SOURCE)/rtl/top/*.sv; \
+	   echo $(CURDIR)/tb/models/ICGx1_ASAP7_75t_L.v; } > $(CROSSING_BUILD)/rtl.f
+	@failed=0; for bench in bcjr_powerup_tb bcjr_read_fail_tb; do \
+	    for seed in 1 2; do \
+	        run=$(CROSSING_BUILD)/$${bench}_$$seed; mkdir -p $$run; \
+	        { cat $(CROSSING_BUILD)/rtl.f; echo $(CURDIR)/tests/benches/$$bench.sv; } > $$run/files.f; \
+	        ( cd $$run && $(call four_state_sim,files.f,$$bench,$$seed) +seed=$$seed +period_ns=$(CROSSING_PERIOD) > sim.log 2>&1 ); \
+	        status=$$?; \
+	        if test $$status -eq 0 && grep -q '^BENCH PASS' $$run/sim.log; then \
+	            echo "PASS  $$bench seed $$seed at $(CROSSING_PERIOD) ns"; \
+	        else \
+	            echo "FAIL  $$bench seed $$seed at $(CROSSING_PERIOD) ns: $$(grep -m1 'BENCH FAIL\|rror' $$run/sim.log)"; failed=1; \
+	        fi; \
+	    done; \
+	done; exit $$failed

@@ -252,6 +252,7 @@ needs   = ["build/eco/final.def", "build/tile/final.def"]
 
 # Release 1.2's reset crossings put back into the patched copy
 [[fault]]
-name  = "reset_crossings_unpatched"
-build = "patch -s -R -p1 -d build/eco/source < eco/reset_crossing_rtl.patch"
-fails = "bench"
+name    = "reset_crossings_unpatched"
+build   = "patch -s -R -p1 -d build/eco/source < eco/reset_crossing_rtl.patch"
+command = "make crossing-benches NUM_THREADS=1 CROSSING_SOURCE=$PWD/build/eco/source"
+says    = "FAIL  bcjr_powerup_tb seed 1"

@@ -284,6 +284,7 @@ says    = "1 moved, first llr_valid"
 
 # Release 1.2's reset crossings put back into the patched copy
 [[fault]]
-name  = "reset_crossings_unpatched"
-build = "patch -s -R -p1 -d build/g1500/source < eco/reset_crossing_rtl.patch"
-fails = "bench"
+name    = "reset_crossings_unpatched"
+build   = "patch -s -R -p1 -d build/g1500/source < eco/reset_crossing_rtl.patch"
+command = "make crossing-benches NUM_THREADS=1 CROSSING_SOURCE=$PWD/build/g1500/source CORE_PERIOD_PS=666"
+says    = "FAIL  bcjr_powerup_tb seed 1"
