@@ -152,17 +152,20 @@ TRIALS := $(call trials,tile top)
 views-trial:
 	@$(MAKE) --no-print-directory -k $(TRIALS)
 
-# The ECO top's views: the same trials, and their boundary against the
-# release 1.2 top's views (abstract byte for byte; every timing view's
-# pins, directions and buses)
+# The views of the top at 1.418 GHz: the same trials, and their boundary
+# against the release 1.2 top's views as for the grade's top (abstract byte
+# for byte and pin by pin, every timing view's pins, directions and buses,
+# and the netlist's ports). The top is laid out again, so each pin's
+# capacitance is its own layout's and is left out.
 views-trial-eco:
 	@$(MAKE) --no-print-directory -k $(call trials,eco) views-boundary-eco
 
 .PHONY: views-boundary-eco
 views-boundary-eco:
-	@echo "boundary of the ECO top's views, $(BUILD)/eco/views against $(BUILD)/top/views"
+	@echo "boundary of the top at 1.418 GHz, $(BUILD)/eco/views against $(BUILD)/top/views"
 	@$(call trial_run,eco_boundary,python3 checks/views/boundary_compare.py \
-	    --before $(BUILD)/top/views --after $(BUILD)/eco/views --design bcjr_top $(foreach corner,$(CORNERS),--corner $(corner)))
+	    --before $(BUILD)/top/views --after $(BUILD)/eco/views --design bcjr_top --no-capacitance --lef-pins \
+	    $(foreach corner,$(CORNERS),--corner $(corner)))
 
 # The grade's top against release 1.2's: the abstract byte for byte and
 # pin by pin, every timing view's bus types and pin directions, and the
