@@ -26,6 +26,14 @@ in handoff/ (section 8.1) and adds the power at every corner and the drop
 at the workload's busiest cycle (section 13), from run r31, whose layouts
 are those of run r30.
 
+Release 1.6 mends two faults of the top's reset crossings (section 9.5).
+Both tops are laid out again from release 1.2's sources with the patches
+of eco/, with release 1.2's pins and outline, so the abstracts are
+unchanged and the hand-off is the views of run r32 in handoff/release_1_6
+(1.418 GHz, release 1.2's tile under the new top) and handoff/g1500. Its
+timing, power and drop figures of the tops are those of run r32 (release
+notes, section 1).
+
 1 Pins
 ======
 
@@ -137,8 +145,10 @@ Reset       Minimum low time   Release
 core_rst_n  4 core_clk cycles  every core flop, top and tiles alike, leaves
                                reset in the same cycle, 5 core_clk cycles
                                after the pin rises
-apb_rst_n   4 apb_clk cycles   the register block leaves reset 2 apb_clk
-                               cycles after the pin rises
+apb_rst_n   4 apb_clk cycles   the register block acts from the third
+                               apb_clk rising edge after the pin rises, or
+                               the fourth where the rise meets its
+                               synchronizer's sampling window
 ==========  =================  ==============================================
 
 The core domain enters reset at the sixth or seventh core_clk rising edge
@@ -150,8 +160,17 @@ reset the block commits the defaults by itself, and segments whose first beat
 is sampled more than 6 apb_clk cycles after apb_rst_n rises use them. Either
 reset may be asserted at any time, alone or with the other. Neither has a port
 budget, because the constraints bound each pin's path to the first stage of
-its synchronizer to one functional core period inside the block (705 ps,
-or 666 ps in speed grade 1500, in func and shift alike).
+its synchronizers to one functional core period inside the block (705 ps,
+or 666 ps in speed grade 1500, in func and shift alike). In release 1.6
+apb_rst_n also enters a core_clk synchronizer of the commit crossing under
+the same bound, so the pin must reach both the control corner's apb_clk and
+core_clk flops within one core period.
+
+At power-up both resets must be asserted (interface, section 8.4). The core
+then takes no configuration until apb_rst_n has risen, whichever reset
+rises first, and the first segment uses the defaults. An APB side that was
+never reset cannot be told from one that was, so a power-up during which
+apb_rst_n stays high is outside what the block can mend.
 
 4 Scan
 ======
@@ -431,9 +450,9 @@ written with their dates cleared, so that the same layout gives the same
 bytes. The files that a chip takes are given in the following table.
 
 =====================================  ==========================================  ================================
-File                                   Use in the chip                             Release 1.3 / grade 1500
+File                                   Use in the chip                             Release 1.6 / grade 1500
 =====================================  ==========================================  ================================
-bcjr_top/bcjr_top.lef                  placement and routing of the block          handoff/release_1_3, handoff/g1500
+bcjr_top/bcjr_top.lef                  placement and routing of the block          handoff/release_1_6, handoff/g1500
 bcjr_top/bcjr_top_SS.lib, _TT, _FF     timing of the block at each corner          both
 bcjr_top/bcjr_top.sdc                  timing inside the block (with sign-off's    both
                                        sdc.tcl)
@@ -447,9 +466,9 @@ The routed netlists (bcjr_top.v, bcjr_tile.v), the GDS for the chip's
 merge and the SPEF come from make, and the manifest proves them. The
 netlists are not committed because the repository holds no netlist, GDS or
 SPEF. Release
-1.2's own top (build/top/views) is superseded by the ECO top of release 1.3,
-whose views are the ones in handoff/release_1_3; its tile views are the same
-as release 1.2's. Sign-off's rebuilt check holds every committed file to the
+1.2's own top (build/top/views) is superseded by the top of release 1.6
+(build/eco/views), whose views are the ones in handoff/release_1_6; its
+tile views are release 1.2's. Sign-off's rebuilt check holds every committed file to the
 view that the whole run has just built, Liberty figures within 1% or 0.5 ps
 and every other file token for token, at all five configurations (release
 1.2's top checks the tile views that it places).
@@ -548,6 +567,36 @@ nets, keeps +20.9 ps on the tile's side of the worst output path at SS
 chip that reuses the tile's views elsewhere must load its outputs with no
 more than 10 fF, or time them flat as above. Speed grade 1500 takes the
 measured load into its tile's budget (section 12.3).
+
+9.5 Release 1.6
+---------------
+
+Release 1.6 changes the top's two reset crossings (Murdochite-BCJR
+specification, section 6.3). The commit crossing takes a set only after it
+has seen the request low while the apb_rst_n pin, synchronized into
+core_clk, read high. A core reset that ends before the APB side's flops act
+on apb_rst_n at power-up therefore no longer lets the core take a set that
+nobody committed. The snapshot crossing keeps the counter snapshot and its
+fail flag still while the APB side answers from them, through a short core
+reset too, so a counter read that such a reset cuts returns a complete
+snapshot, or apb_pslverr with data 0, whatever the layout's delays. The tops
+of releases 1.2, 1.3 and 1.4 have both faults.
+
+Both tops are synthesized and laid out again from release 1.2's sources
+with the patches of eco/: every patch at 1.418 GHz (release 1.3's metal
+revision field and the crossings), and the crossings' patch alone in the
+grade. Their pins are placed from the pin plan that release 1.2's
+floorplan writes, and sign-off's frozen check holds the ports, pin shapes,
+pin order and outline to release 1.2's routed top. Each abstract is byte
+for byte release 1.2's, so a chip takes either top in release 1.2's place.
+The top's timing views, netlist, GDS and SPEF change with its layout (a
+port's capacitance by up to about 0.05 fF), and the tile views of both
+grades are unchanged.
+
+INFO reads as before: 0x0000100C at 1.418 GHz, with metal revision 1 as in
+release 1.3, and 0x0000000C in the grade. The field therefore does not
+tell release 1.6 from release 1.3, because the mend is not metal-only and
+adds no register.
 
 10 Loop-slack table
 ===================

@@ -181,10 +181,11 @@ Offset  Name        Type  Reset             Fields
 ======  ==========  ====  ================  =============================================
 
 INFO reads NUM_TILES in [3:0] and the metal revision in [15:12]. The metal
-revision tells apart layouts that differ only in their metal masks. It reads
-0 in release 1.2 and 1 in release 1.3, so INFO reads 0x0000000C and
-0x0000100C in the two releases as built. Nothing else at the ports or
-registers differs between them.
+revision told apart release 1.3 from release 1.2, whose layouts differ only
+in their metal masks. It reads 0 in release 1.2 and in speed grade 1500, and
+1 in release 1.3 and in release 1.6 at 1.418 GHz, which is laid out again
+and keeps release 1.3's value. INFO therefore reads 0x0000000C or
+0x0000100C. No other register field differs between these releases.
 
 The default levels are -27, -18, -9, 0, 9, 18 and 27 for levels 0 to 6. The
 counters are 32 bits wide, wrap, and are cleared only by the core reset.
