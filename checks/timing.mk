@@ -91,3 +91,24 @@ tile-load:
 	  TOP_SPEF=$(call timing_top_spef,SS) TILE_LIB=$(TILE_LOAD_LIB) \
 	  sta -no_init -no_splash -exit checks/tile_load.tcl > $(TIMING_BUILD)/tile_load.log 2>&1; \
 	  status=$$?; cat $(TIMING_BUILD)/tile_load.log; exit $$status
+
+# ===============================================================
+# Timing on links to a run
+# ===============================================================
+
+# Sign-off's copies of the project hold only each run's report, so a check
+# that reads a top's sign-off netlist and parasitics there reads links to
+# the run under SIGNOFF_RUNS. A file already in place is kept, so that a
+# fault planted in it stays.
+TIMING_LINKS      ?= $(BUILD)/checks/timing_inputs
+TIMING_LINK_NAME  ?= bcjr_top$(GRADE_SUFFIX)
+timing_link_files := layout/final.v $(foreach corner,SS FF,parasitics/$(corner).spef)
+
+.PHONY: timing-links
+timing-links:
+	@for file in $(timing_link_files); do \
+	    test -r $(SIGNOFF_RUNS)/$(TIMING_LINK_NAME)/$$file || { echo "cannot read $(SIGNOFF_RUNS)/$(TIMING_LINK_NAME)/$$file"; exit 1; }; \
+	    mkdir -p $(TIMING_LINKS)/$(TIMING_LINK_NAME)/$$(dirname $$file) && \
+	    { test -e $(TIMING_LINKS)/$(TIMING_LINK_NAME)/$$file || \
+	      ln -s $(SIGNOFF_RUNS)/$(TIMING_LINK_NAME)/$$file $(TIMING_LINKS)/$(TIMING_LINK_NAME)/$$file; } || exit 1; \
+	done

@@ -183,17 +183,19 @@ max = 36891.7
 # Each own check below stands for a target that sign-off does not
 # measure, and must fail on a fault planted in a copy of the build. The
 # checks are those of make eco-checks, on this top's own layout and
-# netlist. The timing checks read its netlist and parasitics from
-# build/eco there, because a copy keeps only the report of each sign-off
-# run.
+# netlist. A copy keeps only the report of each sign-off run, so flat
+# timing reads the run's netlist and parasitics through links (make
+# timing-links), as make eco-checks reads them: the flow's own extraction
+# leaves the top's side of the sample inputs at -9.2 ps where sign-off's
+# gives +3.4 ps. The loop and skew checks read the flow's files in build/eco.
 
 # 100 fF more on the heaviest net that a tile output drives
 [[fault]]
 name    = "flat_timing_llr_load"
-build   = "python3 checks/faults/plant.py spef-load build/eco/final.spef --add-ff 100"
-command = "make flat-timing-func-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/eco/final.v TIMING_TOP_SPEF=$PWD/build/eco/final.spef"
+build   = "make timing-links TIMING_LINK_NAME=bcjr_top_eco && python3 checks/faults/plant.py spef-load build/checks/timing_inputs/bcjr_top_eco/parasitics/SS.spef --add-ff 100"
+command = "make timing-links TIMING_LINK_NAME=bcjr_top_eco && make flat-timing-func-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/checks/timing_inputs/bcjr_top_eco/layout/final.v TIMING_TOP_SPEF=$PWD/build/checks/timing_inputs/bcjr_top_eco/parasitics/SS.spef"
 says    = "FAIL  llr return"
-needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
+needs   = ["build/tile/final.v", "build/tile/final.spef"]
 
 # Last clock wire of a forward state register at 10,000 times its resistance
 [[fault]]
@@ -203,10 +205,12 @@ command = "make loop-slack TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_t
 says    = "FAIL  u_tile[0] forward"
 needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]
 
-# Clock wire into u_tile[3] at 1,000 times its resistance
+# Clock wire into u_tile[3] at 4,000 times its resistance. That wire is
+# shorter in this layout than in release 1.2's, and 1,000 times moved the
+# tile by 27 ps, inside the 30 ps limit; 3,000 times moved it by 74 ps.
 [[fault]]
 name    = "level_skew_tile_clock"
-build   = "python3 checks/faults/plant.py spef-wire build/eco/final.spef --pin 'u_tile[3]:core_clk' --scale 1000"
+build   = "python3 checks/faults/plant.py spef-wire build/eco/final.spef --pin 'u_tile[3]:core_clk' --scale 4000"
 command = "make level-skew-SS TIMING_THREADS=1 TIMING_BUILD=$PWD/build/checks/eco_timing TIMING_TOP_NETLIST=$PWD/build/eco/final.v TIMING_TOP_SPEF=$PWD/build/eco/final.spef"
 says    = "FAIL  u_tile[3]"
 needs   = ["build/eco/final.spef", "build/tile/final.v", "build/tile/final.spef"]

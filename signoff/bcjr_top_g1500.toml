@@ -220,10 +220,13 @@ command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 lo
 says    = "FAIL  u_tile[0] forward"
 needs   = ["build/g1500/top/final.spef", "build/g1500/tile/final.v", "build/g1500/tile/final.spef"]
 
-# Clock wire into u_tile[3] at 1,000 times its resistance
+# Clock wire into u_tile[3] at 4,000 times its resistance. That wire is
+# shorter in this layout than in release 1.4's, and 1,000 times left the
+# tile at +12.8 ps from the top, inside the 30 ps limit; 4,000 times gives
+# +58.8 ps.
 [[fault]]
 name    = "level_skew_tile_clock"
-build   = "python3 checks/faults/plant.py spef-wire build/g1500/top/final.spef --pin 'u_tile[3]:core_clk' --scale 1000"
+build   = "python3 checks/faults/plant.py spef-wire build/g1500/top/final.spef --pin 'u_tile[3]:core_clk' --scale 4000"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 level-skew-SS TIMING_THREADS=1"
 says    = "FAIL  u_tile[3]"
 needs   = ["build/g1500/top/final.spef", "build/g1500/tile/final.v", "build/g1500/tile/final.spef"]
