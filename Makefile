@@ -541,6 +541,13 @@ eco-top: eco-source pin-plan views-tile eco-levels
 eco: eco-source pin-plan views-tile eco-levels
 	$(eco_make) views-top equiv-top
 
+# The picture of the top at 1.418 GHz, as make picture draws release 1.2's
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) STAGE=$(PICTURE_STAGE) TILE_LEF=$(TILE_VIEWS)/bcjr_tile.lef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/top/save_image.tcl
+	convert $(ECO_BUILD)/$(PICTURE_STAGE).png -resize 900x doc/images/bcjr_top_release_1_6.png
+
 # Sign-off of the top at 1.418 GHz and the own checks that apply to it, on
 # its sign-off run
 ECO_SIGNOFF := $(SIGNOFF_DIR)/bcjr_top_eco
