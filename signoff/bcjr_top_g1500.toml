@@ -112,18 +112,11 @@ top      = "bcjr_reset_read_tb"
 files    = ["tests/benches/bcjr_reset_read_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# Power-ups from random states with the core reset at its minimum, and
-# counter reads cut by a short core reset, swept in 20 ps steps: the two
-# faults of release 1.2's reset crossings.
-[[extra_bench]]
-top      = "bcjr_powerup_tb"
-files    = ["tests/benches/bcjr_powerup_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-[[extra_bench]]
-top      = "bcjr_read_fail_tb"
-files    = ["tests/benches/bcjr_read_fail_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+# The benches of the reset crossings (bcjr_powerup_tb, bcjr_read_fail_tb)
+# set and watch the crossings' flops by their hierarchical names, which the
+# mutants check's build of the RTL does not keep, so they are no extra
+# bench here. make crossing-benches runs them, and the fault
+# reset_crossings_unpatched below proves them.
 
 # The bench with a sixteenth reset offset in reset_phase, which only a
 # period below 10 ns / 15 gives (tests/benches/offset_bench.py, written by
