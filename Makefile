@@ -272,6 +272,7 @@ VIEW_GUARD_PS := 0.5
 # arc for them and the constraints alone time them.
 unmodelled.tile :=
 unmodelled.top  := core_rst_n apb_rst_n
+unmodelled.eco  := $(unmodelled.top)
 # $(call view_bound,LEVEL,CORNER)
 view_bound = { cd $(BUILD)/$(1)/views && \
     $(call bound_env,$(1),$(2)) NETLIST=$(design.$(1)).v SPEF=$(design.$(1)).spef PORTS=$(design.$(1))_$(2).layout.ports \
