@@ -221,7 +221,7 @@ The findings are given in the following table.
      - A core reset shorter than an apb_clk period lets the core take an unstable holding register or reload the snapshot while the APB side samples it. At power-up the APB side acts on apb_rst_n only from the third apb_clk edge after the pin falls, so a minimum core reset can end while an unreset APB side still raises the commit request with a set that nobody committed. After a short core reset during a counter read, the first acknowledge rewrites the fail flag while the APB side answers from it.
      - high
      - The receiving side of each handshake acts only on a rising edge of its synchronized request, and a request already high after a core reset is acknowledged without loading. The commit crossing arms that rule only while the apb_rst_n pin, synchronized into core_clk, reads high. The snapshot crossing writes its fail flag once for each request, at the first acknowledge, and keeps it through a core reset (specification, section 6.3). Release 1.2's top has the first rule alone, the tops of release 1.6 all three.
-     - bench runs reset_read, reset_commit and reset_phase, gate-level runs from random starts, the extra benches bcjr_powerup_tb and bcjr_read_fail_tb, and their planted faults, which put release 1.2's crossings back (run r32)
+     - bench runs reset_read, reset_commit and reset_phase, gate-level runs from random starts, the benches bcjr_powerup_tb and bcjr_read_fail_tb (make crossing-benches), and their planted fault, which puts release 1.2's crossings back (run r32)
    * - S2
      - An early smp_start puts the abort of segment A (tile 3) and beat 0 of segment B (tile 4) into one cycle; a tile that qualifies the abort with seg_sel discards B and delivers A with stale samples.
      - medium

@@ -710,10 +710,18 @@ with a fixed pin plan, which the flow does not yet have.
 
 The figures in this section come from the final netlists and layouts of
 run r31, which are those of run r30 (release 1.3, which is release 1.2's
-tile under the ECO top, and speed grade 1500), with sign-off's own
-parasitics, on the workload that sign-off's power check runs
-(test=workload, 741 segments at 705 ps and 800 at 666 ps). No layout was
-changed.
+tile under the ECO top, and speed grade 1500's top of release 1.4), with
+sign-off's own parasitics, on the workload that sign-off's power check runs
+(test=workload, 741 segments at 705 ps and 800 at 666 ps). Release 1.6 laid
+both tops out again (section 9.5), and its figures are given in the
+release notes (sections 1.2 and 1.4) as far as run r32 measured them. By
+make corner-power in run r32 the block draws 57.38 (2.53), 65.93 (0.37)
+and 86.66 (0.23) mW at SS, TT and FF at 1.418 GHz, and 64.84 (3.56), 73.65
+(0.52) and 96.74 (0.33) mW in the grade, with the leakage in parentheses,
+built as the table below is built.The busiest-cycle search
+and the drop at the busiest cycle (sections 13.2 to 13.4) were not
+completed on the new tops in run r32, so their figures below are those of
+release 1.3's and release 1.4's tops.
 
 13.1 Power at every corner
 --------------------------

@@ -675,7 +675,9 @@ A second top-level bench sweeps a core reset across counter reads and checks
 that an answer given before the core leaves reset carries the count from
 before it. Two more run power-ups from random states of the crossings and
 the register block, with the core reset at its minimum, and sweep a short
-core reset over a counter read in 20 ps steps (section 6.3). It counts in the coverage and mutants checks of sign-off, but not
+core reset over a counter read in 20 ps steps (section 6.3). They set and
+watch the crossings' flops by name, so they run as the project's own test
+(make crossing-benches) and not in sign-off's coverage and mutants checks. It counts in the coverage and mutants checks of sign-off, but not
 at a release.
 
 The project's own scripts measure the flat utilization, the Vt mix, flat timing

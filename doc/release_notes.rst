@@ -2,7 +2,179 @@
 Murdochite-BCJR release notes
 ================================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 mends two faults of the top's reset crossings, which a
+power-up and a short core reset could reach, and lays both speed grades'
+tops out again once for them. At 1.418 GHz the top is release 1.2's RTL
+with every patch of eco/ (release 1.3's INFO metal revision field and the
+crossings), over release 1.2's tile. In speed grade 1500 it is release
+1.2's RTL with the crossings' patch, over the grade's tile. Both tiles are
+unchanged, and both tops keep release 1.2's pins, outline and abstract.
+The SLVT share is now measured on every routed level.
+
+Run r32, one make signoff from a clean checkout of commit 84fbe62, gave
+SIGNOFF PASS at all five configurations, with rebuilt, faults and frozen
+passing wherever they apply, and signoff run --release passed at bcjr_tile, bcjr_top and
+bcjr_tile_g1500; the release runs of the two new tops had not ended when
+the release landed.
+The own checks of release 1.2, of both new tops and of the grade passed,
+and so did the power at every corner; the busiest-cycle search and drop
+on the new tops had not ended when the release landed (section 1.4). signoff lock passes and the pending list is
+empty. Run r32 is recorded in runs/r32_release_1_6.rst, which says where
+the run was continued by hand.
+
+1.1 Changes
+-----------
+
+- The commit crossing arms its rising-edge rule only while the apb_rst_n
+  pin, synchronized into core_clk (u_apb_pin_sync), reads high. At
+  power-up the APB side acts on apb_rst_n only from the third apb_clk
+  edge after the pin falls, and a core reset of the minimum length could
+  end before that. The core then took a set that an unreset APB side
+  raised from a random defaults_due or cfg_want, and opened the sample
+  port with it (specification, section 6.3; review finding S1).
+- The snapshot crossing writes its fail flag once for each request, at
+  the core's first acknowledge, and a flag without reset keeps the
+  request answered through a core reset. The first acknowledge after a
+  short core reset used to write the flag again while the APB side
+  answered from it into apb_pslverr and apb_prdata, through no
+  synchronizer.
+- The changes are a patch of release 1.2's sources
+  (eco/reset_crossing_rtl.patch), which make applies to copies, so that
+  release 1.2 still builds as released. Both tops are synthesized and laid
+  out again from the copies. Release 1.2's floorplan writes a pin plan
+  that both place, and sign-off's frozen check holds their ports, pin
+  shapes, pin order and outline to release 1.2's routed top.
+- The top at 1.418 GHz holds back 0.10 of the tracks at global route,
+  as the grade does, where 0.15 left two gcell edges two tracks over in
+  the street's pin rows.
+- Two benches force the power-up state that took a set from an unreset
+  APB side and run 100 random power-ups a seed (bcjr_powerup_tb), and
+  sweep a short core reset over a counter read in 20 ps steps
+  (bcjr_read_fail_tb). make crossing-benches runs both in the simulator
+  on a top's patched sources, make eco-checks and make g1500-checks run
+  it, and a planted fault of both tops reverses the patch in sign-off's
+  copy, where all four runs fail. They are no [[extra_bench]] of the
+  configurations, because they set and watch the crossings' flops by
+  name, and sign-off's mutants check builds the RTL without that
+  hierarchy (the bench does not build there).
+- make vt-mix and its faults read the routed DEF of every level, and the
+  top at 1.418 GHz has its own Vt fault (review finding R37).
+- The metal revision ECO's script (flow/eco/metal_revision.tcl) and its
+  picture script are no longer built. They stay in the tree and run at
+  commit 82b1afb.
+- The interface document gives the rules that a reader had to guess: the
+  beats in which a new smp_start breaks a segment, the edge at which a
+  register access takes effect, the bounds on COMMIT pending, STATUS, the
+  APB reset's release and the port's opening after both resets, and what
+  an APB reset does to a transfer under way.
+
+1.2 Before and after
+--------------------
+
+The tops of run r31 (release 1.3's ECO top and release 1.4's grade top)
+and of run r32 are given in the following table, from sign-off's reports
+and, for the SLVT share, make vt-mix on the routed DEFs. Release 1.2's tile
+and the grade's tile are unchanged, their routed DEFs byte for byte those
+of run r31 (a6d697e7... and 418e71eb...).
+
+==========================  ============  ============  ============  ============
+Figure                      1.418 GHz,    1.418 GHz,    grade,        grade,
+                            run r31       run r32       run r31       run r32
+==========================  ============  ============  ============  ============
+synthesized cells           3,813         3,806         3,803         3,845
+top cell area (um2)         933.0         953.4         983.6         922.7
+wire length (um)            113,392       117,998       120,238       120,126
+setup slack at SS (ps)      +70.7         +69.9         +78.2         +62.1
+hold slack at FF (ps)       +9.3          +8.7          +9.3          +8.8
+block power at TT (mW)      65.85         65.93         73.85         73.65
+SLVT share, routed top      7.99%         9.84%         not measured  27.62%
+timing exceptions           9             11            9             11
+==========================  ============  ============  ============  ============
+
+The two exceptions more are the bound and the hold cut of apb_rst_n into
+its new core_clk synchronizer. Run r31's grade top was measured for SLVT
+only on its placed DEF (16.64%).
+
+make corner-power gives the block 57.38 (2.53), 65.93 (0.37) and 86.66
+(0.23) mW at SS, TT and FF at 1.418 GHz, and 64.84 (3.56), 73.65 (0.52) and
+96.74 (0.33) mW in the grade, with the leakage in parentheses. The own
+checks give the new tops' flat timing, boundary, loops, skew and block
+drop in the README's table.
+
+1.3 Sign-off verdicts
+---------------------
+
+The verdicts of run r32 are given below. record is not applicable because
+the run wrote the changed figures of both new tops into runs/signoff.csv
+(--record); the release runs compared them and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS bcjr_top: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS bcjr_top_eco: 32 passed; not applicable: antenna, record
+   SIGNOFF PASS bcjr_tile_g1500: 29 passed; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS bcjr_top_g1500: 32 passed; not applicable: antenna, record
+
+signoff run --release, each with its own --out, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF PASS bcjr_top: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS bcjr_tile_g1500: 30 passed; not applicable: frozen, macros, antenna, levels
+
+The release runs of bcjr_top_eco and bcjr_top_g1500 had not ended when the
+release landed.
+
+frozen now applies at both new tops: it holds their ports, pin shapes,
+pin order and outline to release 1.2's routed top (4 items each). It
+stays not applicable at release 1.2's top and the tiles, which freeze
+nothing. The other not-applicable checks keep the reasons of section 2.5.
+faults passed 4 of 4 at bcjr_tile, 9 at bcjr_top, 9 at bcjr_top_eco, 5 at
+bcjr_tile_g1500 and 11 at bcjr_top_g1500 (38 in all), and rebuilt 6, 5,
+11, 6 and 11 items.
+
+1.4 Open items
+--------------
+
+- The power-up bench cannot set the two flops that the mend adds
+  (u_apb_pin_sync and the snapshot crossing's answered flag) to random
+  states, because it must also build on release 1.2's RTL to show that it
+  fails there. By the RTL, a random 1 in the new synchronizer lasts at most
+  two core_clk edges, inside the core reset; this was reasoned, not
+  simulated. The read bench checks the rule on the fail flag itself,
+  because a zero-delay simulation never shows a mixed answer at the ports.
+- The two benches are no extra bench of sign-off (section 1.1), so
+  sign-off's coverage and mutants checks do not count them.
+- A power-up during which apb_rst_n stays high leaves an APB side that no
+  logic can tell from a reset one; both resets must be asserted at
+  power-up (integration notes, section 3).
+- INFO does not tell release 1.6 from release 1.3 at 1.418 GHz, because
+  the mend adds no register (integration notes, section 9.5).
+- The grade's routed top holds 27.62% SLVT cells against the 28% cap.
+- On the flow's own parasitics the top at 1.418 GHz leaves its side of the
+  sample inputs at -9.2 ps (u_tile[6] seg_data[9]); sign-off's parasitics,
+  which the boundary check reads, give +3.6 ps.
+- Release 1.2's top and the ECO top of release 1.3 keep both faults of the
+  crossings. Release 1.2's configuration still signs off its top as
+  released, with its crossing waiver saying so.
+- The busiest-cycle search and the drop at the busiest cycle (make
+  cycle-checks, make g1500-cycle-checks) had not ended on the new tops
+  when the release landed. The committed one-cycle configurations are
+  those of release 1.3's and release 1.4's tops, and the busiest-cycle
+  figures stand for those tops.
+- The grade's block draws 96.74 mW at FF, above the 94 mW that sign-off
+  judges at TT.
+- The open items of release 1.5 (section 2.6) stand, with the figures of
+  run r32 where the tops changed. The one on the top's pins is closed: a
+  change that synthesizes the top again keeps release 1.2's pins through
+  the pin plan.
+
+2 Release 1.5
 =============
 
 Release 1.5 is the hand-off package of release 1.3 (release 1.2's tile
@@ -20,7 +192,7 @@ at each, and signoff run --release passed at all five. The own checks
 passed, the busiest-cycle drop among them, signoff lock passed, and the
 pending list is empty.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - The GDS and SPEF views are written with their dates cleared, so that the
@@ -43,7 +215,7 @@ pending list is empty.
   limits there (R36). make signoff runs both after the own checks, and
   make release runs the release bars of each configuration.
 
-1.2 Committed views
+2.2 Committed views
 -------------------
 
 handoff/release_1_3 and handoff/g1500 hold, for the top and the tile, the
@@ -56,7 +228,7 @@ places), 11 at bcjr_top_eco, 6 at bcjr_tile_g1500 and 11 at
 bcjr_top_g1500, each manifest included, which holds the sha256 of the
 netlists, GDS and SPEF of the run.
 
-1.3 Planted faults
+2.3 Planted faults
 ------------------
 
 Each fault damages a copy of the file that its check reads, in a copy of
@@ -96,7 +268,7 @@ grade, the flat timing fault is caught on the tile's side of the boundary
 outputs, because the grade tile's output stage takes 100 fF with the LLR
 return still positive.
 
-1.4 Power and drop at the busiest cycle
+2.4 Power and drop at the busiest cycle
 ---------------------------------------
 
 The power of the block at the sign-off workload is given in the following
@@ -122,7 +294,7 @@ cell. A cycle of high current near the tile's worst point, found apart,
 gives the tile 0.60% (0.71%) and the block 1.85% (1.90%) (integration
 notes, section 13.3).
 
-1.5 Sign-off verdicts
+2.5 Sign-off verdicts
 ---------------------
 
 The verdicts of run r31 are given below.
@@ -160,7 +332,7 @@ goals at the tiles, and record where --record wrote the figures. Release
 ran without --record, so that record compared its figures with the runs'
 record and passed.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 - The within-cycle drop is not computed. No solver on this machine gives
@@ -175,10 +347,10 @@ record and passed.
   and the drop was not taken at SS or FF power.
 - Sign-off counts the tiles at the top with their TT power at every corner,
   so the block's SS and FF figures are built from each level's own runs.
-- The open items of release 1.4 (section 2.5) and release 1.3 (section
-  3.5) stand.
+- The open items of release 1.4 (section 3.5) and release 1.3 (section
+  4.5) stand.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is speed grade 1500: release 1.2's RTL, unchanged, built again
@@ -199,7 +371,7 @@ bcjr_top_eco at 0.705 ns and bcjr_tile_g1500 and bcjr_top_g1500 at
 0.666 ns, and signoff run --release passed at all five. The own checks of
 each passed, signoff lock passed, and the pending list is empty.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The constraints read the functional core period from CORE_PERIOD_PS, 705 ps
@@ -232,7 +404,7 @@ configurations also run an extra bench, a copy of the bench that make
 writes with a reset on the sixteenth core_clk edge of an apb_clk period,
 which only a period under 10 ns / 15 gives (R32).
 
-2.2 Before and after
+3.2 Before and after
 --------------------
 
 The following table gives release 1.2, the grade as run r28 left it, with
@@ -288,7 +460,7 @@ clock cells, and the top's own cells 6.825 mW, 1.284 mW of it in the top's
 clock tree. The block draws about 12% more than at 705 ps, where the plan
 expected 6%, and stays 20 mW under the 94 mW target.
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 The grade's views are build/g1500/tile/views and build/g1500/top/views
@@ -298,7 +470,7 @@ top's LEF equals release 1.2's byte for byte. The integration notes give
 the grade's clocks, bounds, insertion, budgets, tile output load and pins
 (Murdochite-BCJR integration notes, section 12).
 
-2.4 Sign-off verdicts
+3.4 Sign-off verdicts
 ---------------------
 
 The verdicts of run r30 are given below; the run record gives the report
@@ -312,7 +484,7 @@ lines of the whole and release runs and of the own checks.
    SIGNOFF PASS bcjr_tile_g1500  (whole run and --release)
    SIGNOFF PASS bcjr_top_g1500   (whole run and --release)
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - reset_phase in the locked bench never resets on the sixteenth core_clk
@@ -327,9 +499,9 @@ lines of the whole and release runs and of the own checks.
   chain in both grades, twice the other tiles' worst. Release 1.2's tile
   budget of 10 fF stays below it, covered by flat timing (integration
   notes, section 9.4).
-- The open items of release 1.3 (section 3.5) stand for the grade too.
+- The open items of release 1.3 (section 4.5) stand for the grade too.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is release 1.2 with one metal-only change: INFO[15:12] holds a
@@ -343,11 +515,11 @@ changed, and its 1.2 database, views and GDS serve the ECO top. The hand-off
 is the ECO top's build, build/eco/views, with the tile's views of
 build/tile/views. Release 1.3 is signed off: one make signoff from a clean
 checkout of commit 0755f48 (run r23) passed at the tile, the 1.2 top and
-the ECO top, and signoff run --release passed at all three (section 3.4).
+the ECO top, and signoff run --release passed at all three (section 4.4).
 Run r24 repeated both from a clean checkout of commit f242f05, with the
 same verdicts and figures.
 
-3.1 Change
+4.1 Change
 ----------
 
 apb_prdata[12] takes the OR of its old next state and a local read of INFO.
@@ -376,7 +548,7 @@ Group 0 (south of the control corner) keeps its NOR2, XOR2 and flop, and
 groups 1 to 8 are whole, so 51 of the top's 54 spares are left: 8 each of
 NAND2, INV and AO22 and 9 each of NOR2, XOR2 and flop.
 
-3.2 Masks
+4.2 Masks
 ---------
 
 The new and rerouted wires lie on M1, M2 and M3, so five masks change: M1,
@@ -401,7 +573,7 @@ the 1.2 top's DEF, so it is never edited by hand.
 
    Spares of group 0 and the nets changed by the metal revision ECO
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 The release 1.2 figures are those of run r19, and the release 1.3 figures
@@ -453,7 +625,7 @@ their boundary equal to release 1.2's views (integration notes, section
 9.3), and the scan shift and four-state simulations of the ECO netlist
 passed.
 
-3.4 Sign-off verdicts
+4.4 Sign-off verdicts
 ---------------------
 
 One make signoff from a clean checkout of commit 0755f48, with --record
@@ -482,7 +654,7 @@ given in the following table.
 A whole run with --record writes the figures in place of comparing them,
 so its record check is not applicable; the release runs compare them.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 - The mutant survivors of release 1.2's top, 14, 24, 30, 99 and 103, and
@@ -495,10 +667,10 @@ so its record check is not applicable; the release runs compare them.
   tile's 153 clock buffers, and the broadcast sample data still reaches
   its sample-buffer flops and the seg_data repeaters. Sign-off's block
   figure still counts every tile at its workload power.
-- The open items of release 1.2 (section 4.3) stand, but for the power of
+- The open items of release 1.2 (section 5.3) stand, but for the power of
   a disabled engine, which is now measured.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is the block as built by make signoff from a clean checkout of
@@ -513,7 +685,7 @@ drew 66.09 mW (run r17, commit e55ad06), where the flat utilization fell to
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-4.1 Changes since release 1.1
+5.1 Changes since release 1.1
 -----------------------------
 
 The changes are given in the following table.
@@ -565,7 +737,7 @@ The changes are given in the following table.
        catches top mutant 110, and make port-budgets for the port slacks of
        the integration notes.
 
-4.2 Sign-off verdicts
+5.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole run r19 and of the release runs on the same
@@ -584,7 +756,7 @@ build are given in the following table.
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - Mutant survivors: tile 96 shows only from a power-up state that the
@@ -601,7 +773,7 @@ build are given in the following table.
 - The outline differs from release 1.1's, so a chip floorplan made for
   release 1.1 must take the new outline, pins and bumps.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the block as built by make signoff from a clean checkout of
@@ -611,7 +783,7 @@ bcjr_top each end SIGNOFF PASS in the whole run and in signoff run
 the block drop check among them. The repository holds no release tag, and
 the release is named by these notes and the README.
 
-5.1 Changes since release 1.0
+6.1 Changes since release 1.0
 -----------------------------
 
 The changes are given in the following table.
@@ -655,7 +827,7 @@ The changes are given in the following table.
      - The annotation check resolves ports as well as pins, which removes
        the twelve "NULL not found" warnings.
 
-5.2 Sign-off verdicts
+6.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r13 and of the release runs on the same
@@ -677,7 +849,7 @@ build are given in the following table.
 The release runs add the record check, which compared each level's figures
 with runs/signoff.csv as the whole run recorded them, and passed.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 - Mutant survivors: tile 101 shows only from a random power-up state, which
@@ -692,14 +864,14 @@ with runs/signoff.csv as the whole run recorded them, and passed.
 - The views must be timed with at least the block's 5% derates (integration
   notes, section 8).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the block as built by make signoff from a clean checkout of
 commit 811bbd3 (run r09), recorded in commit 1c54610. The block was not
 signed off: both levels passed every sign-off check but the static IR drop.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the sources from which make rebuilds every view. None of
@@ -719,7 +891,7 @@ hand-off views         make views: GDS, LEF, Liberty at SS, TT and FF, netlist, 
                        and SDC of bcjr_tile and bcjr_top, under build/
 =====================  ===============================================================
 
-6.2 Sign-off verdicts
+7.2 Sign-off verdicts
 ---------------------
 
 The verdicts of the whole runs of r09 and of the release runs on the same
@@ -742,7 +914,7 @@ The release bars leave nothing open, so each miss that the whole runs list as
 open fails there. The record check, which the release runs add, compared the
 figures of each level with runs/signoff.csv.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 - Static IR drop of the tile: 0.65% on VDD and 0.70% on VSS against its 0.5%

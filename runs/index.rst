@@ -603,6 +603,56 @@ used.
      - 0
      - 0
      - 983.6
+   * - r32
+     - tile
+     - 84fbe62
+     - sign-off, whole, from a clean checkout
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,975.6
+   * - r32
+     - top
+     - 84fbe62
+     - sign-off, whole, from a clean checkout
+     - +70.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 933.0
+   * - r32
+     - top at 1.418 GHz (bcjr_top_eco), laid out again
+     - 4857ed3
+     - sign-off, whole, from a clean checkout
+     - +69.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 953.4
+   * - r32
+     - tile, grade 1500
+     - 84fbe62
+     - sign-off, whole, from a clean checkout
+     - +8.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,052.5
+   * - r32
+     - top, grade 1500, laid out again
+     - 4857ed3
+     - sign-off, whole, from a clean checkout
+     - +62.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 922.7
 
 2 Records
 =========
@@ -638,6 +688,7 @@ The records of the runs that decided something are the following.
 * r29 Speed grade 1500, the tile at its output load
 * r30 Whole sign-off of both grades, release 1.4 signed off
 * r31 Whole sign-off of release 1.5, the hand-off package
+* r32 Whole sign-off of release 1.6, the reset crossings mended
 * Trial of the hand-off views (views_trial)
 * Mutant survivors and their tests (mutants)
 * Block drop at the tile cells, whole sign-off of 58acab8 (block_drop)

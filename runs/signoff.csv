@@ -60,35 +60,35 @@ bcjr_top_eco,bench_symbols_per_cycle_11_engines,7.333
 bcjr_top_eco,bench_symbols_per_cycle_12_engines,8
 bcjr_top_eco,bench_symbols_per_cycle_8_engines,5.333
 bcjr_top_eco,bench_symbols_per_cycle_reenabled,8
-bcjr_top_eco,cell_area_um2,932.974
+bcjr_top_eco,cell_area_um2,953.401
 bcjr_top_eco,core_area_um2,25889.2
 bcjr_top_eco,die_area_um2,36891.7
-bcjr_top_eco,excepted_endpoints,388
-bcjr_top_eco,exceptions,9
-bcjr_top_eco,hold_slack_ns,0.00931
+bcjr_top_eco,excepted_endpoints,392
+bcjr_top_eco,exceptions,11
+bcjr_top_eco,hold_slack_ns,0.008707
 bcjr_top_eco,max_delays_ns,0.705
 bcjr_top_eco,period_ns,0.705
-bcjr_top_eco,power_mw,65.8519
-bcjr_top_eco,setup_slack_ns,0.070684
-bcjr_top_eco,synth_cells,3813
-bcjr_top_eco,timed_endpoints,8366
-bcjr_top_eco,wire_length_um,113392
+bcjr_top_eco,power_mw,65.9328
+bcjr_top_eco,setup_slack_ns,0.069926
+bcjr_top_eco,synth_cells,3806
+bcjr_top_eco,timed_endpoints,8378
+bcjr_top_eco,wire_length_um,117998
 bcjr_top_g1500,bench_segment_latency_cycles,92
 bcjr_top_g1500,bench_symbols_per_cycle,8
 bcjr_top_g1500,bench_symbols_per_cycle_11_engines,7.333
 bcjr_top_g1500,bench_symbols_per_cycle_12_engines,8
 bcjr_top_g1500,bench_symbols_per_cycle_8_engines,5.333
 bcjr_top_g1500,bench_symbols_per_cycle_reenabled,8
-bcjr_top_g1500,cell_area_um2,983.64
+bcjr_top_g1500,cell_area_um2,922.71
 bcjr_top_g1500,core_area_um2,25889.2
 bcjr_top_g1500,die_area_um2,36891.7
-bcjr_top_g1500,excepted_endpoints,388
-bcjr_top_g1500,exceptions,9
-bcjr_top_g1500,hold_slack_ns,0.009299
+bcjr_top_g1500,excepted_endpoints,392
+bcjr_top_g1500,exceptions,11
+bcjr_top_g1500,hold_slack_ns,0.008838
 bcjr_top_g1500,max_delays_ns,0.666
 bcjr_top_g1500,period_ns,0.666
-bcjr_top_g1500,power_mw,73.8546
-bcjr_top_g1500,setup_slack_ns,0.078177
-bcjr_top_g1500,synth_cells,3803
-bcjr_top_g1500,timed_endpoints,8366
-bcjr_top_g1500,wire_length_um,120238
+bcjr_top_g1500,power_mw,73.6501
+bcjr_top_g1500,setup_slack_ns,0.062141
+bcjr_top_g1500,synth_cells,3845
+bcjr_top_g1500,timed_endpoints,8378
+bcjr_top_g1500,wire_length_um,120126
