@@ -16,9 +16,8 @@ The SLVT share is now measured on every routed level.
 
 Run r32, one make signoff from a clean checkout of commit 84fbe62, gave
 SIGNOFF PASS at all five configurations, with rebuilt, faults and frozen
-passing wherever they apply, and signoff run --release passed at bcjr_tile, bcjr_top and
-bcjr_tile_g1500; the release runs of the two new tops had not ended when
-the release landed.
+passing wherever they apply, and signoff run --release passed at four of them; at bcjr_top_g1500 it
+failed on two faults' input file (section 1.3).
 The own checks of release 1.2, of both new tops and of the grade passed,
 and so did the power at every corner; the busiest-cycle search and drop
 on the new tops had not ended when the release landed (section 1.4). signoff lock passes and the pending list is
@@ -125,10 +124,13 @@ signoff run --release, each with its own --out, gave:
 
    SIGNOFF PASS bcjr_tile: 30 passed; not applicable: frozen, macros, antenna, levels
    SIGNOFF PASS bcjr_top: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS bcjr_top_eco: 33 passed; not applicable: antenna
    SIGNOFF PASS bcjr_tile_g1500: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF FAIL bcjr_top_g1500 (not signed off): 32 passed; failed: faults; not applicable: antenna
 
-The release runs of bcjr_top_eco and bcjr_top_g1500 had not ended when the
-release landed.
+At bcjr_top_g1500 the clean runs of flat_utilization_outline and floorplan_sample_pin could not read build/g1500/top/7_dpl.def, which sign-off's copy no longer held once the build had passed 3 GB, because commit 429d0f6 had replaced those faults' needs with the routed DEF. The whole run, whose copy held the file, passed
+all 11 faults. The needs of both faults, at bcjr_top too, name the placed
+DEF again; the release run was not repeated before the release landed.
 
 frozen now applies at both new tops: it holds their ports, pin shapes,
 pin order and outline to release 1.2's routed top (4 items each). It
@@ -167,6 +169,8 @@ bcjr_tile_g1500 and 11 at bcjr_top_g1500 (38 in all), and rebuilt 6, 5,
   when the release landed. The committed one-cycle configurations are
   those of release 1.3's and release 1.4's tops, and the busiest-cycle
   figures stand for those tops.
+- The release run of bcjr_top_g1500 failed on two faults' input file
+  (section 1.3) and was not repeated after the mend.
 - The grade's block draws 96.74 mW at FF, above the 94 mW that sign-off
   judges at TT.
 - The open items of release 1.5 (section 2.6) stand, with the figures of

@@ -122,9 +122,17 @@ The lines of the project checks at the two new tops:
    PASS  faults       11 of 11 items passed, 571 s
 
 make release-NAME (signoff run --release, each with its own --out) gave
-SIGNOFF PASS at bcjr_tile (30 passed), bcjr_top (32 passed) and
-bcjr_tile_g1500 (30 passed). The release runs of bcjr_top_eco and
-bcjr_top_g1500 had not ended when this record was written.
+SIGNOFF PASS at bcjr_tile (30 passed), bcjr_top (32 passed),
+bcjr_tile_g1500 (30 passed) and bcjr_top_eco, and a failure at
+bcjr_top_g1500:
+
+.. code-block:: text
+
+   SIGNOFF PASS bcjr_top_eco: 33 passed; not applicable: antenna
+   SIGNOFF FAIL bcjr_top_g1500 (not signed off): 32 passed; failed: faults; not applicable: antenna
+
+There the clean runs of flat_utilization_outline and floorplan_sample_pin could not read build/g1500/top/7_dpl.def, which sign-off's copy no longer held once the build had passed 3 GB, because commit 429d0f6 had replaced those faults' needs with the routed DEF. The whole run's faults passed 11 of 11. The needs are mended
+in the configuration; the release run was not repeated.
 
 4 Before and after
 ==================

@@ -178,7 +178,7 @@ name    = "flat_utilization_outline"
 build   = "python3 checks/faults/plant.py def-grow build/top/7_dpl.def --north-um 14"
 command = "make flat-utilization"
 says    = "FAIL  flat utilization"
-needs   = ["build/top/final.def", "build/tile/final.def"]
+needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
 
 # Chain 3 cut between u_tile[0] and u_tile[1]
 [[fault]]
@@ -202,7 +202,7 @@ name    = "floorplan_sample_pin"
 build   = "python3 checks/faults/plant.py def-pin build/top/7_dpl.def --pin smp_valid --middle"
 command = "make floorplan-top"
 says    = "smp_valid not west"
-needs   = ["build/top/final.def", "build/tile/final.def"]
+needs   = ["build/top/7_dpl.def", "build/tile/final.def"]
 
 # Every LVT cell of the routed top swapped to SLVT
 [[fault]]

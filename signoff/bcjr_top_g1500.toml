@@ -237,7 +237,7 @@ name    = "flat_utilization_outline"
 build   = "python3 checks/faults/plant.py def-grow build/g1500/top/7_dpl.def --north-um 14"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 flat-utilization"
 says    = "FAIL  flat utilization"
-needs   = ["build/g1500/top/final.def", "build/g1500/tile/final.def"]
+needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
 
 # Chain 3 cut between u_tile[0] and u_tile[1]
 [[fault]]
@@ -261,7 +261,7 @@ name    = "floorplan_sample_pin"
 build   = "python3 checks/faults/plant.py def-pin build/g1500/top/7_dpl.def --pin smp_valid --middle"
 command = "make BUILD=$PWD/build/g1500 CORE_PERIOD_PS=666 GRADE_SUFFIX=_g1500 floorplan-top"
 says    = "smp_valid not west"
-needs   = ["build/g1500/top/final.def", "build/g1500/tile/final.def"]
+needs   = ["build/g1500/top/7_dpl.def", "build/g1500/tile/final.def"]
 
 # Every LVT cell of the routed grade top swapped to SLVT
 [[fault]]

@@ -75,7 +75,7 @@ at SS, 0.63 V, 100 C with 5% OCV for setup and at FF for hold.
 | Abstract | a chip takes the top in release 1.2's place | byte for byte release 1.2's, frozen PASS | byte for byte release 1.2's, frozen PASS |
 | Tile output load | the tile's budget covers the top's nets | 10 fF budget, covered flat (tile side +20.9 ps) | 25 fF budget, 18.7 fF worst (make tile-load) |
 | Sign-off | SIGNOFF PASS | tile, top (and release 1.2's top) PASS, run r32 | tile and top PASS, run r32 |
-| Release | signoff run --release | tile and release 1.2's top PASS (run r32); the top's release run had not ended when this landed | tile PASS (run r32); the top's release run had not ended when this landed |
+| Release | signoff run --release | PASS at the tile, release 1.2's top and the top (run r32) | tile PASS; top FAIL on two faults' missing input file, mended in the configuration, not run again (run r32) |
 
 The flat, loop, skew, boundary, utilization and drop figures are those of
 the own checks (make eco-checks, make g1500-checks) on run r32's sign-off
@@ -127,7 +127,8 @@ adds; a power-up during which apb_rst_n stays high cannot be mended by any
 logic; INFO does not tell release 1.6 from release 1.3; the grade's routed
 top holds 27.62% SLVT against the 28% cap; the top at 1.418 GHz keeps +3.6
 ps on its side of the sample inputs on sign-off's parasitics but -9.2 ps on
-the flow's; the busiest-cycle search and the drop at the busiest cycle were not
+the flow's; the grade top's release run failed on two faults whose input file sign-off's copy
+left out (their needs now name it; not run again); the busiest-cycle search and the drop at the busiest cycle were not
 completed on the new tops; the grade's block draws 96.7 mW at FF against
 the 94 mW that sign-off judges at TT; the drop within a cycle is not computed, and the
 layouts carry no decap cells; the block's busiest cycle rests on the
