@@ -243,7 +243,7 @@ until that transfer has ended.
 
 After a core reset the core domain asks the APB side for the set in use, and
 the APB side sends the last committed set again, unchanged. The APB side sees
-the request within 3 apb_clk cycles of core_rst_n falling, and from then on
+the request within 5 apb_clk cycles of core_rst_n falling, and from then on
 COMMIT reads pending until the set has been sent. The sample port opens when
 that set has arrived, at most 10 apb_clk cycles after core_rst_n rises when the
 APB side is out of reset. A commit that was accepted before the APB side saw
